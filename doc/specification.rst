@@ -1,0 +1,393 @@
+Maupiti-SC specification
+========================
+
+Maupiti-SC is the spatial phase combiner of a four-channel distributed acoustic
+sensing (DAS) interrogator, built in IHP SG13G2 and clocked at 100 MHz. Each
+fiber channel has its own hardened partition, ``channel``, which rotates every
+range bin onto the first bin of its eight-bin gauge window, weights it by
+amplitude and sums the window into a gauge vector. The top level,
+``combiner``, turns each gauge vector into a differential phase against the
+previous shot, unwraps it and sends a 48-bit phase word.
+
+This page fixes the function to the bit, the clocking and the floorplan. The
+ports, the register map and the behaviour where requests meet are in
+:doc:`interface`. The findings of the design review and the tests that cover
+them are in :doc:`design_review`.
+
+Data flow
+---------
+
+An ADC stream carries one range bin of 1.02 m per core cycle as
+``{I[15:0], Q[15:0]}``, both in two's complement. ``adcN_start`` is high with
+bin 0 of a shot. A shot has 8,192 bins, so 1,024 gauges of eight bins each.
+For bin ``b`` of gauge ``g = b / 8``, the reference bin is ``r = 8g``.
+
+In this page, ``x[b]`` is the complex bin ``I + jQ``, ``conj`` is the complex
+conjugate, ``>>>`` is an arithmetic shift right (a floor division by a power
+of two), and ``sat16`` clamps a value to the range -32,768 to 32,767.
+``rne(v, s)`` is ``v / 2^s`` rounded to the nearest integer, ties to even, for
+an integer ``v`` of either sign. ``rne(v, 0)`` is ``v``.
+
+Partition arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+Every bin of an active shot goes through the steps below, in this order.
+
+1. Reference product. The full-precision product is formed for each component
+   and then scaled and saturated to 16 bits::
+
+       Pr_full = I[b] * I[r] + Q[b] * Q[r]          (33 bits)
+       Pi_full = Q[b] * I[r] - I[b] * Q[r]          (33 bits)
+       P = sat16((P_full + 2^14) >>> 15)            (each component)
+
+   For the reference bin itself, ``P`` is the bin's power on the real axis.
+   A full-scale bin at (-32,768, -32,768) gives ``Pr_full = 2^31``, which
+   saturates to 32,767 instead of wrapping.
+
+2. Estimate read. The estimate ``E[b] = {Er, Ei}`` of earlier shots, two
+   16-bit components, is read from the partition SRAMs.
+
+3. Rotation. The bin is multiplied by the conjugate of its estimate at full
+   precision::
+
+       yr = I[b] * Er + Q[b] * Ei                   (33 bits)
+       yi = Q[b] * Er - I[b] * Ei                   (33 bits)
+
+4. Window accumulator. The accumulator loads ``y`` at each reference bin and
+   adds ``y`` at the seven bins after it. After bin ``8g + 7`` it holds the
+   gauge vector ``{Vr, Vi}`` of gauge ``g``, two 36-bit components (eight sums
+   of at most ``2^31`` each need 35 bits and a sign).
+
+5. Estimate update. With the averaging shift ``k`` (0 to 15) and the dither
+   values ``ur`` and ``ui`` of the bin (below), each component is rewritten as::
+
+       E_new = sat16(E + ((P - E + u) >>> k))
+
+   With ``k = 0`` the dither is zero and the estimate is replaced by ``P``.
+   Because ``u`` is uniform over 0 to ``2^k - 1``, the mean step is exactly
+   ``(P - E) / 2^k``. A plain floor shift would never raise an estimate by less
+   than ``2^k`` and would pull every estimate toward the third quadrant, so the
+   dither is required (see R1 in :doc:`design_review`). The saturation never
+   acts for legal values, but it is kept so that the result is always 16 bits.
+
+Dither
+~~~~~~
+
+Each partition has a 16-bit Fibonacci LFSR with the polynomial
+``x^16 + x^14 + x^13 + x^11 + 1``. Its state ``S`` is ``16'hACE1`` after a core
+reset. One step is::
+
+    feedback = S[0] ^ S[2] ^ S[3] ^ S[5]
+    S = {feedback, S[15:1]}
+
+The LFSR steps once for every processed bin, that is, for every bin 0 to 8,191
+of a shot that the channel processes in any state (priming, first or running).
+It does not step for ignored bins or while the channel is off. A processed bin
+uses the state before its own step::
+
+    ur = S[k-1:0]          (zero when k = 0)
+    ui = S[15:16-k]        (zero when k = 0)
+
+Estimate memory and its cadence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates of one channel are 8,192 complex words of 32 bits, two bins to a
+64-bit SRAM word. Word ``w`` holds bin ``2w`` in bits 31 to 0 and bin
+``2w + 1`` in bits 63 to 32, each as ``{Er[15:0], Ei[15:0]}``. The four SRAMs
+of a partition hold words 0 to 1023, 1024 to 2047, 2048 to 3071 and 3072 to
+4095, and the address within an SRAM is ``w mod 1024``.
+
+A word is read in the cycle of bin ``2w`` and rewritten seven cycles later,
+so reads fall on even cycles of a shot and writes on odd ones. Each SRAM's
+enable and address come from that cycle's own access, because near a bank
+boundary one SRAM is still being written while the next is read (R8). The SRAM
+access time at the slow corner is 7.35 ns, so each SRAM output is registered
+next to its pins before the bank select.
+
+A shot start that ends a shot early cancels the writes still pending from that
+shot, because the new shot's even cycles may be the old shot's odd ones (R2).
+In terms of bins: if the last bin received before the new shot start is ``B``
+(with ``B < 8191``), every word ``w`` with ``2w + 6 >= B`` keeps its previous
+estimate, and every word with ``2w + 6 < B`` is updated. A shot that reaches
+bin 8,191 has all its writes done, whenever the next start comes.
+
+Shot control
+~~~~~~~~~~~~
+
+A channel is in one of four states. The enable (``cfg_enable``) and the
+averaging shift are sampled by each channel at its own shot start, so a change
+never splits a shot.
+
+========  =======================================================================
+State     Behaviour during a shot
+========  =======================================================================
+off       Bins are ignored and the LFSR holds. Nothing is sent.
+priming   Every estimate is replaced by ``P`` (``k`` is taken as 0). No gauge
+          vector is sent.
+first     Estimates are updated with ``k``. Gauge vectors are sent with
+          ``link_first`` set.
+running   Estimates are updated with ``k``. Gauge vectors are sent with
+          ``link_first`` clear.
+========  =======================================================================
+
+At each shot start, the next state is chosen as follows.
+
+* If the sampled enable is 0, the channel goes to off.
+* From off, an enabled channel goes to priming.
+* From priming, it goes to first if the priming shot was complete, and stays
+  in priming otherwise.
+* From first, it goes to running if the first shot was complete, and stays in
+  first otherwise.
+* From running, it stays in running.
+
+A shot is complete when all 8,192 bins were processed and no gauge vector of
+that shot was dropped at the link. Repeating an incomplete priming or first
+shot makes sure that no gauge is ever read at the top from a word that was
+not written since the channel started (R3).
+
+A shot start before bin 8,191 ends the shot early. The open window is dropped,
+the pending estimate writes are cancelled as described above, and the channel
+raises ``status_short_shot`` for one cycle. Bins after 8,191 are ignored until
+the next shot start. A shot start while the channel is off raises no flag.
+
+Link
+~~~~
+
+Each partition sends its gauge vectors to the top over a link with two
+entries. A gauge vector that finds both entries full is dropped and the
+partition raises ``status_overflow`` for one cycle. The protocol is given in
+:doc:`interface`.
+
+Top-level arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+For every gauge vector ``V`` that it takes from a link, the top reads the
+channel's SRAM at the gauge address. The word holds
+``{Rr[13:0], Ri[13:0], F[35:0]}``: the stored prior-shot vector ``R`` and the
+running phase ``F``.
+
+1. Normalizer. The shift ``s`` is the smallest value from 0 to 22 for which
+   both ``Vr >>> s`` and ``Vi >>> s`` lie in -8,192 to 8,191. The normalized
+   vector is ``N = {Vr >>> s, Vi >>> s}``, two 14-bit components. The
+   truncation error of the normalizer needs no rounding, because each
+   normalized vector enters the running phase once with each sign and its
+   error cancels.
+
+2. Conjugate multiply. At full precision::
+
+       Wr = Nr * Rr + Ni * Ri                       (29 bits)
+       Wi = Ni * Rr - Nr * Ri                       (29 bits)
+
+3. Cut to the CORDIC width. For ``n = CORDIC_ITERATIONS`` the datapath is
+   ``D = n + ceil(log2(n)) + 2`` bits wide, as in "CORDIC in VHDL", section
+   CORDIC Accuracy (4). The product is cut by ``c = 29 - D`` bits, which
+   leaves headroom for the CORDIC gain of 1.647::
+
+       X = rne(Wr, c)
+       Y = rne(Wi, c)
+
+   ========  =====  =====
+   n         D      c
+   ========  =====  =====
+   12        18     11
+   16        22     7
+   18        25     4
+   ========  =====  =====
+
+4. Pre-rotation by a quarter turn, so that the iterations start with a
+   non-negative ``x``. The angle register ``z`` is ``D`` bits wide in units of
+   ``2^-D`` turn and wraps modulo one turn.
+
+   ==================  ==========  ==========  ============
+   Case                x0          y0          z0
+   ==================  ==========  ==========  ============
+   X >= 0              X           Y           0
+   X < 0, Y >= 0       Y           -X          ``+2^(D-2)``
+   X < 0, Y < 0        -Y          X           ``-2^(D-2)``
+   ==================  ==========  ==========  ============
+
+5. Vectoring iterations ``i = 0`` to ``n - 1``, two to a pipeline stage, with
+   hardwired shifts::
+
+       if y[i] >= 0:  x[i+1] = x[i] + rne(y[i], i)
+                      y[i+1] = y[i] - rne(x[i], i)
+                      z[i+1] = z[i] + A[i]
+       else:          x[i+1] = x[i] - rne(y[i], i)
+                      y[i+1] = y[i] + rne(x[i], i)
+                      z[i+1] = z[i] - A[i]
+
+   ``A[i]`` is ``atan(2^-i) / (2 pi) * 2^D`` rounded to the nearest integer. The
+   constants are computed at elaboration from ``CORDIC_ITERATIONS``; none is
+   typed in. Guard bits follow "CORDIC in VHDL", section CORDIC Accuracy (4),
+   and the iteration itself follows "3-D Geometric Transformations Using
+   Cordic Algorithm", section 2 (CORDIC Algorithm).
+
+6. Angle. The angle is ``delta = rne(z[n], D - 16)`` taken modulo ``2^16``, a
+   16-bit two's complement value in units of ``2^-16`` turn. It is forced to
+   0 when ``Y = 0`` and ``X >= 0``. That case covers a zero new or stored
+   vector (the product is then zero) and an unchanged vector, for which the
+   iterations would otherwise add a constant residue every shot.
+
+7. Unwrap and store. The new running phase is ``F_new = F + delta`` (``delta``
+   sign-extended, the sum taken modulo ``2^36``). The word
+   ``{N, F_new}`` is written back. When ``N`` is zero, the stored vector ``R``
+   is kept and only the phase is written. For a vector with ``link_first``
+   set, the word ``{N, 0}`` is written and no phase word is sent.
+
+8. Phase word. For every other vector the top sends
+   ``{channel[1:0], gauge[9:0], F_new[35:0]}`` on ``phase_data``.
+
+The running phase sums every angle, so a rounding bias becomes a drift. The
+product cut, the CORDIC shifts and the angle cut therefore round to nearest,
+ties to even. With 16 iterations the mean angle error over random vectors
+stays within 0.003 LSB (R7). With 12 to 14 iterations the residue of the last
+iteration is up to 5 LSB for a given angle, which is the accuracy that the
+iteration count gives. Only the exact zero-angle case is forced.
+
+Arbitration and the same-gauge hazard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top grants at most one link every two cycles, in an even slot, which
+also limits the phase output to one word every two cycles. It takes the links
+in round-robin order, starting after the link granted last. A link is never
+granted in the slot right after its own previous grant, because the pop takes
+three cycles to be seen and the same vector would otherwise be granted twice
+(R6). When a slot stays empty only because of that rule, the blocked link is
+first in the next slot, ahead of the round robin, so that the rule never
+costs a slot.
+
+Two vectors of the same channel and gauge can follow each other closely when
+shots are very short (a shot of eight bins sends gauge 0 eight cycles after
+the previous shot sent it). The SRAM write of the first can then come after
+the read of the second. The top compares the channel and gauge of each read
+with the words in flight and forwards the newest normalized vector to the
+multiplier and the newest running phase to the unwrap, so the result equals
+processing the vectors one after the other.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+model/ holds a bit-exact model of everything above. The testbench uses it as
+its scoreboard. Phase words of one channel leave in gauge order; the order
+between channels is set by the arbitration and is free.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==================================  ====================================
+Mode       Clocks                              Notes
+=========  ==================================  ====================================
+func       ``core_clk`` 10 ns on ``clk``,       synchronous, timed together
+           ``cfg_clk`` 20 ns on ``cfg_clk``
+shift      both clocks 40 ns on the same ports  ``scan_en`` = 1, ``test_mode`` = 1
+=========  ==================================  ====================================
+
+``cfg_clk`` is ``clk`` divided by two outside the block, with rising edges
+aligned. Paths between the two clocks are timed as ordinary synchronous paths,
+with 10 ns in each direction. The AXI4-Lite slave and the configuration
+registers use ``cfg_clk``. Everything else, the sticky status flags included,
+uses ``core_clk``. The sticky flags are core registers because a one-cycle
+event can fall between two ``cfg_clk`` edges (R4).
+
+Each reset has its own synchronizer behind a wrapper. It asserts at once and
+releases on the second rising edge of its clock, and it is bypassed in test
+mode. Register banks are gated by their valid signals through a clock gate
+wrapper (``sg13g2_slgcp_1``), whose test pin is ``test_mode``. SRAMs, clock
+gates and synchronizers are used only through their wrappers.
+
+A core reset alone clears the partitions, the top pipeline and the sticky
+flags, and every channel restarts from off. The configuration registers keep
+their values. A configuration reset alone sets the registers to their
+defaults, so every channel is disabled and stops at its next shot start. It
+also clears the sticky flags. :doc:`interface` gives the first cycle in which
+each port accepts a transfer after each reset.
+
+Latency and throughput
+----------------------
+
+The latency is counted from the core cycle in which the last bin of a gauge
+is at the ADC port to the cycle in which its phase word is on
+``phase_data`` with ``phase_valid`` high. Without contention it must be at
+most 32 cycles, which egress time-stamps assume. When all four channels
+finish a gauge in the same cycle, the last one waits up to six more cycles.
+
+================================================  ======
+Stage                                             Cycles
+================================================  ======
+ADC port register                                 1
+Estimate read, SRAM output register, bank select  3
+Rotation multiply                                 3
+Window accumulator                                1
+Link registers and arbitration                    3
+Normalizer, in parallel with the prior read       2
+Conjugate multiply                                3
+Pre-rotation and CORDIC, 18 iterations            10
+Unwrap and output register                        2
+Total                                             28
+================================================  ======
+
+A wait for the even slot adds one cycle, so the bound holds for every accepted
+iteration count. With four channels taking back-to-back shots, every shot
+period of 8,192 cycles gives 4,096 phase words.
+
+Floorplan
+---------
+
+=========  ===============================================  ===========  =====  ======================
+Level      Contents                                         Planned      SRAMs  Layers
+=========  ===============================================  ===========  =====  ======================
+channel    estimate update, rotation, accumulator, link     17,000       4      Metal1 to TopMetal1
+combiner   arbiter, normalizer, conjugate multiply,         16,000       4      Metal1 to TopMetal2
+           CORDIC, unwrap, AXI4-Lite, resets, clock gates
+=========  ===============================================  ===========  =====  ======================
+
+The SRAM is ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 by 336.46 um, with
+every signal pin on its lower edge in Metal2. SRAMs are placed in R0 or MX
+only, so that their Metal4 supply pins stay vertical.
+
+A partition has two SRAMs in R0 along its top edge and two in MX along its
+bottom edge, so that all four face a logic band across the middle. The ADC
+pins are at the right end of the band. The link, configuration, reset and scan
+pins are at the left end. At 53% utilization of the area outside the macros
+and their halos, the band is about 440 um high and the partition about 1.65
+by 1.11 mm. Its supply pins are TopMetal1 stripes, crossed by Metal5 straps
+over the band and over the SRAM supply pins.
+
+The die is an L, about 6.76 by 2.3 mm, with the notch for the ADC in the
+lower right, about 37% of the bounding box. It is made as a rectangle in which
+the notch has no rows and a blockage on every layer::
+
+   +----------+----------+----------+----------+   phase_* on the top edge
+   | combiner |  u_ch1   |  u_ch2   |  u_ch3   |
+   | 4 SRAMs  |          |          |          |
+   +----------+----------+----------+----------+
+   |  u_ch0   |          ADC notch             |   adc1..3 on this edge
+   +----------+--------------------------------+
+   axi_* on the left edge; adc0 and clk on the notch's vertical edge
+
+All partitions are placed in R0, with 40 um channels between them and along
+the right die edge (R9). Channel 0 faces the vertical notch edge directly. The
+ADC buses of channels 1 to 3 enter on the horizontal notch edge and rise about
+0.6 mm in the channel to the right of their partition. The links of channels 2
+and 3 cross the partitions to their left on TopMetal2, and channel 0 reaches
+the top logic through the left channel. The top logic and its four SRAMs fill
+the top-left corner, with the phase outputs routed over the upper SRAMs. The
+clock enters at the inner corner of the notch, which is nearly equidistant
+from the five regions. Supply enters on TopMetal2 straps across the whole L.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared as 1.5% in each partition
+and 1.5% at the top level, because the drops of the two levels add.
+``VDDARRAY!`` of every SRAM joins ``VDD``.
+
+Kit update
+----------
+
+After sign-off the kit bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1`` and ``sg13g2_a221oi_1``, and adds 12% to the unit
+capacitance of Metal1 to Metal4. The frozen design keeps enough setup slack
+and placement room for that ECO. The SRAM inputs need hold padding (their hold
+time at the slow corner is about 1.0 ns), which the ECO rebuilds from buffers
+once the delay cells are banned.

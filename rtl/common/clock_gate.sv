@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_mode,
+    output logic gated_clk
+);
+
+    // The test pin keeps every gated bank clocked during scan
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_mode),
+        .GCLK (gated_clk)
+    );
+
+endmodule
