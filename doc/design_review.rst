@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan added cases S1 to S5. Every finding below was accepted,
+and the specification carries its fix. The last column names the test or run
+that covers it. The state of each test is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With ``k`` = 8, a bin primed at E = (128, 0) whose product turns to
+       (0, 128) decays to (0, 0) in 128 shots, because a floor shift never
+       raises a 16-bit estimate by less than ``2^k``.
+     - high
+     - Dithered rounding from a 16-bit LFSR before the shift, then
+       saturation.
+     - Model test ``r1`` (rotating and noisy P at ``k`` = 8 and 15 for
+       4 x 2^k shots); the bench compares every phase word with the model.
+   * - R2
+     - A shot cut after an odd number of bins puts the old shot's pending
+       writes on the new shot's read cycles of the same SRAM.
+     - medium
+     - A shot start that ends a shot early cancels the pending writes.
+     - Bench run with shots cut after 5 and 1,001 bins; SRAM wrapper
+       assertion that a read and a write never meet.
+   * - R3
+     - A first shot cut at bin 4,000 leaves gauges 500 to 1,023 unwritten at
+       the top, and the next shot reads them.
+     - medium
+     - Priming and the first shot repeat until one complete shot is done in
+       that state.
+     - Bench runs cutting the priming and first shots after enable and
+       after a core reset in mid-traffic.
+   * - R4
+     - A one-cycle status event between two ``cfg_clk`` edges is never seen by
+       a flag in the configuration domain.
+     - medium
+     - Sticky flags are core registers at the top; a set wins over a clear.
+     - Bench run with short shots on even and odd core cycles and a clear
+       meeting a set, read back.
+   * - R5
+     - A gauge of full-scale bins at (-32,768, -32,768) gives a product of
+       2^31, which wraps and steps the phase by half a turn.
+     - medium
+     - The product is formed at full precision and saturated after scaling;
+       the update saturates.
+     - Bench run with one clipped shot between shots at (-32,767, -32,767),
+       ``k`` = 0.
+   * - R6
+     - A lone link is granted again in the slot after its grant, before its
+       pop is seen, so every gauge is sent twice.
+     - high
+     - A link is never granted in the slot right after its own grant.
+     - Scoreboard requiring each (channel, gauge) once a shot, with one
+       channel, with arrivals 0, 0, 5, 5 cycles apart and with gaps.
+   * - R7
+     - Truncating the angle biases the running phase by -0.49 LSB a shot,
+       which looks like a strain ramp.
+     - medium
+     - Round to nearest, ties to even, at the product cut, in the CORDIC
+       shifts and at the angle cut.
+     - Model test ``r7`` over 10^6 random vector pairs; the bench compares
+       the RTL with the model exactly.
+   * - R8
+     - Near a bank boundary, an enable that follows the bank being read
+       loses the writes still due in the previous bank.
+     - medium
+     - Each SRAM's enable and address come from that cycle's own access.
+     - Bench run with random data at ``k`` = 0 over three shots and more,
+       every gauge word against the model.
+   * - R9
+     - Four partitions and three channels fill the die width, so channel 3's
+       ADC bus has no route up the right edge.
+     - high
+     - A 40 um channel along the right die edge.
+     - Global route of the top with every ADC bus connected; the floorplan
+       check requires every pin edge of a partition to face a channel or
+       the notch.
+   * - S1
+     - A zero gauge vector (a weak gauge past the fiber's end) makes every
+       CORDIC iteration turn one way, so the phase ramps by about 0.28 turn
+       a shot and the zero vector spoils the next shot too.
+     - high
+     - The angle is 0 when the cut product has Y = 0 and X >= 0, and a zero
+       normalized vector keeps the stored prior vector.
+     - Bench run with zero and constant gauge vectors.
+   * - S2
+     - A clearing write spans two core edges, so an event on the first edge
+       survives it and is then cleared on the second.
+     - medium
+     - The clearing write acts on exactly one core edge, through a toggle
+       that the core domain detects.
+     - Bench run with an event on each core edge of the write.
+   * - S3
+     - With unequal shot periods, slots lost to the no-repeat rule add up
+       until a link overflows, below full load.
+     - medium
+     - A link blocked only by the no-repeat rule is first in the next slot.
+     - Bench run with shot periods of 8,194 and 8,192 cycles.
+   * - S4
+     - After a very short shot, the top reads a gauge's word before the
+       previous update of that gauge is written.
+     - medium
+     - Forwarding of the newest normalized vector and running phase for
+       words of the same channel and gauge in flight.
+     - Bench run with shots of 8 to 24 bins.
+   * - S5
+     - With 12 to 14 CORDIC iterations an unchanged vector drifts by up to
+       3 LSB a shot, because the residue of the iterations is not zero.
+     - medium
+     - The zero-angle rule above also covers an unchanged vector.
+     - Model test of a constant vector at 12, 13, 14 and 16 iterations.
