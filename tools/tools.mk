@@ -1,0 +1,17 @@
+# Tool commands for the Makefile
+
+TOOL_THREADS := 4
+
+# Versions, written into every stage's input sum
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
+
+# $(call synthesize,TOP,OUT_DIR,SDC,BLACKBOXES,SOURCES)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# $(call lay_out,SCRIPT,LOG)
+lay_out = laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+
+# $(call equivalence,TOP,OUT_DIR,NETLIST,SOURCES)
+equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(5) $(4)
