@@ -1,0 +1,94 @@
+# Maupiti-SC build
+
+BUILD := build
+include tools/tools.mk
+
+COMMON_RTL := rtl/common/clock_gate.sv rtl/common/reset_sync.sv rtl/common/sram_1024x64.sv
+CHANNEL_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/channel/*.sv))
+COMBINER_RTL := $(CHANNEL_RTL) $(sort $(wildcard rtl/combiner/*.sv))
+
+CHANNEL := $(BUILD)/channel
+COMBINER := $(BUILD)/combiner
+CHANNEL_FLOW := flow/channel/setup.tcl $(wildcard flow/common/*.tcl)
+CHANNEL_SDC := $(wildcard constraints/channel/*.sdc)
+COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
+
+.PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel \
+	image-channel early early-channel early-combiner check-floorplan check-floorplan-fault \
+	eqcheck-channel FORCE
+.DELETE_ON_ERROR:
+
+all: place-channel synth-combiner
+
+# Stages rerun when the content of their inputs changes, never for a date
+# alone: each stage's sum file is rewritten only when the sums differ.
+define sum_inputs
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); sha256sum $(filter-out FORCE,$^); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
+endef
+
+# Synthesis
+synth-channel: $(CHANNEL)/synth.v
+synth-combiner: $(COMBINER)/synth.v
+
+$(CHANNEL)/synth.sum: tools/synth.tcl $(CHANNEL_RTL) $(CHANNEL_SDC) FORCE
+	$(sum_inputs)
+$(CHANNEL)/synth.v: $(CHANNEL)/synth.sum
+	$(call synthesize,channel,$(CHANNEL),constraints/channel/func.sdc,,$(CHANNEL_RTL))
+	cat $(CHANNEL)/counts.txt
+
+$(COMBINER)/synth.sum: tools/synth.tcl $(COMBINER_RTL) $(COMBINER_SDC) FORCE
+	$(sum_inputs)
+$(COMBINER)/synth.v: $(COMBINER)/synth.sum
+	$(call synthesize,combiner,$(COMBINER),constraints/combiner/func.sdc,channel,$(COMBINER_RTL))
+	cat $(COMBINER)/counts.txt
+
+# Channel partition layout, one database and DEF a stage
+floorplan-channel: $(CHANNEL)/floorplan.odb
+pdn-channel: $(CHANNEL)/pdn.odb
+place-channel: $(CHANNEL)/detail.odb
+
+$(CHANNEL)/floorplan.sum: $(CHANNEL)/synth.v flow/channel/floorplan.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
+	$(sum_inputs)
+$(CHANNEL)/pdn.sum: $(CHANNEL)/floorplan.odb flow/channel/pdn.tcl $(CHANNEL_FLOW) FORCE
+	$(sum_inputs)
+$(CHANNEL)/place.sum: $(CHANNEL)/pdn.odb flow/channel/place.tcl $(CHANNEL_FLOW) FORCE
+	$(sum_inputs)
+$(CHANNEL)/resize.sum: $(CHANNEL)/place.odb flow/channel/resize.tcl $(CHANNEL_FLOW) FORCE
+	$(sum_inputs)
+$(CHANNEL)/detail.sum: $(CHANNEL)/resize.odb flow/channel/detail.tcl $(CHANNEL_FLOW) FORCE
+	$(sum_inputs)
+
+$(CHANNEL)/%.odb: $(CHANNEL)/%.sum
+	$(call lay_out,flow/channel/$*.tcl,$(CHANNEL)/$*.log)
+
+$(CHANNEL)/detail.v: $(CHANNEL)/detail.odb
+
+# Picture of the placed partition
+image-channel: doc/images/channel_placed.png
+doc/images/channel_placed.png: $(CHANNEL)/detail.odb flow/channel/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/channel/image.tcl > $(CHANNEL)/image.log 2>&1
+
+# Constraints and taps on the placed partition and the synthesized top level
+early: early-channel early-combiner
+early-channel: $(CHANNEL)/detail.odb
+	signoff run signoff/channel.toml --early $(CHANNEL)/detail.def
+early-combiner: $(COMBINER)/synth.v
+	signoff run signoff/combiner.toml --early $(COMBINER)/synth.v
+
+# Floorplan and scan targets, at the floorplan and after placement
+check-floorplan: $(CHANNEL)/floorplan.odb $(CHANNEL)/detail.odb
+	CHECK_DB=$(CHANNEL)/floorplan.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_floorplan.log)
+	CHECK_DB=$(CHANNEL)/detail.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_placed.log)
+	grep -h "^floorplan check" $(CHANNEL)/check_floorplan.log $(CHANNEL)/check_placed.log
+
+# The same check must fail on a bottom SRAM that was left unmirrored
+check-floorplan-fault: $(CHANNEL)/detail.odb
+	$(call lay_out,tests/faults/unmirrored_sram.tcl,$(CHANNEL)/fault_unmirrored.log)
+	! CHECK_DB=$(CHANNEL)/fault_unmirrored.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_fault.log)
+	grep "^FAIL orientation" $(CHANNEL)/check_fault.log
+
+# Equivalence of the placed netlist with the RTL
+eqcheck-channel: $(CHANNEL)/detail.v
+	$(call equivalence,tools/channel.eqcheck.yaml,$(CHANNEL)/eqcheck,$(CHANNEL)/detail.v,$(CHANNEL_RTL),$(CHANNEL)/stages)

@@ -1,0 +1,96 @@
+# Channel partition floorplan
+
+source flow/channel/setup.tcl
+
+read_verilog $build/synth.v
+link_design channel
+read_sdc $sdc
+
+set block [ord::get_db_block]
+set rows_height 3.78
+set site_width 0.48
+
+# Find the SRAMs and the logic area, counting each flop as its scan twin
+set srams {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $sram} {
+        lappend srams $inst
+        continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        set master $twin
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
+
+# Size the partition: two SRAMs side by side set the width, and the band
+# between the SRAM rows takes the logic at the target utilization. The
+# columns beside and between the SRAMs are halo and hold no rows. The core
+# stops short of the side edges so that rails and straps make no pins there.
+set utilization 0.53
+set halo_side 20.0
+set halo_band 10.0
+set core_margin [expr {5 * $site_width}]
+set width [expr {ceil((2 * $sram_width + 4 * $halo_side) / $site_width) * $site_width}]
+set core_width [expr {$width - 2 * $core_margin}]
+set band_low [expr {ceil(($sram_height + $halo_band) / $rows_height) * $rows_height}]
+set band_rows [expr {int(ceil($cell_area / $utilization / $core_width / $rows_height))}]
+set band_high [expr {$band_low + $band_rows * $rows_height}]
+set height [expr {$band_high + $band_low}]
+puts [format "logic area %.0f um2, band %d rows (%.2f um), partition %.2f x %.2f um" \
+    $cell_area $band_rows [expr {$band_high - $band_low}] $width $height]
+
+initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
+    -core_area [list $core_margin 0 [expr {$width - $core_margin}] $height]
+source $platform/make_tracks.tcl
+
+# Place the SRAMs with their halos: the first two in name order along the
+# bottom edge, mirrored so that their pins face up, the other two along the
+# top edge. Each halo stops 1 um short of the band, so that the band's outer
+# rails keep their vias to the grid.
+set columns [list $halo_side [expr {$width - $halo_side - $sram_width}]]
+foreach inst $srams index {0 1 2 3} {
+    set x [lindex $columns [expr {$index % 2}]]
+    if {$index < 2} {
+        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$height - $sram_height}]] -orientation R0 -exact
+    }
+    $inst setPlacementStatus FIRM
+    set side [ord::microns_to_dbu $halo_side]
+    set band [ord::microns_to_dbu [expr {$band_low - $sram_height - 1.0}]]
+    odb::dbBox_create $inst $side $band $side $band
+}
+
+# Keep rows in the band only
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box yMin]] < $band_low - 1e-3 || [ord::dbu_to_microns [$box yMax]] > $band_high + 1e-3} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# Pins: the ADC stream and clock at the right end of the band, the link,
+# configuration, reset and scan ports at the left end
+set right_pins [get_ports {adc_data* adc_start clk}]
+set left_pins {}
+foreach port [get_ports *] {
+    if {[lsearch -exact $right_pins $port] < 0} {
+        lappend left_pins $port
+    }
+}
+set band_range [format "%.2f-%.2f" $band_low $band_high]
+set_io_pin_constraint -region right:$band_range -pin_names [lmap port $right_pins {get_name $port}]
+set_io_pin_constraint -region left:$band_range -pin_names [lmap port $left_pins {get_name $port}]
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# Swap flops for scan flops now: the scan replacement must come before the grid
+swap_scan_flops scan_en
+
+save_stage floorplan

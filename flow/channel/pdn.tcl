@@ -1,0 +1,43 @@
+# Channel partition power grid
+
+source flow/channel/setup.tcl
+load_stage floorplan
+
+# Connect supplies; the SRAM array supply joins VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the logic grid: Metal1 rails, Metal5 straps across the band and
+# TopMetal1 stripes over the whole partition, which are its supply pins.
+# Each Metal5 strap lies midway between two rails, clear of the rails' via
+# stacks up to TopMetal1.
+set rows_height 3.78
+set first_row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [[ord::get_db_block] getRows]] 0]
+set band_low [ord::dbu_to_microns [[$first_row getBBox] yMin]]
+set strap_pitch [expr {10 * $rows_height}]
+set strap_offset [expr {fmod($band_low + $rows_height / 2, $strap_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 30.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# Cross the SRAMs' upright Metal4 supply pins with Metal5 straps
+define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 10.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn

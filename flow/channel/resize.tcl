@@ -1,0 +1,14 @@
+# Channel partition repair after global placement
+
+source flow/channel/setup.tcl
+load_stage place
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+estimate_parasitics -placement
+
+# Buffer the ports, then repair slew, load and fanout, then setup
+buffer_ports
+repair_design
+repair_timing -setup
+
+save_stage resize

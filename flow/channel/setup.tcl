@@ -1,0 +1,19 @@
+# Channel partition set-up
+
+set build build/channel
+set sdc constraints/channel/func.sdc
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# Read the kit's views, slow corner
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+
+# Bar cells that repair must not pick
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
