@@ -22,3 +22,64 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop and stitches eight chains after global placement"
+
+# Port budgets, derived from the top level's budgets and the routes to it
+
+# 3.5 ns at the top-level port + 1.0 ns for 0.6 mm of buffered route in the channel
+[[timing.port]]
+name = "adc_*"
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_2"
+
+# 3.0 ns from the top-level register to its pin + 1.0 ns of TopMetal2 across the partitions
+[[timing.port]]
+name = "link_ready"
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+
+# the same route, from the configuration registers and the reset synchronizer
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+
+# 10 ns less 3.0 ns kept here for the register and the line driver; 400 fF of TopMetal2
+[[timing.port]]
+name = "link_*"
+output_ns = [0.0, 7.0]
+load_ff = 400
+
+[[timing.port]]
+name = "status_*"
+output_ns = [0.0, 7.0]
+load_ff = 400
+
+# scan chains join neighbouring partitions over the same routes
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 7.0]
+load_ff = 10
+
+# held by case analysis in each mode
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+
+# the clock tree at the top level drives the partition's clock pin
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
