@@ -1,6 +1,8 @@
 # Maupiti-SC build
 
 BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
 
 COMMON_RTL := rtl/common/clock_gate.sv rtl/common/reset_sync.sv rtl/common/sram_1024x64.sv
@@ -73,9 +75,9 @@ doc/images/channel_placed.png: $(CHANNEL)/detail.odb flow/channel/image.tcl
 # Constraints and taps on the placed partition and the synthesized top level
 early: early-channel early-combiner
 early-channel: $(CHANNEL)/detail.odb
-	signoff run signoff/channel.toml --early $(CHANNEL)/detail.def
+	signoff run signoff/channel.toml --out $(BUILD)/signoff/channel-early --early $(CHANNEL)/detail.def
 early-combiner: $(COMBINER)/synth.v
-	signoff run signoff/combiner.toml --early $(COMBINER)/synth.v
+	signoff run signoff/combiner.toml --out $(BUILD)/signoff/combiner-early --early $(COMBINER)/synth.v
 
 # Floorplan and scan targets, at the floorplan and after placement
 check-floorplan: $(CHANNEL)/floorplan.odb $(CHANNEL)/detail.odb
