@@ -26,6 +26,21 @@ proc report_stage {name} {
     puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
     puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
     close $summary
+
+    # List the worst setup paths with their depth in cells
+    set paths [open $build/$name.paths.txt w]
+    puts $paths "slack_ns depth startpoint endpoint"
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
+        set drivers 0
+        foreach pin [[$path path] pins] {
+            if {[$pin is_driver]} {
+                incr drivers
+            }
+        }
+        puts $paths [format "%.3f %d %s %s" [expr {[$path slack] * 1e9}] [expr {$drivers - 1}] \
+            [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+    }
+    close $paths
     report_wns
     report_tns
 }
