@@ -1,0 +1,16 @@
+# Top-level picture after placement
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_lef build/channel/channel.lef
+read_def build/combiner/place.def
+
+# Show cells, macros, pins and the notch's blockage; leave the grid out so
+# the band stays readable. Below about 2,400 pixels across the die the
+# viewer leaves the cells out.
+save_image -width 2400 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    doc/images/combiner_placed.png

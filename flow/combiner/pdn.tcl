@@ -1,0 +1,53 @@
+# Top-level power grid
+
+source flow/combiner/setup.tcl
+load_stage floorplan
+
+# Connect supplies; the SRAM array supply joins VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the top grid: TopMetal2 straps across the whole L, which are the
+# supply pins, and TopMetal1 stripes down to the Metal1 rails of the band.
+# One strap of each net every 120 um leaves more than four fifths of
+# TopMetal2 to the links that cross the partitions. The TopMetal1 pairs
+# repeat at a whole fraction of the partitions' pitch, centred on the
+# channels, so that every vertical channel holds one pair and those beside
+# channel 0 join the bottom row's straps to the top row's.
+set partitions [instances_of $partition]
+set partition_pitch [ord::dbu_to_microns [expr {[[[lindex $partitions 2] getBBox] xMin] - [[[lindex $partitions 1] getBBox] xMin]}]]
+set channel_centre [expr {[ord::dbu_to_microns [[[lindex $partitions 0] getBBox] xMin]] / 2}]
+set stripe_pitch [expr {round($partition_pitch / round($partition_pitch / 120.0) / 0.005) * 0.005}]
+set stripe_width 4.0
+set stripe_spacing 12.0
+set stripe_offset [expr {round(($channel_centre - $stripe_width - $stripe_spacing / 2) / 0.005) * 0.005}]
+puts [format "TopMetal1 pairs every %.3f um from %.2f um" $stripe_pitch $stripe_offset]
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $stripe_spacing \
+    -pitch $stripe_pitch -offset $stripe_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 120.0 -offset 30.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partitions' TopMetal1 supply pins to the straps that cross them
+define_pdn_grid -name partition -macro -cells $partition -voltage_domains CORE
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# Cross the SRAMs' upright Metal4 supply pins with Metal5 straps
+define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 10.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
