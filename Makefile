@@ -94,3 +94,6 @@ check-floorplan-fault: $(CHANNEL)/detail.odb
 # Equivalence of the placed netlist with the RTL
 eqcheck-channel: $(CHANNEL)/detail.v
 	$(call equivalence,tools/channel.eqcheck.yaml,$(CHANNEL)/eqcheck,$(CHANNEL)/detail.v,$(CHANNEL_RTL),$(CHANNEL)/stages)
+
+# Top-level layout and the partition abstract
+include tools/combiner.mk
