@@ -92,6 +92,22 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 global_placement -timing_driven -density 0.65
 
+# Stitch the top's segment of every chain by where its flops landed. The
+# chains enter the partitions at the scan ports, so the top's segment is
+# moved behind channel 3's scan outputs, and its end drives the scan output.
+set chain_count [llength [get_ports scan_in*]]
+stitch_scan_chains $chain_count scan_in scan_out
+set last_partition [lindex [instances_of $partition] end]
+for {set index 0} {$index < $chain_count} {incr index} {
+    set source [pin_net [$last_partition findITerm "scan_out\[$index\]"]]
+    foreach iterm [[port_net "scan_in\[$index\]"] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            $iterm disconnect
+            $iterm connect $source
+        }
+    }
+}
+
 estimate_parasitics -placement
 report_stage place
 save_stage place
