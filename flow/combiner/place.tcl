@@ -79,12 +79,25 @@ foreach pin_name $phase_pins index [lsearch -all $phase_pins *] {
 puts [format "placed %d phase pins over %d free TopMetal1 tracks" $pin_count [llength $free_tracks]]
 
 # Put AXI4-Lite with its clock and reset on the left edge beside the band,
-# and the core reset and scan ports there too, because the host that drives
-# the AXI4-Lite port also drives them and the other edges are taken by the
-# streams
-set left_pins [get_ports {axi_* cfg_clk cfg_rst_n rst_n scan_* test_mode}]
+# and the core reset, test controls and scan outputs there too, because the
+# host that drives the AXI4-Lite port also drives them and the other edges
+# are taken by the streams. The scan inputs go lower on the same edge, level
+# with channel 0's scan inputs across the left channel, where the chains
+# begin.
+set channel0 [lindex [instances_of $partition] 0]
+set chain_low Inf
+set chain_high -Inf
+foreach iterm [$channel0 getITerms] {
+    if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+        set chain_low [expr {min($chain_low, [ord::dbu_to_microns [[$iterm getBBox] yMin]])}]
+        set chain_high [expr {max($chain_high, [ord::dbu_to_microns [[$iterm getBBox] yMax]])}]
+    }
+}
+set left_pins [get_ports {axi_* cfg_clk cfg_rst_n rst_n scan_en scan_out* test_mode}]
 set_io_pin_constraint -region left:[format "%.2f-%.2f" $band_low $band_high] \
     -pin_names [lmap port $left_pins {get_name $port}]
+set_io_pin_constraint -region left:[format "%.2f-%.2f" [expr {$chain_low - 10}] [expr {$chain_high + 10}]] \
+    -pin_names [lmap port [get_ports scan_in*] {get_name $port}]
 place_pins -hor_layers Metal3 -ver_layers Metal4
 
 # Place the top's own cells in the band for timing
