@@ -1,0 +1,74 @@
+# Simulation rules: reference model tests and the top-level testbench
+
+SIM_BUILD := build/sim
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+MODEL_SOURCES := model/combiner_model_pkg.sv tests/model/model_test_pkg.sv
+MODEL_TESTS := model_unit_test dither_test drift_test angle_bias_test
+
+# Each deliberate model fault and the test that must catch it
+MODEL_FAULTS := model_floor_shift:dither_test model_angle_truncate:angle_bias_test \
+	model_no_zero_angle:drift_test
+
+BENCH_RTL = rtl/common/*.sv rtl/channel/*.sv rtl/combiner/*.sv
+BENCH_KIT := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_SOURCES := model/combiner_model_pkg.sv tb/combiner_tb.sv
+BENCH_TESTS := workload latency resets short_shots registers special arbitration
+BENCH_PERIOD := 10
+BENCH_BINARY := $(SIM_BUILD)/bench/obj/Vcombiner_tb
+
+.PHONY: model-test model-faults bench bench-build bench-one
+
+# Run every model test; each prints its own verdict last
+model-test:
+	@mkdir -p $(SIM_BUILD)/model
+	@failed=0; for test in $(MODEL_TESTS); do \
+		poppy sim $(MODEL_SOURCES) tests/model/$$test.sv --top $$test > $(SIM_BUILD)/model/$$test.log 2>&1 \
+			|| failed=$$((failed + 1)); \
+		echo "$$test: $$(grep -E 'MODEL TEST (PASS|FAIL)' $(SIM_BUILD)/model/$$test.log || echo 'no verdict')"; \
+	done; \
+	echo "$$(( $(words $(MODEL_TESTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Apply each deliberate fault to a copy of the model; its test must fail
+model-faults:
+	@failed=0; for pair in $(MODEL_FAULTS); do \
+		fault=$${pair%%:*}; test=$${pair##*:}; copy=$(SIM_BUILD)/faults/$$fault; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r model $$copy/; \
+		patch -s -p1 -d $$copy < tests/faults/$$fault.patch || exit 1; \
+		if poppy sim $$copy/model/combiner_model_pkg.sv tests/model/model_test_pkg.sv tests/model/$$test.sv \
+			--top $$test > $$copy/$$test.log 2>&1; then \
+			echo "$$fault: $$test passed, so it misses the fault"; failed=$$((failed + 1)); \
+		else \
+			echo "$$fault: $$test caught it: $$(grep -E 'MODEL TEST FAIL' $$copy/$$test.log)"; \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+# Build the testbench as the sign-off runs it
+bench-build:
+	@mkdir -p $(SIM_BUILD)/bench
+	poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module combiner_tb -Mdir $(SIM_BUILD)/bench/obj \
+		$(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES) > $(SIM_BUILD)/bench/build.log 2>&1 \
+		|| { tail -30 $(SIM_BUILD)/bench/build.log; exit 1; }
+
+# Run every test from the project's root, the period last, and print each verdict
+bench: bench-build
+	@failed=0; for test in $(BENCH_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/bench/$$test.log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		verdict=$$(tail -1 $(SIM_BUILD)/bench/$$test.log); \
+		test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
+		printf '%-12s %-12s %6.1f s  %s\n' $$test "$$verdict" $$seconds \
+			"$$(grep -h '^FIGURE' $(SIM_BUILD)/bench/$$test.log | tr '\n' ' ')"; \
+	done; \
+	echo "$$(( $(words $(BENCH_TESTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+bench-one: bench-build
+	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD) | tee $(SIM_BUILD)/bench/$(TEST).log | grep -v '^- '
