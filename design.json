@@ -1,0 +1,52 @@
+{
+  "top": "combiner",
+  "files": [
+    "rtl/common/sram_1024x64.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/channel/channel_accumulator.sv",
+    "rtl/channel/channel_conjugate_multiply.sv",
+    "rtl/channel/channel_control.sv",
+    "rtl/channel/channel_estimate_access.sv",
+    "rtl/channel/channel_estimate_update.sv",
+    "rtl/channel/channel_link.sv",
+    "rtl/channel/channel_reference.sv",
+    "rtl/channel/channel_rotation.sv",
+    "rtl/channel/channel.sv",
+    "rtl/combiner/combiner_arbiter.sv",
+    "rtl/combiner/combiner_cordic_stage.sv",
+    "rtl/combiner/combiner_cordic.sv",
+    "rtl/combiner/combiner_flags.sv",
+    "rtl/combiner/combiner_multiplier.sv",
+    "rtl/combiner/combiner_normalizer.sv",
+    "rtl/combiner/combiner_prior.sv",
+    "rtl/combiner/combiner_registers.sv",
+    "rtl/combiner/combiner_round.sv",
+    "rtl/combiner/combiner_unwrap.sv",
+    "rtl/combiner/combiner.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 10, "target_ns": 10},
+    {"port": "cfg_clk", "period_ns": 20, "target_ns": 20}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "combiner_tb",
+    "files": ["model/combiner_model_pkg.sv", "tb/combiner_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/combiner_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/combiner/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["CORDIC in VHDL", "3-D Geometric Transformations Using Cordic Algorithm"]}
+}
