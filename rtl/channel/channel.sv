@@ -26,8 +26,8 @@ module channel (
     logic               enable;
     logic [3:0]         average_shift;
     logic               pop_request;
-    logic [7:1]         processed;
-    logic [7:1]         shot_first;
+    logic [6:1]         processed;
+    logic [6:1]         shot_first;
     logic [6:1]         priming;
     logic [4:1][3:0]    shift;
     logic [7:1][12:0]   bin_index;
@@ -103,7 +103,7 @@ module channel (
         .read_index   (bin_index[1]),
         .select_index (bin_index[3]),
         .write_index  (bin_index[7]),
-        .shot_first   (shot_first[7:2]),
+        .shot_first   (shot_first[6:2]),
         .cancel       (cancel),
         .write_odd    (write_odd),
         .write_even   (write_even),

@@ -6,8 +6,8 @@ module channel_control (
     input  logic             start,
     input  logic             enable,
     input  logic [3:0]       average_shift,
-    output logic [7:1]       processed,
-    output logic [7:1]       shot_first,
+    output logic [6:1]       processed,
+    output logic [6:1]       shot_first,
     output logic [6:1]       priming,
     output logic [4:1][3:0]  shift,
     output logic [7:1][12:0] bin_index,
@@ -30,8 +30,8 @@ module channel_control (
     logic            bin_processed;
     logic [12:0]     bin_number;
     logic [3:0]      bin_shift;
-    logic [7:2]      processed_tag;
-    logic [7:2]      shot_first_tag;
+    logic [6:2]      processed_tag;
+    logic [6:2]      shot_first_tag;
     logic [6:2]      priming_tag;
     logic [4:2][3:0] shift_tag;
     logic [7:2][12:0] index_tag;
@@ -93,8 +93,8 @@ module channel_control (
             processed_tag <= '0;
             shot_first_tag <= '0;
         end else begin
-            processed_tag <= processed[6:1];
-            shot_first_tag <= shot_first[6:1];
+            processed_tag <= processed[5:1];
+            shot_first_tag <= shot_first[5:1];
         end
     end
 

@@ -8,7 +8,7 @@ module channel_estimate_access (
     input  logic [12:0]      read_index,
     input  logic [12:0]      select_index,
     input  logic [12:0]      write_index,
-    input  logic [7:2]       shot_first,
+    input  logic [6:2]       shot_first,
     input  logic             cancel,
     input  logic [31:0]      write_odd,
     input  logic [31:0]      write_even,
