@@ -127,8 +127,10 @@ Read of STATUS                            Returns the flags as they stood before
 Four links with a vector in the same      Each vector gives exactly one phase word. The links
 cycle                                     are served one every two cycles in round-robin
                                           order, so the last waits up to six cycles more.
-Estimate SRAM read and write (partition)  Never in one cycle: reads on even cycles of a shot,
-                                          writes on odd cycles.
+Estimate SRAM read and write (partition)  Never on one SRAM in one cycle. Within a shot, reads
+                                          fall on even cycles and writes on odd cycles. The
+                                          last writes of a shot can meet the next shot's first
+                                          reads in one cycle, but on different SRAMs.
 Prior-vector SRAM read and write (top)    Never in one cycle: reads in even slots, writes at a
                                           fixed odd distance after the read.
 Two vectors of one channel and gauge in   The second sees the first's vector and phase, as if
@@ -204,6 +206,27 @@ while it sees ``link_valid`` low. A request that finds the queue empty is
 ignored. When a push and a pop meet at one edge with the queue full, the pop
 is done first and the push is kept. A push that finds two entries and no pop
 is dropped and raises ``status_overflow`` for one cycle.
+
+While ``link_valid`` is low, the other link outputs have no defined value.
+
+Partition timing
+~~~~~~~~~~~~~~~~
+
+Counted from the cycle ``c`` in which a bin is at the partition's ADC port:
+
+=============================================  =========
+Event                                          Cycle
+=============================================  =========
+``status_short_shot`` for a shot start          ``c + 2``
+``link_valid`` with the vector of the gauge     ``c + 7``
+whose last bin this is (empty queue)
+``status_overflow`` for that vector if dropped  ``c + 7``
+=============================================  =========
+
+The partition samples ``cfg_enable`` and ``cfg_avg_shift`` as they stand at
+its ports in the cycle in which ``adc_start`` is high there. A core reset in
+mid-shot drops the pending estimate writes, and the SRAMs keep what was
+already written.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -82,7 +82,9 @@ reset. One step is::
 
 The LFSR steps once for every processed bin, that is, for every bin 0 to 8,191
 of a shot that the channel processes in any state (priming, first or running).
-It does not step for ignored bins or while the channel is off. A processed bin
+It does not step for ignored bins or while the channel is off, and neither
+is the SRAM accessed then. In priming the estimates are still read and the
+rotation and accumulator still run, but no vector is sent. A processed bin
 uses the state before its own step::
 
     ur = S[k-1:0]          (zero when k = 0)
@@ -97,7 +99,8 @@ The estimates of one channel are 8,192 complex words of 32 bits, two bins to a
 of a partition hold words 0 to 1023, 1024 to 2047, 2048 to 3071 and 3072 to
 4095, and the address within an SRAM is ``w mod 1024``.
 
-A word is read in the cycle of bin ``2w`` and rewritten seven cycles later,
+A word is read at the end of the cycle in which bin ``2w`` is in the
+partition's ADC port register, and rewritten seven cycles later,
 so reads fall on even cycles of a shot and writes on odd ones. Each SRAM's
 enable and address come from that cycle's own access, because near a bank
 boundary one SRAM is still being written while the next is read (R8). The SRAM
@@ -141,7 +144,10 @@ At each shot start, the next state is chosen as follows.
 * From running, it stays in running.
 
 A shot is complete when all 8,192 bins were processed and no gauge vector of
-that shot was dropped at the link. Repeating an incomplete priming or first
+that shot was dropped at the link. The last vector of a shot reaches the link
+up to seven cycles after bin 8,191, possibly after the next start, so the
+choice between first and running is made when the new shot's first bin
+reaches the accumulator, once every drop of the old shot is known. Repeating an incomplete priming or first
 shot makes sure that no gauge is ever read at the top from a word that was
 not written since the channel started (R3).
 
