@@ -32,7 +32,9 @@ set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 # Size the partition: two SRAMs side by side set the width, and the band
 # between the SRAM rows takes the logic at the target utilization. The
 # columns beside and between the SRAMs are halo and hold no rows. The core
-# stops short of the side edges so that rails and straps make no pins there.
+# stops short of the side edges so that rails and straps make no pins there,
+# and a row short of the top and bottom edges, because the grid extends its
+# stripes half a rail width past the core.
 set utilization 0.53
 set halo_side 20.0
 set halo_band 10.0
@@ -47,20 +49,23 @@ puts [format "logic area %.0f um2, band %d rows (%.2f um), partition %.2f x %.2f
     $cell_area $band_rows [expr {$band_high - $band_low}] $width $height]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
-    -core_area [list $core_margin 0 [expr {$width - $core_margin}] $height]
-source $platform/make_tracks.tcl
+    -core_area [list $core_margin $rows_height [expr {$width - $core_margin}] [expr {$height - $rows_height}]]
+make_routing_tracks
 
 # Place the SRAMs with their halos: the first two in name order along the
 # bottom edge, mirrored so that their pins face up, the other two along the
 # top edge. Each halo stops 1 um short of the band, so that the band's outer
-# rails keep their vias to the grid.
+# rails keep their vias to the grid. The SRAMs reach the die's edges,
+# outside the core, which place_macro refuses, so they are set directly.
 set columns [list $halo_side [expr {$width - $halo_side - $sram_width}]]
 foreach inst $srams index {0 1 2 3} {
     set x [lindex $columns [expr {$index % 2}]]
     if {$index < 2} {
-        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX -exact
+        $inst setOrient MX
+        $inst setLocation [ord::microns_to_dbu $x] 0
     } else {
-        place_macro -macro_name [$inst getName] -location [list $x [expr {$height - $sram_height}]] -orientation R0 -exact
+        $inst setOrient R0
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$height - $sram_height}]]
     }
     $inst setPlacementStatus FIRM
     set side [ord::microns_to_dbu $halo_side]

@@ -3,14 +3,7 @@
 source flow/channel/setup.tcl
 load_stage floorplan
 
-# Connect supplies; the SRAM array supply joins VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+connect_supplies
 
 # Build the logic grid: Metal1 rails, Metal5 straps across the band and
 # TopMetal1 stripes over the whole partition, which are its supply pins.
@@ -30,11 +23,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 30.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# Cross the SRAMs' upright Metal4 supply pins with Metal5 straps
-define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 10.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_sram_grid $sram
 
 pdngen
 check_power_grid -net VDD

@@ -42,13 +42,7 @@ puts [format "die %.2f x %.2f um, partition %.2f x %.2f um, channels %.2f and %.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site CoreSite
 
-# Make tracks on the cells' grid, 0.48 um across and 0.42 um up on Metal1
-# to Metal5, so that pins of cells and partitions on row multiples line up
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_routing_tracks
 
 # Place the partitions, all R0: channel 0 in the bottom row facing the
 # notch, channels 1 to 3 in the top row right of the top logic

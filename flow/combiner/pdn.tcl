@@ -3,14 +3,7 @@
 source flow/combiner/setup.tcl
 load_stage floorplan
 
-# Connect supplies; the SRAM array supply joins VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+connect_supplies
 
 # Build the top grid: TopMetal2 straps across the whole L, which are the
 # supply pins, and TopMetal1 stripes down to the Metal1 rails of the band.
@@ -40,11 +33,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells $partition -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# Cross the SRAMs' upright Metal4 supply pins with Metal5 straps
-define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 10.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_sram_grid $sram
 
 pdngen
 check_power_grid -net VDD

@@ -17,6 +17,7 @@ read_liberty build/$partition/${partition}_slow.lib
 
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/pdn.tcl
 
 # Return the instances of one master, in name order
 proc instances_of {master_name} {
