@@ -17,7 +17,7 @@ COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
 
 .PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel \
 	image-channel early early-channel early-combiner check-floorplan check-floorplan-fault \
-	eqcheck-channel FORCE
+	eqcheck-channel flow-faults FORCE
 .DELETE_ON_ERROR:
 
 all: place-channel synth-combiner
@@ -90,6 +90,29 @@ check-floorplan-fault: $(CHANNEL)/detail.odb
 	$(call lay_out,tests/faults/unmirrored_sram.tcl,$(CHANNEL)/fault_unmirrored.log)
 	! CHECK_DB=$(CHANNEL)/fault_unmirrored.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_fault.log)
 	grep "^FAIL orientation" $(CHANNEL)/check_fault.log
+
+# Each deliberate flow fault and the flow check that must stop on it. Every
+# fault is applied to a copy of the sources, which is built from synthesis
+# through global placement of the partition.
+FLOW_FAULTS := unconstrained_status:constrained unmatched_port:sdc overlapping_sram:macros \
+	floating_array_supply:supplies
+
+flow-faults:
+	@failed=0; for pair in $(FLOW_FAULTS); do \
+		fault=$${pair%%:*}; check=$${pair##*:}; copy=$(BUILD)/faults/$$fault; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r Makefile tools flow constraints rtl $$copy/; \
+		patch -s -p1 -d $$copy < tests/faults/$$fault.patch || exit 1; \
+		echo "$$fault: building the partition through global placement"; \
+		if $(MAKE) -C $$copy place-channel > $$copy/make.log 2>&1; then \
+			echo "$$fault: the flow passed, so it misses the fault"; failed=$$((failed + 1)); \
+		elif grep -h "^FLOW CHECK FAIL $$check:" $$copy/$(CHANNEL)/*.log; then \
+			echo "$$fault: stopped by the $$check check"; \
+		else \
+			echo "$$fault: the flow failed, but not at the $$check check"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$(( $(words $(FLOW_FAULTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Equivalence of the placed netlist with the RTL
 eqcheck-channel: $(CHANNEL)/detail.v

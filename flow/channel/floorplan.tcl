@@ -4,7 +4,8 @@ source flow/channel/setup.tcl
 
 read_verilog $build/synth.v
 link_design channel
-read_sdc $sdc
+read_constraints $sdc
+check_constraints
 
 set block [ord::get_db_block]
 set rows_height 3.78
@@ -98,4 +99,5 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 # Swap flops for scan flops now: the scan replacement must come before the grid
 swap_scan_flops scan_en
 
+check_macros
 save_stage floorplan

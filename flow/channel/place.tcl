@@ -9,4 +9,8 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 global_placement -timing_driven -density 0.65
 stitch_scan_chains 8 scan_in scan_out
 
+check_constraints
+check_macros
+check_supplies
+
 save_stage place

@@ -15,6 +15,7 @@ read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/pdn.tcl
+source flow/common/checks.tcl
 
 # Bar cells that repair must not pick
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}

@@ -4,7 +4,8 @@ source flow/combiner/setup.tcl
 
 read_verilog $build/synth.v
 link_design combiner
-read_sdc $sdc
+read_constraints $sdc
+check_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -164,4 +165,5 @@ foreach inst [lrange $partitions 1 end] {
 # Swap flops for scan flops now: the scan replacement must come before the grid
 swap_scan_flops scan_en
 
+check_macros
 save_stage floorplan

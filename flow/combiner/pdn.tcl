@@ -38,5 +38,6 @@ add_sram_grid $sram
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies
 
 save_stage pdn

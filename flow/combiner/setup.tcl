@@ -18,6 +18,7 @@ read_liberty build/$partition/${partition}_slow.lib
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/pdn.tcl
+source flow/common/checks.tcl
 
 # Return the instances of one master, in name order
 proc instances_of {master_name} {

@@ -4,7 +4,7 @@
 proc load_stage {name} {
     global build sdc
     read_db $build/$name.odb
-    read_sdc $sdc
+    read_constraints $sdc
 }
 
 # Save the database and a DEF of a finished stage

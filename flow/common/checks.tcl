@@ -1,0 +1,95 @@
+# Flow checks on constraints, macros and supplies
+
+# Stop the flow with a message that names the check
+proc flow_check_failed {check text} {
+    puts "FLOW CHECK FAIL $check: $text"
+    error "flow check $check failed"
+}
+
+# Read an SDC file and stop if any of its names matches nothing
+proc read_constraints {file} {
+    sta::redirect_string_begin
+    set status [catch {read_sdc $file} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$status} {
+        flow_check_failed sdc "$file: $message"
+    }
+    set misses [regexp -all -line -inline {^.*(WARNING|ERROR|Warning|Error).*$} $text]
+    if {[llength $misses] > 0} {
+        flow_check_failed sdc "$file: [llength $misses] warnings while reading, first: [lindex $misses 0]"
+    }
+    puts "flow check sdc: $file read without warnings"
+}
+
+# Stop if any endpoint is untimed, any port lacks a delay, any register
+# lacks a clock or any loop is left uncut
+proc check_constraints {} {
+    sta::redirect_string_begin
+    set clean [check_setup -verbose]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$clean != 1 || [string trim $text] ne ""} {
+        set first [lindex [split [string trim $text] \n] 0]
+        flow_check_failed constrained "check_setup found gaps: $first"
+    }
+    puts "flow check constrained: every endpoint, port and register is constrained"
+}
+
+# Stop unless every macro is fixed inside the die, on the manufacturing grid,
+# in R0 or MX, and clear of every other macro
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            flow_check_failed macros "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            flow_check_failed macros "$name reaches outside the die"
+        }
+        if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+            flow_check_failed macros "$name is off the manufacturing grid"
+        }
+        if {[$inst getOrient] ni {R0 MX}} {
+            flow_check_failed macros "$name is [$inst getOrient], R0 or MX expected"
+        }
+        foreach other $macros {
+            if {$other eq $inst} {
+                continue
+            }
+            set next [$other getBBox]
+            if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+                flow_check_failed macros "$name overlaps [$other getName]"
+            }
+        }
+    }
+    puts "flow check macros: [llength $macros] macros fixed, inside the die, on the grid, R0 or MX, apart"
+}
+
+# Stop unless every supply pin of every instance is on a supply net
+proc check_supplies {} {
+    set pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+                flow_check_failed supplies "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+            }
+            incr pins
+        }
+    }
+    puts "flow check supplies: $pins supply pins connected"
+}
