@@ -26,17 +26,50 @@ set channel_limit 40.0
 set gap_x [expr {floor($channel_limit / $site_width) * $site_width}]
 set gap_y [expr {floor($channel_limit / $row_height) * $row_height}]
 
-# Size the die: the bottom row holds a left channel, channel 0 and a
-# channel that faces the notch; the top row holds the top logic over the
+# Find the top logic's own cell area, counting each flop as its scan twin
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        set master $twin
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Size the die. The bottom row holds a left channel, channel 0 and a
+# channel that faces the notch. The top row holds the top logic over the
 # same width, then channels 1 to 3 with a channel before each and one along
 # the right edge.
+#
+# The top row's height comes from the top logic, not from the partitions.
+# It holds two SRAM rows, each rounded up to whole rows with a clearance of
+# 10 um to the band (92 rows, 347.76 um), and a band as wide as a partition
+# (1,649.28 um) that takes the logic at 57% utilization. With 261,400 um2 of
+# logic (13,500 cells, 2,330 of them scan flops) the band needs
+# 261,400 / 0.57 / 1,649.28 = 278 um, rounded up to 74 rows (279.72 um), so
+# the row is 2 x 347.76 + 279.72 = 975.24 um, 60 um taller than a partition,
+# and starts at 56.7%. The partitions stand on the bottom of the top row, so
+# that the ADC buses of channels 1 to 3 rise from the notch as little as
+# possible.
+set utilization 0.57
+set sram_clearance 10.0
+set band_width $partition_width
+set band_rows [expr {int(ceil($cell_area / $utilization / $band_width / $row_height))}]
+set sram_rows [expr {int(ceil(($sram_height + $sram_clearance) / $row_height))}]
+set top_row_height [expr {max($partition_height, (2 * $sram_rows + $band_rows) * $row_height)}]
 set die_width [expr {4 * $partition_width + 5 * $gap_x}]
-set die_height [expr {2 * $partition_height + $gap_y}]
+set top_row_y [expr {$partition_height + $gap_y}]
+set die_height [expr {$top_row_y + $top_row_height}]
 set notch_x [expr {$partition_width + 2 * $gap_x}]
 set notch_y $partition_height
-set top_row_y [expr {$partition_height + $gap_y}]
 set logic_right [expr {$notch_x - $gap_x}]
 set notch_share [expr {($die_width - $notch_x) * $notch_y / ($die_width * $die_height)}]
+puts [format "top logic %.0f um2, band %d rows at %.1f%%, top row %.2f um" $cell_area $band_rows \
+    [expr {100 * $cell_area / ($band_rows * $row_height * $band_width)}] $top_row_height]
 puts [format "die %.2f x %.2f um, partition %.2f x %.2f um, channels %.2f and %.2f um, notch %.1f%% of the die" \
     $die_width $die_height $partition_width $partition_height $gap_x $gap_y [expr {100 * $notch_share}]]
 
@@ -76,9 +109,8 @@ foreach inst $srams index {0 1 2 3} {
 # Keep rows in the band between the SRAM rows alone, at least 10 um clear
 # of the SRAM pins, and give each SRAM a halo out to the band and half way
 # across the gaps beside it. The channels stay plain for now.
-set sram_clearance 10.0
-set band_low [expr {ceil(($top_row_y + $sram_height + $sram_clearance) / $row_height) * $row_height}]
-set band_high [expr {floor(($die_height - $sram_height - $sram_clearance) / $row_height) * $row_height}]
+set band_low [expr {$top_row_y + $sram_rows * $row_height}]
+set band_high [expr {$band_low + $band_rows * $row_height}]
 set halo_side [expr {$sram_gap / 2}]
 set halo_band [expr {min($band_low - $top_row_y, $die_height - $band_high) - $sram_height}]
 foreach inst $srams {
