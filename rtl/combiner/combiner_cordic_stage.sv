@@ -1,0 +1,131 @@
+// CORDIC pipeline stage
+
+module combiner_cordic_stage #(
+    parameter int WIDTH = 22,
+    parameter int FIRST = 0,
+    parameter int COUNT = 2,
+    parameter bit LAST = 1'b0
+) (
+    input  logic                    clk,
+    input  logic                    test_mode,
+    input  logic                    load,
+    input  logic signed [WIDTH-1:0] x_in,
+    input  logic signed [WIDTH-1:0] y_in,
+    input  logic signed [WIDTH-1:0] z_in,
+    input  logic                    zero_in,
+    output logic signed [WIDTH-1:0] x_out,
+    output logic signed [WIDTH-1:0] y_out,
+    output logic signed [WIDTH-1:0] z_out,
+    output logic                    zero_out
+);
+
+    localparam int FRACTION = 96;
+
+    // Return atan(1/m) scaled by 2^96, from its Taylor series (m >= 2)
+    function automatic logic [127:0] arctangent_inverse(input logic [127:0] m);
+        logic [127:0] power;
+        logic [127:0] sum;
+        logic [127:0] term;
+        int           k;
+        power = (128'd1 << FRACTION) / m;
+        sum = '0;
+        k = 0;
+        while (power != 0) begin
+            term = power / 128'(2 * k + 1);
+            if (k % 2 == 0) begin
+                sum = sum + term;
+            end else begin
+                sum = sum - term;
+            end
+            power = power / (m * m);
+            k = k + 1;
+        end
+        return sum;
+    endfunction
+
+    // Return atan(2^-i) in units of 2^-WIDTH turn, rounded to nearest
+    function automatic logic [WIDTH-1:0] angle_constant(input int i);
+        logic [127:0] pi;
+        logic [127:0] angle;
+        pi = 16 * arctangent_inverse(128'd5) - 4 * arctangent_inverse(128'd239);
+        if (i == 0) begin
+            angle = pi / 4;
+        end else begin
+            angle = arctangent_inverse(128'd1 << i);
+        end
+        return WIDTH'(((angle << WIDTH) + pi) / (2 * pi));
+    endfunction
+
+    logic signed [WIDTH-1:0] x_step [COUNT+1];
+    logic signed [WIDTH-1:0] y_step [COUNT+1];
+    logic signed [WIDTH-1:0] z_step [COUNT+1];
+    logic                    gated_clk;
+
+    assign x_step[0] = x_in;
+    assign y_step[0] = y_in;
+    assign z_step[0] = z_in;
+
+    // Rotate toward the x axis, accumulating the angle
+    for (genvar k = 0; k < COUNT; k++) begin : g_iteration
+        localparam logic signed [WIDTH-1:0] ANGLE = angle_constant(FIRST + k);
+
+        logic signed [WIDTH-1:0] x_shifted;
+        logic signed [WIDTH-1:0] y_shifted;
+        logic                    x_round;
+        logic                    y_round;
+        logic                    y_negative;
+
+        combiner_round #(
+            .IN_WIDTH  (WIDTH),
+            .SHIFT     (FIRST + k),
+            .OUT_WIDTH (WIDTH)
+        ) u_round_x (
+            .value    (x_step[k]),
+            .quotient (x_shifted),
+            .round_up (x_round),
+            .rounded  ()
+        );
+
+        combiner_round #(
+            .IN_WIDTH  (WIDTH),
+            .SHIFT     (FIRST + k),
+            .OUT_WIDTH (WIDTH)
+        ) u_round_y (
+            .value    (y_step[k]),
+            .quotient (y_shifted),
+            .round_up (y_round),
+            .rounded  ()
+        );
+
+        // Add or subtract the rounded shift in one adder, its round bit as the carry in;
+        // a subtraction takes the complement with the inverted round bit, as -(a + r) = ~a + !r
+        assign y_negative = y_step[k][WIDTH-1];
+        assign x_step[k+1] = x_step[k] + (y_shifted ^ {WIDTH{y_negative}}) + WIDTH'(y_round ^ y_negative);
+        assign y_step[k+1] = y_step[k] + (x_shifted ^ {WIDTH{!y_negative}}) + WIDTH'(x_round ^ !y_negative);
+        assign z_step[k+1] = y_negative ? z_step[k] - ANGLE : z_step[k] + ANGLE;
+    end
+
+    clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load),
+        .test_mode (test_mode),
+        .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+        z_out <= z_step[COUNT];
+        zero_out <= zero_in;
+    end
+
+    // Only the angle leaves the last stage, so its x and y stay unregistered
+    if (LAST) begin : g_last
+        assign x_out = x_step[COUNT];
+        assign y_out = y_step[COUNT];
+    end else begin : g_vector
+        always_ff @(posedge gated_clk) begin
+            x_out <= x_step[COUNT];
+            y_out <= y_step[COUNT];
+        end
+    end
+
+endmodule
