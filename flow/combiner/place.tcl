@@ -108,8 +108,11 @@ global_placement -timing_driven -density 0.65
 # Stitch the top's segment of every chain by where its flops landed. The
 # chains enter the partitions at the scan ports, so the top's segment is
 # moved behind channel 3's scan outputs, and its end drives the scan output.
+# Each segment enters from the partitions on the right and runs leftward,
+# through its core_clk flops first and then, behind a lockup latch, its
+# cfg_clk flops, which lie near the AXI4-Lite pins and the scan outputs.
 set chain_count [llength [get_ports scan_in*]]
-stitch_scan_chains $chain_count scan_in scan_out
+stitch_scan_chains $chain_count scan_in scan_out {clk cfg_clk} leftward
 set last_partition [lindex [instances_of $partition] end]
 for {set index 0} {$index < $chain_count} {incr index} {
     set source [pin_net [$last_partition findITerm "scan_out\[$index\]"]]
@@ -120,6 +123,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
     }
 }
+
+# Connect the supplies of the lockup latches and their tie cells
+global_connect
+
+check_constraints
+check_macros
+check_supplies
 
 estimate_parasitics -placement
 report_stage place

@@ -94,43 +94,135 @@ proc drive_port {name net} {
     }
 }
 
+# Return the clock port that reaches a pin through buffers, inverters and
+# clock gates, or "" if none does
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Put a lockup latch behind a flop: transparent while the flop's clock is
+# low, so that the next domain takes the value half a period late
+proc add_lockup_latch {name flop clock_port} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    set location [$flop getLocation]
+    foreach inst [list $latch $tie] {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+    }
+    set high [odb::dbNet_create $block ${name}_reset_b]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect [[$block findBTerm $clock_port] getNet]
+    [$latch findITerm D] connect [pin_net [$flop findITerm Q]]
+    return $latch
+}
+
+# Order a strip of flops along its path: "loop" runs out along the lower
+# half and back along the upper half, so that both ends lie at the left;
+# "leftward" runs from the right end to the left end
+proc order_strip {strip path} {
+    if {$path eq "leftward"} {
+        set ordered [lsort -integer -decreasing -index 1 $strip]
+    } else {
+        set half [expr {[llength $strip] / 2}]
+        set ordered [concat [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+            [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+    }
+    return [lmap flop $ordered {lindex $flop 0}]
+}
+
 # Order the scan flops into chains by place and connect them port to port.
-# Each chain takes a horizontal strip of the band, runs out along the lower
-# half of the strip and back along the upper half, so both of its ends lie at
-# the left edge beside the scan pins.
-proc stitch_scan_chains {count in_port out_port} {
-    set flops {}
+# The flops of each clock domain are cut into one horizontal strip a chain,
+# and each chain takes its strip of every domain in the order given, so that
+# it changes domain once at most between two domains. A lockup latch stands
+# at each change.
+proc stitch_scan_chains {count in_port out_port domains path} {
+    foreach domain $domains {
+        set flops($domain) {}
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst findITerm SCD] eq "NULL"} {
             continue
         }
+        set domain [clock_port [$inst findITerm CLK]]
+        if {[lsearch -exact $domains $domain] < 0} {
+            error "[$inst getName] is clocked from '$domain', which is none of the scan domains $domains"
+        }
         set box [$inst getBBox]
-        lappend flops [list $inst [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+        lappend flops($domain) [list $inst [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
     }
-    set flops [lsort -integer -index 2 $flops]
-    set total [llength $flops]
+    foreach domain $domains {
+        set flops($domain) [lsort -integer -index 2 $flops($domain)]
+        puts "scan domain $domain: [llength $flops($domain)] flops"
+    }
 
     for {set k 0} {$k < $count} {incr k} {
-        set strip [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
-        set half [expr {[llength $strip] / 2}]
-        set out [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-        set back [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-        set chain [lmap flop [concat $out $back] {lindex $flop 0}]
+        set chain {}
+        set domain_of {}
+        foreach domain $domains {
+            set total [llength $flops($domain)]
+            set strip [lrange $flops($domain) [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+            foreach inst [order_strip $strip $path] {
+                lappend chain $inst
+                lappend domain_of $domain
+            }
+        }
 
         # Move the last flop that is no synchronizer's first stage to the end
+        # of its domain's run
         for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
             if {![is_first_sync_stage [lindex $chain $last]]} {
                 break
             }
         }
-        set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+        set end [expr {[llength $chain] - 1}]
+        if {[lindex $domain_of $last] eq [lindex $domain_of $end]} {
+            set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+        }
 
         set net [port_net "$in_port\[$k\]"]
-        foreach inst $chain {
+        set previous ""
+        set latches 0
+        foreach inst $chain domain $domain_of {
+            if {$previous ne "" && $domain ne $previous_domain} {
+                set latch [add_lockup_latch scan_lockup_$k $previous $previous_domain]
+                set net [pin_net [$latch findITerm Q]]
+                incr latches
+            }
             [$inst findITerm SCD] connect $net
             set net [pin_net [$inst findITerm Q]]
+            set previous $inst
+            set previous_domain $domain
         }
         drive_port "$out_port\[$k\]" $net
-        puts "scan chain $k: [llength $chain] flops"
+        puts "scan chain $k: [llength $chain] flops, $latches lockup latches"
     }
 }
