@@ -133,6 +133,7 @@ module combiner_tb;
 
     // Run state
     string          test_name;
+    bit             finished;
     combiner_model  model;
     bit             model_ready;
     int             iterations;
@@ -177,6 +178,8 @@ module combiner_tb;
 
     // Report an error; stop after too many
     task automatic fail(string message);
+        if (finished)
+            return;
         errors++;
         if (errors <= MAX_ERRORS)
             $display("ERROR [edge %0d] %s", edge_number, message);
@@ -186,16 +189,28 @@ module combiner_tb;
 
     // A test that asks for something the checks cannot judge is itself wrong
     task automatic scenario_error(string message);
+        if (finished)
+            return;
         $display("ERROR [edge %0d] test scenario: %s", edge_number, message);
         errors++;
         finish_run();
     endtask
 
-    task automatic progress(string message);
-        $display("[edge %0d] %s: %s", edge_number, test_name, message);
+    task automatic note(string message);
+        if (!finished)
+            $display("%s", message);
     endtask
 
+    task automatic progress(string message);
+        if (!finished)
+            $display("[edge %0d] %s: %s", edge_number, test_name, message);
+    endtask
+
+    // Print the verdict as the last line and stop every process
     task automatic finish_run();
+        if (finished)
+            return;
+        finished = 1;
         if (model_ready && model_errors != 0)
             $display("ERROR model reported %0d inconsistencies", model_errors);
         if (errors == 0 && (!model_ready || model_errors == 0)) begin
@@ -263,9 +278,17 @@ module combiner_tb;
         plans[channel].push_back(plan);
     endtask
 
+    // Return at the falling edge after rising edge target
     task automatic wait_edge(longint target);
         while (edge_number < target)
-            @(posedge clk);
+            @(negedge clk);
+    endtask
+
+    // Return at the falling edge after a cfg_clk edge, at or after edge target
+    task automatic wait_after_cfg_edge(longint target);
+        do
+            @(negedge clk);
+        while (!(is_cfg_edge(edge_number) && edge_number >= target));
     endtask
 
     function automatic bit core_in_reset(longint sample_edge);
@@ -324,26 +347,26 @@ module combiner_tb;
     endfunction
 
     // ------------------------------------------------------------------
-    // Core-side stimulus and phase word checks, in one process so that
-    // each edge is checked before the model moves on
+    // Core side: the bench drives at falling edges and samples at rising
+    // edges, so that no input changes at an edge the design samples
 
     always @(posedge clk) begin
-        longint              sample_edge;
-        logic [CHANNELS-1:0] start;
-        logic [31:0]         data[CHANNELS];
-
-        // Check the phase output of the cycle that ends here
-        if (edge_number > 2) begin
+        if (!finished && edge_number > 2) begin
             if ($isunknown(phase_valid))
                 fail("phase_valid is unknown");
             if (core_in_reset(edge_number) && phase_valid === 1'b1)
                 fail("phase_valid high during core reset");
             if (phase_valid === 1'b1)
                 check_word();
+            check_deadlines();
         end
-        check_deadlines();
+    end
 
-        // Drive the cycle that the next edge samples
+    always @(negedge clk) begin
+        longint              sample_edge;
+        logic [CHANNELS-1:0] start;
+        logic [31:0]         data[CHANNELS];
+
         sample_edge = edge_number + 1;
         rst_n <= !core_in_reset(sample_edge);
         cfg_rst_n <= !(sample_edge >= cfg_reset_from && sample_edge < cfg_reset_to);
@@ -500,8 +523,18 @@ module combiner_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // AXI4-Lite handshake rules, checked at every cfg_clk edge
+    // AXI4-Lite handshake rules, checked at every cfg_clk edge, and the
+    // handshakes that the master tasks wait for
 
+    int          write_handshakes;
+    int          response_handshakes;
+    int          read_handshakes;
+    int          data_handshakes;
+    longint      write_handshake_edge;
+    longint      response_edge;
+    longint      read_handshake_edge;
+    longint      data_edge;
+    logic [31:0] data_captured;
     logic        previous_bvalid;
     logic        previous_bready;
     logic        previous_rvalid;
@@ -512,7 +545,7 @@ module combiner_tb;
     always @(posedge cfg_clk) begin
         bit held;
         held = cfg_held(edge_number);
-        if (edge_number > 2) begin
+        if (!finished && edge_number > 2) begin
             if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
                 fail("AXI ready or valid output unknown");
             if (held) begin
@@ -539,6 +572,29 @@ module combiner_tb;
                     fail("rvalid fell before rready");
                 if (!previous_held && previous_rvalid && !previous_rready && axi_rdata !== previous_rdata)
                     fail("rdata changed while waiting for rready");
+                if (write_handshake_edge == edge_number - 2 && axi_bvalid !== 1'b1)
+                    fail("bvalid not high in the cycle after the write handshake");
+                if (read_handshake_edge == edge_number - 2 && axi_rvalid !== 1'b1)
+                    fail("rvalid not high in the cycle after the read handshake");
+
+                // Record the handshakes of this edge
+                if (axi_awvalid && axi_awready && axi_wvalid && axi_wready) begin
+                    write_handshakes++;
+                    write_handshake_edge = edge_number;
+                end
+                if (axi_bvalid && axi_bready) begin
+                    response_handshakes++;
+                    response_edge = edge_number;
+                end
+                if (axi_arvalid && axi_arready) begin
+                    read_handshakes++;
+                    read_handshake_edge = edge_number;
+                end
+                if (axi_rvalid && axi_rready) begin
+                    data_handshakes++;
+                    data_edge = edge_number;
+                    data_captured = axi_rdata;
+                end
             end
         end
         previous_bvalid = axi_bvalid;
@@ -594,65 +650,60 @@ module combiner_tb;
         endcase
     endfunction
 
+    // Wait at falling edges until a handshake count moves on
+    task automatic wait_count(ref int counter, input int from, output bit timed_out);
+        int edges;
+        edges = 0;
+        while (counter == from && edges < 2 * AXI_TIMEOUT) begin
+            @(negedge clk);
+            edges++;
+        end
+        timed_out = (counter == from);
+    endtask
+
     // Write; with at_edge set the handshake must fall on that cfg_clk edge
     task automatic axi_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
                              longint at_edge = 0, int response_wait = 0);
         longint handshake;
         int     count;
+        bit     timed_out;
 
         if (at_edge > 0) begin
-            if (!is_cfg_edge(at_edge) || at_edge < edge_number + 2)
+            if (!is_cfg_edge(at_edge) || at_edge < edge_number + 3)
                 scenario_error($sformatf("write planned at edge %0d", at_edge));
-            while (edge_number < at_edge - 2)
-                @(posedge cfg_clk);
+            wait_after_cfg_edge(at_edge - 2);
         end else begin
-            @(posedge cfg_clk);
+            wait_after_cfg_edge(0);
+            if (address[7:2] == 6'h03 && !flags_quiet(edge_number + 2))
+                scenario_error("STATUS cleared near a flag event");
         end
-        if (address[7:2] == 6'h03 && at_edge == 0 && !flags_quiet(edge_number + 2))
-            scenario_error("STATUS cleared near a flag event");
+        count = write_handshakes;
         axi_awvalid <= 1;
         axi_awaddr <= address;
         axi_wvalid <= 1;
         axi_wdata <= data;
         axi_wstrb <= strobe;
-
-        count = 0;
-        do begin
-            @(posedge cfg_clk);
-            count++;
-        end while (!(axi_awready === 1'b1 && axi_wready === 1'b1) && count < AXI_TIMEOUT);
-        if (count >= AXI_TIMEOUT) begin
+        wait_count(write_handshakes, count, timed_out);
+        axi_awvalid <= 0;
+        axi_wvalid <= 0;
+        if (timed_out) begin
             fail($sformatf("write to %h not accepted", address));
-            axi_awvalid <= 0;
-            axi_wvalid <= 0;
             return;
         end
-        handshake = edge_number;
+        handshake = write_handshake_edge;
         if (at_edge > 0 && handshake != at_edge)
             fail($sformatf("write to %h accepted at edge %0d, expected %0d", address, handshake, at_edge));
         register_written(address, data, strobe, handshake);
-        axi_awvalid <= 0;
-        axi_wvalid <= 0;
-        axi_awaddr <= 8'hxx;
-        axi_wdata <= 32'hxxxx_xxxx;
 
         // Hold bready low for a while to see the response wait
-        repeat (response_wait) begin
-            @(posedge cfg_clk);
-            if (axi_bvalid !== 1'b1)
-                fail("bvalid not held while bready is low");
-        end
+        repeat (response_wait)
+            wait_after_cfg_edge(0);
+        count = response_handshakes;
         axi_bready <= 1;
-        count = 0;
-        do begin
-            @(posedge cfg_clk);
-            count++;
-        end while (axi_bvalid !== 1'b1 && count < AXI_TIMEOUT);
-        if (count >= AXI_TIMEOUT)
-            fail($sformatf("no write response from %h", address));
-        else if (response_wait == 0 && edge_number != handshake + 2)
-            fail($sformatf("bvalid rose at edge %0d, %0d edges after the handshake", edge_number, edge_number - handshake));
+        wait_count(response_handshakes, count, timed_out);
         axi_bready <= 0;
+        if (timed_out)
+            fail($sformatf("no write response from %h", address));
     endtask
 
     // Read; the value is checked against the shadow unless check is 0
@@ -661,58 +712,43 @@ module combiner_tb;
         longint      handshake;
         logic [31:0] wanted;
         int          count;
+        bit          timed_out;
 
+        data = 32'hxxxx_xxxx;
         if (at_edge > 0) begin
-            if (!is_cfg_edge(at_edge) || at_edge < edge_number + 2)
+            if (!is_cfg_edge(at_edge) || at_edge < edge_number + 3)
                 scenario_error($sformatf("read planned at edge %0d", at_edge));
-            while (edge_number < at_edge - 2)
-                @(posedge cfg_clk);
+            wait_after_cfg_edge(at_edge - 2);
         end else begin
-            @(posedge cfg_clk);
+            wait_after_cfg_edge(0);
         end
+        count = read_handshakes;
         axi_arvalid <= 1;
         axi_araddr <= address;
-
-        count = 0;
-        do begin
-            @(posedge cfg_clk);
-            count++;
-        end while (axi_arready !== 1'b1 && count < AXI_TIMEOUT);
-        if (count >= AXI_TIMEOUT) begin
+        wait_count(read_handshakes, count, timed_out);
+        axi_arvalid <= 0;
+        if (timed_out) begin
             fail($sformatf("read of %h not accepted", address));
-            axi_arvalid <= 0;
-            data = 32'hxxxx_xxxx;
             return;
         end
-        handshake = edge_number;
+        handshake = read_handshake_edge;
         if (at_edge > 0 && handshake != at_edge)
             fail($sformatf("read of %h accepted at edge %0d, expected %0d", address, handshake, at_edge));
         if (check && address[7:2] == 6'h03 && at_edge == 0 && !flags_quiet(handshake))
             scenario_error("STATUS read near a flag event");
         wanted = expected_register(address, handshake);
-        axi_arvalid <= 0;
-        axi_araddr <= 8'hxx;
 
-        repeat (response_wait) begin
-            @(posedge cfg_clk);
-            if (axi_rvalid !== 1'b1)
-                fail("rvalid not held while rready is low");
-        end
+        repeat (response_wait)
+            wait_after_cfg_edge(0);
+        count = data_handshakes;
         axi_rready <= 1;
-        count = 0;
-        do begin
-            @(posedge cfg_clk);
-            count++;
-        end while (axi_rvalid !== 1'b1 && count < AXI_TIMEOUT);
+        wait_count(data_handshakes, count, timed_out);
         axi_rready <= 0;
-        if (count >= AXI_TIMEOUT) begin
+        if (timed_out) begin
             fail($sformatf("no read response from %h", address));
-            data = 32'hxxxx_xxxx;
             return;
         end
-        if (response_wait == 0 && edge_number != handshake + 2)
-            fail($sformatf("rvalid rose %0d edges after the handshake", edge_number - handshake));
-        data = axi_rdata;
+        data = data_captured;
         if (check && data !== wanted)
             fail($sformatf("read of %h gave %h, expected %h", address, data, wanted));
     endtask
@@ -756,7 +792,16 @@ module combiner_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         errors = 0;
+        finished = 0;
         model_ready = 0;
+        write_handshakes = 0;
+        response_handshakes = 0;
+        read_handshakes = 0;
+        data_handshakes = 0;
+        write_handshake_edge = -10;
+        response_edge = -10;
+        read_handshake_edge = -10;
+        data_edge = -10;
         words_seen = 0;
         last_valid_edge = -10;
         worst_latency = 0;
@@ -800,7 +845,7 @@ module combiner_tb;
         test_mode = 0;
         scan_in = 8'd0;
 
-        $display("%s: period %.3f ns", test_name, period_ns);
+        note($sformatf("%s: period %.3f ns", test_name, period_ns));
         wait_edge(14);
 
         // Take the iteration count from the block and build the model for it
@@ -834,7 +879,7 @@ module combiner_tb;
 
     task automatic wait_quiet();
         while (!flags_quiet(edge_number + 2))
-            @(posedge clk);
+            @(negedge clk);
     endtask
 
     // Wait for every expected word of the run, up to the missing-word limit
@@ -848,7 +893,7 @@ module combiner_tb;
                     empty = 0;
             if (empty)
                 break;
-            @(posedge clk);
+            @(negedge clk);
         end
     endtask
 
@@ -870,12 +915,12 @@ module combiner_tb;
         wait_edge(base + 2 * BINS);
         progress("running shots");
         drain(base + 4 * BINS - 1);
-        $display("worst latency with four aligned channels: %0d cycles", worst_latency);
+        note($sformatf("worst latency with four aligned channels: %0d cycles", worst_latency));
         if (worst_latency > CONTENDED_LIMIT)
             fail($sformatf("latency %0d cycles with contention, limit %0d", worst_latency, CONTENDED_LIMIT));
         if (window_words != BINS / 2)
             fail($sformatf("%0d phase words in one shot period, expected %0d", window_words, BINS / 2));
-        $display("FIGURE words_per_shot %0d", window_words);
+        note($sformatf("FIGURE words_per_shot %0d", window_words));
     endtask
 
     // One channel at a time; each running shot is ended by a start that disables it
@@ -903,7 +948,7 @@ module combiner_tb;
             running = running + 1024 + 64 + 1;
         end
         drain(running);
-        $display("FIGURE latency_cycles %0d", worst_latency);
+        note($sformatf("FIGURE latency_cycles %0d", worst_latency));
         if (worst_latency > LATENCY_LIMIT)
             fail($sformatf("uncontended latency %0d cycles, limit %0d", worst_latency, LATENCY_LIMIT));
     endtask
@@ -916,6 +961,8 @@ module combiner_tb;
         longint      running;
         longint      cfg_release;
         logic [31:0] data;
+        int          count;
+        bit          timed_out;
 
         base = 100;
         axi_write(ADDRESS_AVERAGE, 2);
@@ -955,13 +1002,14 @@ module combiner_tb;
         if (!is_cfg_edge(cfg_release))
             cfg_release++;
         cfg_reset_to = cfg_release;
-        @(posedge cfg_clk);
+        wait_after_cfg_edge(0);
+        count = read_handshakes;
         axi_arvalid <= 1;
         axi_araddr <= ADDRESS_ID;
-        do
-            @(posedge cfg_clk);
-        while (axi_arready !== 1'b1);
+        wait_count(read_handshakes, count, timed_out);
         axi_arvalid <= 0;
+        if (timed_out)
+            fail("read before the configuration reset not accepted");
         wait_edge(cfg_reset_from + 1);
         progress("configuration reset in mid-traffic, read response lost");
 
@@ -1072,7 +1120,7 @@ module combiner_tb;
         wait_edge(base + 2 * BINS);
         progress("running shots with unequal periods");
         drain(base + 5 + 4 * (BINS + 2) + BINS);
-        $display("worst latency: %0d cycles", worst_latency);
+        note($sformatf("worst latency: %0d cycles", worst_latency));
     endtask
 
     // Register map, requests that meet, and the sticky flags edge by edge
@@ -1122,7 +1170,7 @@ module combiner_tb;
             axi_write(ADDRESS_AVERAGE, 32'h0000_0007, 4'hF, 0, 5);
             begin
                 repeat (3)
-                    @(posedge cfg_clk);
+                    wait_after_cfg_edge(0);
                 axi_write(ADDRESS_ENABLE, 32'h0000_0003);
             end
         join
@@ -1131,7 +1179,7 @@ module combiner_tb;
             begin
                 logic [31:0] second;
                 repeat (3)
-                    @(posedge cfg_clk);
+                    wait_after_cfg_edge(0);
                 axi_read(ADDRESS_ENABLE, second);
             end
         join
@@ -1187,7 +1235,7 @@ module combiner_tb;
             return;
         end
         flag_delay = first_seen - 1;
-        $display("flag delay: set %0d edges after the start at the ADC port", flag_delay);
+        note($sformatf("flag delay: set %0d edges after the start at the ADC port", flag_delay));
 
         // A clearing write against events on the edges around its handshake
         progress("clearing write meeting events at edges H-1 to H+2");
