@@ -20,7 +20,11 @@ BENCH_TESTS := workload latency resets short_shots registers special arbitration
 BENCH_PERIOD := 10
 BENCH_BINARY := $(SIM_BUILD)/bench/obj/Vcombiner_tb
 
-.PHONY: model-test model-faults bench bench-build bench-one
+# Each deliberate design fault and the run that must catch it
+BENCH_FAULTS := bench_arbiter_repeat:latency bench_write_cancel:short_shots \
+	bench_flag_clear_twice:registers bench_angle_zero:special
+
+.PHONY: model-test model-faults bench bench-build bench-one bench-faults
 
 # Run every model test; each prints its own verdict last
 model-test:
@@ -48,13 +52,13 @@ model-faults:
 	done; \
 	test $$failed -eq 0
 
-# Build the testbench as the sign-off runs it
+# $(call bench_compile,FOLDER,RTL): build the testbench as the sign-off runs it
+bench_compile = mkdir -p $(1) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style $(3) \
+	-DFUNCTIONAL --top-module combiner_tb -Mdir $(1)/obj $(BENCH_KIT) $(2) $(BENCH_SOURCES) \
+	> $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+
 bench-build:
-	@mkdir -p $(SIM_BUILD)/bench
-	poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--top-module combiner_tb -Mdir $(SIM_BUILD)/bench/obj \
-		$(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES) > $(SIM_BUILD)/bench/build.log 2>&1 \
-		|| { tail -30 $(SIM_BUILD)/bench/build.log; exit 1; }
+	@$(call bench_compile,$(SIM_BUILD)/bench,$(BENCH_RTL))
 
 # Run every test from the project's root, the period last, and print each verdict
 bench: bench-build
@@ -62,7 +66,7 @@ bench: bench-build
 		start=$$(date +%s.%N); \
 		$(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/bench/$$test.log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		verdict=$$(tail -1 $(SIM_BUILD)/bench/$$test.log); \
+		verdict=$$(grep -v "^- " $(SIM_BUILD)/bench/$$test.log | tail -1); \
 		test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
 		printf '%-12s %-12s %6.1f s  %s\n' $$test "$$verdict" $$seconds \
 			"$$(grep -h '^FIGURE' $(SIM_BUILD)/bench/$$test.log | tr '\n' ' ')"; \
@@ -72,3 +76,19 @@ bench: bench-build
 
 bench-one: bench-build
 	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD) | tee $(SIM_BUILD)/bench/$(TEST).log | grep -v '^- '
+
+# Apply each deliberate fault to a copy of the RTL; its run must fail
+bench-faults:
+	@failed=0; for pair in $(BENCH_FAULTS); do \
+		fault=$${pair%%:*}; test=$${pair##*:}; copy=$(SIM_BUILD)/faults/$$fault; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+		patch -s -p1 -d $$copy < tests/faults/$$fault.patch || exit 1; \
+		$(call bench_compile,$$copy,$$copy/rtl/common/*.sv $$copy/rtl/channel/*.sv $$copy/rtl/combiner/*.sv,--no-assert); \
+		$$copy/obj/Vcombiner_tb +test=$$test +period_ns=$(BENCH_PERIOD) > $$copy/$$test.log 2>&1; \
+		if grep -v '^- ' $$copy/$$test.log | tail -1 | grep -qx 'BENCH PASS'; then \
+			echo "$$fault: $$test passed, so it misses the fault"; failed=$$((failed + 1)); \
+		else \
+			echo "$$fault: $$test caught it: $$(grep -m1 -E '^ERROR|Assertion' $$copy/$$test.log)"; \
+		fi; \
+	done; \
+	test $$failed -eq 0
