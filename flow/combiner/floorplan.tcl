@@ -107,14 +107,17 @@ foreach inst $srams index {0 1 2 3} {
 }
 
 # Keep rows in the band between the SRAM rows alone, at least 10 um clear
-# of the SRAM pins, and give each SRAM a halo out to the band and half way
-# across the gaps beside it. The channels stay plain for now.
+# of the SRAM pins, and give each SRAM a halo out to 1 um short of the band,
+# so that the band's outer rails keep their vias, and half way across the
+# gaps beside it. The channels stay plain for now.
 set band_low [expr {$top_row_y + $sram_rows * $row_height}]
 set band_high [expr {$band_low + $band_rows * $row_height}]
 set halo_side [expr {$sram_gap / 2}]
-set halo_band [expr {min($band_low - $top_row_y, $die_height - $band_high) - $sram_height}]
+set halo_band [expr {min($band_low - $top_row_y, $die_height - $band_high) - $sram_height - 1.0}]
 foreach inst $srams {
-    set_macro_halo -macro_name [$inst getName] -halo [list $halo_side $halo_band $halo_side $halo_band]
+    set side [ord::microns_to_dbu $halo_side]
+    set band [ord::microns_to_dbu $halo_band]
+    odb::dbBox_create $inst $side $band $side $band
 }
 set site [[lindex [$block getRows] 0] getSite]
 set band_sites [expr {int(floor(($logic_right - $gap_x) / $site_width))}]
