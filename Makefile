@@ -79,17 +79,31 @@ early-channel: $(CHANNEL)/detail.odb
 early-combiner: $(COMBINER)/synth.v
 	signoff run signoff/combiner.toml --out $(BUILD)/signoff/combiner-early --early $(COMBINER)/synth.v
 
-# Floorplan and scan targets, at the floorplan and after placement
-check-floorplan: $(CHANNEL)/floorplan.odb $(CHANNEL)/detail.odb
-	CHECK_DB=$(CHANNEL)/floorplan.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_floorplan.log)
-	CHECK_DB=$(CHANNEL)/detail.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_placed.log)
-	grep -h "^floorplan check" $(CHANNEL)/check_floorplan.log $(CHANNEL)/check_placed.log
+# Floorplan and scan targets of both levels, at the floorplan and after placement
+check-floorplan: $(CHANNEL)/floorplan.odb $(CHANNEL)/detail.odb $(COMBINER)/floorplan.odb $(COMBINER)/place.odb
+	CHECK_LEVEL=channel CHECK_DB=$(CHANNEL)/floorplan.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_floorplan.log)
+	CHECK_LEVEL=channel CHECK_DB=$(CHANNEL)/detail.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_placed.log)
+	CHECK_LEVEL=combiner CHECK_DB=$(COMBINER)/floorplan.odb $(call lay_out,scripts/check_floorplan.tcl,$(COMBINER)/check_floorplan.log)
+	CHECK_LEVEL=combiner CHECK_DB=$(COMBINER)/place.odb $(call lay_out,scripts/check_floorplan.tcl,$(COMBINER)/check_placed.log)
+	grep -h "^floorplan check" $(CHANNEL)/check_floorplan.log $(CHANNEL)/check_placed.log \
+		$(COMBINER)/check_floorplan.log $(COMBINER)/check_placed.log
 
-# The same check must fail on a bottom SRAM that was left unmirrored
-check-floorplan-fault: $(CHANNEL)/detail.odb
+# The same check must fail on a bottom SRAM of the partition left unmirrored,
+# on channel 3 moved against the die's right edge (R9) and on a chain that
+# changes clock domain without its lockup latch
+check-floorplan-fault: $(CHANNEL)/detail.odb $(COMBINER)/place.odb
 	$(call lay_out,tests/faults/unmirrored_sram.tcl,$(CHANNEL)/fault_unmirrored.log)
-	! CHECK_DB=$(CHANNEL)/fault_unmirrored.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_fault.log)
+	! CHECK_LEVEL=channel CHECK_DB=$(CHANNEL)/fault_unmirrored.odb \
+		$(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_fault.log)
 	grep "^FAIL orientation" $(CHANNEL)/check_fault.log
+	$(call lay_out,tests/faults/partition_at_die_edge.tcl,$(COMBINER)/fault_die_edge.log)
+	! CHECK_LEVEL=combiner CHECK_DB=$(COMBINER)/fault_die_edge.odb \
+		$(call lay_out,scripts/check_floorplan.tcl,$(COMBINER)/check_fault.log)
+	grep "^FAIL edges" $(COMBINER)/check_fault.log
+	$(call lay_out,tests/faults/missing_lockup_latch.tcl,$(COMBINER)/fault_lockup.log)
+	! CHECK_LEVEL=combiner CHECK_DB=$(COMBINER)/fault_lockup.odb \
+		$(call lay_out,scripts/check_floorplan.tcl,$(COMBINER)/check_fault_lockup.log)
+	grep "^FAIL chains" $(COMBINER)/check_fault_lockup.log
 
 # Each deliberate flow fault and the flow check that must stop on it. Every
 # fault is applied to a copy of the sources, which is built from synthesis

@@ -1,9 +1,10 @@
-# Floorplan and scan check of the channel partition
+# Floorplan and scan check
 
-source flow/channel/setup.tcl
+set level $::env(CHECK_LEVEL)
+source flow/$level/setup.tcl
 set database $::env(CHECK_DB)
 read_db $database
-puts "checking $database"
+puts "checking $level in $database"
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -25,18 +26,25 @@ proc um {dbu} {
     format %.2f [ord::dbu_to_microns $dbu]
 }
 
-# Gather SRAMs, cells and rows
+proc overlaps {box x1 y1 x2 y2} {
+    expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+
+# Gather SRAMs, partitions, cells and rows
 set srams {}
+set partitions {}
 set cells {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [[$inst getMaster] getName]
+    if {$master eq $sram} {
         lappend srams $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend partitions $inst
     } else {
         lappend cells $inst
     }
 }
 set die [$block getDieArea]
-set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set rows_low [$die yMax]
 set rows_high [$die yMin]
 set row_area 0.0
@@ -46,19 +54,39 @@ foreach row [$block getRows] {
     set rows_high [expr {max($rows_high, [$box yMax])}]
     set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
+set rows_middle [expr {($rows_low + $rows_high) / 2}]
+set placed 0
+foreach inst $cells {
+    if {[$inst isPlaced]} {
+        incr placed
+    }
+}
+set stage [expr {$placed == 0 ? "floorplan" : "placement"}]
+set expected_partitions [expr {$level eq "combiner" ? 4 : 0}]
 
-# SRAMs: four, R0 along the top edge and MX along the bottom edge
+# Macros: four SRAMs facing the band, MX below it and R0 above it, and
+# every partition in R0
 if {[llength $srams] != 4} {
-    fail sram_count "[llength $srams] SRAMs, 4 expected"
+    fail macros "[llength $srams] SRAMs, 4 expected"
+}
+if {[llength $partitions] != $expected_partitions} {
+    fail macros "[llength $partitions] partitions, $expected_partitions expected"
 }
 foreach inst $srams {
     set box [$inst getBBox]
     set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    set expected [expr {$centre < $die_middle ? "MX" : "R0"}]
+    set expected [expr {$centre < $rows_middle ? "MX" : "R0"}]
     if {[$inst getOrient] ne $expected} {
         fail orientation "[$inst getName] is [$inst getOrient], $expected expected so that its pins face the band"
     } else {
         pass orientation "[$inst getName] $expected"
+    }
+}
+foreach inst $partitions {
+    if {[$inst getOrient] ne "R0"} {
+        fail orientation "[$inst getName] is [$inst getOrient], R0 expected"
+    } else {
+        pass orientation "[$inst getName] R0"
     }
 }
 
@@ -74,22 +102,19 @@ foreach inst $srams {
     lappend keepouts [list [$inst getName] [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
         [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
 }
-proc overlaps {box keepout} {
-    lassign $keepout name x1 y1 x2 y2
-    expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
-}
 set intruders 0
 foreach keepout $keepouts {
+    lassign $keepout name x1 y1 x2 y2
     foreach row [$block getRows] {
-        if {[overlaps [$row getBBox] $keepout]} {
-            fail halo "row [$row getName] reaches into the halo of [lindex $keepout 0]"
+        if {[overlaps [$row getBBox] $x1 $y1 $x2 $y2]} {
+            fail halo "row [$row getName] reaches into the halo of $name"
         }
     }
     foreach inst $cells {
-        if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout]} {
+        if {[$inst isPlaced] && [overlaps [$inst getBBox] $x1 $y1 $x2 $y2]} {
             incr intruders
             if {$intruders <= 5} {
-                fail halo "[$inst getName] lies in the halo of [lindex $keepout 0]"
+                fail halo "[$inst getName] lies in the halo of $name"
             }
         }
     }
@@ -98,67 +123,244 @@ if {$intruders == 0 && [llength $keepouts] == [llength $srams]} {
     pass halo "no row or cell inside the [llength $keepouts] halos"
 }
 
-# Utilization: 53% of the rows at the floorplan, before any cell is placed
+# Utilization of the rows: the partition starts at 53%, the top level's
+# band at 55 to 60%, and neither exceeds 70% after placement
 set cell_area 0.0
-set placed 0
 foreach inst $cells {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-    if {[$inst isPlaced]} {
-        incr placed
-    }
 }
-set utilization [expr {$cell_area / $row_area}]
-if {$placed == 0} {
-    if {abs($utilization - 0.53) > 0.015} {
-        fail utilization [format "%.1f%% at the floorplan, 53%% +/- 1.5 expected" [expr {100 * $utilization}]]
+set utilization [expr {100 * $cell_area / $row_area}]
+if {$stage eq "floorplan"} {
+    lassign [expr {$level eq "channel" ? "51.5 54.5" : "55.0 60.0"}] lowest highest
+    if {$utilization < $lowest || $utilization > $highest} {
+        fail utilization [format "%.1f%% at the floorplan, %.1f to %.1f%% expected" $utilization $lowest $highest]
     } else {
-        pass utilization [format "%.1f%% at the floorplan" [expr {100 * $utilization}]]
+        pass utilization [format "%.1f%% at the floorplan" $utilization]
     }
-} elseif {$utilization > 0.70} {
-    fail utilization [format "%.1f%% after placement, 70%% at most" [expr {100 * $utilization}]]
+} elseif {$utilization > 70.0} {
+    fail utilization [format "%.1f%% after placement, 70%% at most" $utilization]
 } else {
-    pass utilization [format "%.1f%% after placement" [expr {100 * $utilization}]]
+    pass utilization [format "%.1f%% after placement" $utilization]
 }
 
-# Pins: ADC and clock at the right end of the band, all others at the left
-set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
+# Notch: the lower right corner of the top level, a third of the bounding
+# box, blocked for placement and on every routing layer, without rows,
+# cells or macros
+if {$level eq "combiner"} {
+    set notch ""
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+            set notch $box
+        }
+    }
+    if {$notch eq ""} {
+        fail notch "no placement blockage in the lower right corner of the die"
+        set notch_x [$die xMax]
+        set notch_y [$die yMin]
+    } else {
+        set notch_x [$notch xMin]
+        set notch_y [$notch yMax]
+        set share [expr {100.0 * [$notch dx] * [$notch dy] / ([$die dx] * double([$die dy]))}]
+        if {$share < 30.0 || $share > 40.0} {
+            fail notch [format "the notch is %.1f%% of the bounding box, about a third expected" $share]
+        } else {
+            pass notch [format "the notch is %.1f%% of the bounding box, from (%s, 0) to the lower right corner" \
+                $share [um $notch_x]]
+        }
+        set clearance [ord::microns_to_dbu 2.0]
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING"} {
+                continue
+            }
+            set covered 0
+            foreach obstruction [$block getObstructions] {
+                set box [$obstruction getBBox]
+                if {[$box getTechLayer] eq $layer && [$box xMin] <= $notch_x + $clearance && [$box yMin] <= [$die yMin] \
+                    && [$box xMax] >= [$die xMax] && [$box yMax] >= $notch_y - $clearance} {
+                    set covered 1
+                }
+            }
+            if {!$covered} {
+                fail notch "[$layer getName] has no blockage over the notch"
+            }
+        }
+        foreach row [$block getRows] {
+            if {[overlaps [$row getBBox] $notch_x [$die yMin] [$die xMax] $notch_y]} {
+                fail notch "row [$row getName] lies in the notch"
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst isPlaced] && [overlaps [$inst getBBox] $notch_x [$die yMin] [$die xMax] $notch_y]} {
+                fail notch "[$inst getName] lies in the notch"
+            }
+        }
+        pass notch "blockage on every routing layer checked, rows and instances kept out"
+    }
+}
+
+# Channels: each side of a partition faces a plain channel of at most 40 um,
+# or the die's top or bottom edge. Every edge with pins faces a channel of
+# at least 10 um or the notch, so that its wires have a way out (R9).
+proc facing_gap {inst side} {
+    global block die srams partitions notch_x notch_y
+    set box [$inst getBBox]
+    set obstacles {}
+    foreach other [concat $srams $partitions] {
+        if {$other ne $inst} {
+            set next [$other getBBox]
+            lappend obstacles [list macro [$next xMin] [$next yMin] [$next xMax] [$next yMax]]
+        }
+    }
+    foreach row [$block getRows] {
+        set next [$row getBBox]
+        lappend obstacles [list rows [$next xMin] [$next yMin] [$next xMax] [$next yMax]]
+    }
+    lappend obstacles [list notch $notch_x [$die yMin] [$die xMax] $notch_y]
+    switch $side {
+        left {set best [list die [expr {[$box xMin] - [$die xMin]}]]}
+        right {set best [list die [expr {[$die xMax] - [$box xMax]}]]}
+        bottom {set best [list die [expr {[$box yMin] - [$die yMin]}]]}
+        top {set best [list die [expr {[$die yMax] - [$box yMax]}]]}
+    }
+    foreach obstacle $obstacles {
+        lassign $obstacle kind x1 y1 x2 y2
+        if {$x2 <= $x1 || $y2 <= $y1} {
+            continue
+        }
+        set across [expr {$y1 < [$box yMax] && $y2 > [$box yMin]}]
+        set upright [expr {$x1 < [$box xMax] && $x2 > [$box xMin]}]
+        switch $side {
+            left {set gap [expr {$across ? [$box xMin] - $x2 : -1}]}
+            right {set gap [expr {$across ? $x1 - [$box xMax] : -1}]}
+            bottom {set gap [expr {$upright ? [$box yMin] - $y2 : -1}]}
+            top {set gap [expr {$upright ? $y1 - [$box yMax] : -1}]}
+        }
+        if {$gap >= 0 && $gap < [lindex $best 1]} {
+            set best [list $kind $gap]
+        }
+    }
+    return $best
+}
+if {$level eq "combiner"} {
+    set channel_limit [ord::microns_to_dbu 40.0]
+    set channel_least [ord::microns_to_dbu 10.0]
+    foreach inst $partitions {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set pin_sides {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            foreach side {left right bottom top} edge [list [expr {[$pin xMin] == [$box xMin]}] \
+                [expr {[$pin xMax] == [$box xMax]}] [expr {[$pin yMin] == [$box yMin]}] [expr {[$pin yMax] == [$box yMax]}]] {
+                if {$edge && [lsearch $pin_sides $side] < 0} {
+                    lappend pin_sides $side
+                }
+            }
+        }
+        foreach side {left right bottom top} {
+            lassign [facing_gap $inst $side] kind gap
+            set upright [expr {$side in {bottom top}}]
+            if {$kind ne "die" || !$upright} {
+                if {$gap > $channel_limit + 1} {
+                    fail channels "$name's $side edge faces a gap of [um $gap] um to the $kind, 40 um at most"
+                }
+            }
+            if {[lsearch $pin_sides $side] >= 0 && $kind ne "notch" && $gap < $channel_least} {
+                fail edges "$name has pins on its $side edge, which faces the $kind at [um $gap] um, no channel or notch"
+            } elseif {[lsearch $pin_sides $side] >= 0} {
+                pass edges "$name's pins on its $side edge face a channel of [um $gap] um to the $kind"
+            }
+        }
+    }
+    if {![info exists reported(channels)]} {
+        pass channels "every channel beside a partition is at most 40 um wide"
+    }
+}
+
+# Pins: each port on its edge, or noted while the flow has yet to place it
+proc port_side {name} {
+    global level
+    if {$level eq "channel"} {
+        return [expr {[regexp {^(adc_data|adc_start|clk)} $name] ? "right" : "left"}]
+    }
+    if {[regexp {^phase_} $name]} {
+        return top
+    } elseif {[regexp {^(adc0_|clk$)} $name]} {
+        return notch_vertical
+    } elseif {[regexp {^adc[1-3]_} $name]} {
+        return notch_horizontal
+    }
+    return left
+}
+proc on_side {box side} {
+    global level die rows_low rows_high notch_x notch_y
+    switch $side {
+        right {expr {[$box xMax] == [$die xMax] && [$box yMin] >= $rows_low && [$box yMax] <= $rows_high}}
+        left {
+            if {$level eq "channel"} {
+                expr {[$box xMin] == [$die xMin] && [$box yMin] >= $rows_low && [$box yMax] <= $rows_high}
+            } else {
+                expr {[$box xMin] == [$die xMin]}
+            }
+        }
+        top {expr {[$box yMax] == [$die yMax]}}
+        notch_vertical {expr {[$box xMax] == $notch_x && [$box yMax] <= $notch_y}}
+        notch_horizontal {expr {[$box yMin] == $notch_y && [$box xMin] >= $notch_x}}
+    }
+}
+set top_layer_name [expr {$level eq "channel" ? "TopMetal1" : "TopMetal2"}]
+set top_level [[$tech findLayer $top_layer_name] getRoutingLevel]
+set unplaced 0
+set checked 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
         foreach pin [$bterm getBPins] {
             foreach box [$pin getBoxes] {
-                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-                    fail layers "supply pin $name on [[$box getTechLayer] getName], TopMetal1 expected"
+                if {[[$box getTechLayer] getName] ne $top_layer_name} {
+                    fail layers "supply pin $name on [[$box getTechLayer] getName], $top_layer_name expected"
                 }
             }
         }
         continue
     }
-    set side [expr {[regexp {^(adc_data|adc_start|clk)} $name] ? "right" : "left"}]
+    set side [port_side $name]
     set pins [$bterm getBPins]
-    if {[llength $pins] == 0} {
-        fail pins "$name has no pin"
+    if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+        if {$stage eq "floorplan"} {
+            incr unplaced
+        } else {
+            fail pins "$name has no placed pin"
+        }
         continue
     }
+    incr checked
     foreach pin $pins {
         foreach box [$pin getBoxes] {
-            set edge [expr {$side eq "right" ? [$box xMax] == [$die xMax] : [$box xMin] == [$die xMin]}]
-            if {!$edge || [$box yMin] < $rows_low || [$box yMax] > $rows_high} {
-                fail pins "$name at ([um [$box xMin]], [um [$box yMin]]) is not on the $side end of the band"
+            if {![on_side $box $side]} {
+                fail pins "$name at ([um [$box xMin]], [um [$box yMin]]) is not on the $side edge"
             }
             if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
-                fail layers "$name on [[$box getTechLayer] getName], above TopMetal1"
+                fail layers "$name on [[$box getTechLayer] getName], above $top_layer_name"
             }
         }
     }
 }
-pass pins "[llength [$block getBTerms]] ports checked against their sides"
+pass pins "$checked ports checked against their edges"
+if {$unplaced > 0} {
+    puts "note pins: $unplaced ports are placed after the floorplan"
+}
 
-# Layers: routing ends at TopMetal1, and no wire lies above it
+# Layers: routing ends at the level's top layer, and every supply wire stays
+# inside the die and below that layer
 set highest [$block getMaxRoutingLayer]
 if {$highest > $top_level} {
-    fail layers "the routing layers reach level $highest, above TopMetal1"
+    fail layers "the routing layers reach level $highest, above $top_layer_name"
 }
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -166,17 +368,31 @@ foreach net [$block getNets] {
             set layer [$wire getTechLayer]
             if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
                 fail layers "[$net getName] has a wire on [$layer getName]"
-                break
+            }
+            if {[$wire xMin] < [$die xMin] || [$wire yMin] < [$die yMin] || [$wire xMax] > [$die xMax] \
+                || [$wire yMax] > [$die yMax]} {
+                fail outline "[$net getName] has a wire from ([um [$wire xMin]], [um [$wire yMin]]) to\
+                    ([um [$wire xMax]], [um [$wire yMax]]) outside the die"
             }
         }
     }
 }
-pass layers "routing levels [$block getMinRoutingLayer] to $highest, TopMetal1 is level $top_level"
+if {$highest < 0} {
+    puts "note layers: the routing layers are set after the floorplan"
+} else {
+    pass layers "routing levels [$block getMinRoutingLayer] to $highest, $top_layer_name is level $top_level"
+}
+if {![info exists reported(outline)]} {
+    pass outline "every supply wire lies inside the die"
+}
 
 # Scan: every flop is a scan flop, scan_en reaches each enable through
 # buffers and an even number of inverters
 proc is_repeater {inst} {
     regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]
+}
+proc is_lockup {inst} {
+    string match sg13g2_dllrq* [[$inst getMaster] getName]
 }
 proc fanout_through_buffers {net {inverted 0}} {
     set found {}
@@ -225,8 +441,9 @@ if {$enables != [llength $flops]} {
     pass scan "[llength $flops] scan flops, all enabled by scan_en"
 }
 
-# Chains: eight, each from scan_in[k] to scan_out[k], every scan flop on one
-set chained 0
+# Chains: eight, each from scan_in[k] to scan_out[k] through chain k of
+# every partition, every scan flop on one, with one change of clock domain
+# at most and a lockup latch clocked by the launching domain at each change
 set stitched 0
 foreach inst $flops {
     if {[[$inst findITerm SCD] getNet] ne "NULL"} {
@@ -236,11 +453,15 @@ foreach inst $flops {
 if {$stitched == 0} {
     puts "note chains: the scan flops are not stitched yet"
 } else {
+    set chained 0
     for {set k 0} {$k < 8} {incr k} {
         set bterm [$block findBTerm "scan_in\[$k\]"]
         set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
         set length 0
         set last ""
+        set domain ""
+        set changes 0
+        set visited {}
         while 1 {
             if {$net eq "NULL"} {
                 fail chains "chain $k breaks after $length flops"
@@ -251,7 +472,11 @@ if {$stitched == 0} {
             foreach load [fanout_through_buffers $net] {
                 lassign $load pin object inverted
                 if {$pin eq "SCD"} {
-                    lappend next $object
+                    lappend next [list flop $object]
+                } elseif {$pin eq "D" && [is_lockup [$object getInst]]} {
+                    lappend next [list latch $object]
+                } elseif {[string match scan_in* $pin] && [$object getInst] in $partitions} {
+                    lappend next [list partition $object]
                 } elseif {$pin eq "port" && [string match scan_out* [$object getName]]} {
                     lappend ends [$object getName]
                 }
@@ -265,18 +490,52 @@ if {$stitched == 0} {
                     fail chains "chain $k ends at [lindex $ends 0]"
                 } elseif {$last ne "" && [is_first_sync_stage $last]} {
                     fail chains "chain $k ends on the synchronizer stage [$last getName]"
+                } elseif {[llength $visited] != [llength $partitions]} {
+                    fail chains "chain $k passes [llength $visited] of [llength $partitions] partitions"
+                } elseif {$changes > 1} {
+                    fail chains "chain $k changes clock domain $changes times"
                 } else {
-                    pass chains "chain $k: $length flops from scan_in\[$k\] to scan_out\[$k\]"
+                    pass chains "chain $k: $length flops from scan_in\[$k\] to scan_out\[$k\],\
+                        [llength $visited] partitions, $changes domain changes"
                 }
                 break
             }
-            set last [[lindex $next 0] getInst]
-            incr length
+            lassign [lindex $next 0] kind iterm
+            set inst [$iterm getInst]
+            if {$kind eq "partition"} {
+                if {[[$iterm getMTerm] getName] ne "scan_in\[$k\]" || $inst in $visited} {
+                    fail chains "chain $k enters [$inst getName] at [[$iterm getMTerm] getName]"
+                    break
+                }
+                lappend visited $inst
+                set clock [clock_port [$inst findITerm clk]]
+                set net [[$inst findITerm "scan_out\[$k\]"] getNet]
+            } elseif {$kind eq "latch"} {
+                set latch_clock [clock_port [$inst findITerm GATE_N]]
+                if {$latch_clock ne $domain} {
+                    fail chains "chain $k has the lockup latch [$inst getName] on '$latch_clock' behind a '$domain' flop"
+                }
+                set latched 1
+                set net [[$inst findITerm Q] getNet]
+                continue
+            } else {
+                set clock [clock_port [$inst findITerm CLK]]
+                set last $inst
+                incr length
+                set net [[$inst findITerm Q] getNet]
+            }
+            if {$domain ne "" && $clock ne $domain} {
+                incr changes
+                if {![info exists latched]} {
+                    fail chains "chain $k changes from $domain to $clock without a lockup latch"
+                }
+            }
+            unset -nocomplain latched
+            set domain $clock
             if {$length > [llength $flops]} {
                 fail chains "chain $k loops"
                 break
             }
-            set net [[$last findITerm Q] getNet]
         }
         incr chained $length
     }

@@ -1,4 +1,4 @@
-# Fault: a bottom SRAM left unmirrored
+# deliberate test bug: a bottom SRAM left unmirrored
 
 source flow/channel/setup.tcl
 read_db $build/detail.odb
