@@ -771,6 +771,7 @@ module combiner_tb;
         cfg_clk = 0;
         edge_number = 0;
         watchdog_edge = 60000;
+        void'($value$plusargs("watchdog=%d", watchdog_edge));
         forever begin
             #(period_ns / 2.0);
             clk = 1;
