@@ -24,7 +24,7 @@ BENCH_BINARY := $(SIM_BUILD)/bench/obj/Vcombiner_tb
 BENCH_FAULTS := bench_arbiter_repeat:latency bench_write_cancel:short_shots \
 	bench_flag_clear_twice:registers bench_angle_zero:special
 
-.PHONY: model-test model-faults bench bench-build bench-one bench-faults
+.PHONY: model-test model-faults bench bench-build bench-one bench-faults bench-four-state
 
 # Run every model test; each prints its own verdict last
 model-test:
@@ -70,6 +70,19 @@ bench: bench-build
 		test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
 		printf '%-12s %-12s %6.1f s  %s\n' $$test "$$verdict" $$seconds \
 			"$$(grep -h '^FIGURE' $(SIM_BUILD)/bench/$$test.log | tr '\n' ' ')"; \
+	done; \
+	echo "$$(( $(words $(BENCH_TESTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run every test again in four states, so that an unknown output fails
+bench-four-state:
+	@mkdir -p $(SIM_BUILD)/four-state
+	@failed=0; for test in $(BENCH_TESTS); do \
+		poppy sim -DFUNCTIONAL $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES) --top combiner_tb \
+			+test=$$test +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/four-state/$$test.log 2>&1; \
+		verdict=$$(grep -v "^- " $(SIM_BUILD)/four-state/$$test.log | tail -1); \
+		test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
+		printf '%-12s %s\n' $$test "$$verdict"; \
 	done; \
 	echo "$$(( $(words $(BENCH_TESTS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
