@@ -56,9 +56,22 @@ module combiner_cordic_stage #(
         return WIDTH'(((angle << WIDTH) + pi) / (2 * pi));
     endfunction
 
+    // Return bit 0 of the sum of the first count constants
+    function automatic bit angle_parity(input int count);
+        logic [WIDTH-1:0] constant_value;
+        bit               parity;
+        parity = 1'b0;
+        for (int i = 0; i < count; i++) begin
+            constant_value = angle_constant(i);
+            parity = parity ^ constant_value[0];
+        end
+        return parity;
+    endfunction
+
     logic signed [WIDTH-1:0] x_step [COUNT+1];
     logic signed [WIDTH-1:0] y_step [COUNT+1];
     logic signed [WIDTH-1:0] z_step [COUNT+1];
+    logic [COUNT-1:0]        negative;
     logic                    gated_clk;
 
     assign x_step[0] = x_in;
@@ -100,6 +113,7 @@ module combiner_cordic_stage #(
         // Add or subtract the rounded shift in one adder, its round bit as the carry in;
         // a subtraction takes the complement with the inverted round bit, as -(a + r) = ~a + !r
         assign y_negative = y_step[k][WIDTH-1];
+        assign negative[k] = y_negative;
         assign x_step[k+1] = x_step[k] + (y_shifted ^ {WIDTH{y_negative}}) + WIDTH'(y_round ^ y_negative);
         assign y_step[k+1] = y_step[k] + (x_shifted ^ {WIDTH{!y_negative}}) + WIDTH'(x_round ^ !y_negative);
         assign z_step[k+1] = y_negative ? z_step[k] - ANGLE : z_step[k] + ANGLE;
@@ -113,8 +127,39 @@ module combiner_cordic_stage #(
     );
 
     always_ff @(posedge gated_clk) begin
-        z_out <= z_step[COUNT];
         zero_out <= zero_in;
+    end
+
+    if (FIRST == 0) begin : g_angle_code
+        logic [1:0]              quadrant_q;
+        logic [COUNT-1:0]        negative_q;
+        logic signed [WIDTH-1:0] code_step [COUNT+1];
+
+        // The first stage's angle follows from the quadrant and two directions, so store those
+        always_ff @(posedge gated_clk) begin
+            quadrant_q <= z_in[WIDTH-1:WIDTH-2];
+            negative_q <= negative;
+        end
+
+        assign code_step[0] = {quadrant_q, {(WIDTH - 2){1'b0}}};
+        for (genvar k = 0; k < COUNT; k++) begin : g_code_step
+            localparam logic signed [WIDTH-1:0] ANGLE = angle_constant(FIRST + k);
+
+            assign code_step[k+1] = negative_q[k] ? code_step[k] - ANGLE : code_step[k] + ANGLE;
+        end
+
+        assign z_out = code_step[COUNT];
+    end else begin : g_angle
+        // Bit 0 is the parity of the constants added so far, whatever the directions, so it is not stored
+        localparam bit PARITY = angle_parity(FIRST + COUNT);
+
+        logic [WIDTH-1:1] angle_q;
+
+        always_ff @(posedge gated_clk) begin
+            angle_q <= z_step[COUNT][WIDTH-1:1];
+        end
+
+        assign z_out = {angle_q, PARITY};
     end
 
     // Only the angle leaves the last stage, so its x and y stay unregistered
