@@ -40,7 +40,7 @@ module combiner #(
     output logic [7:0]  scan_out
 );
 
-    // CORDIC datapath width n + ceil(log2(n)) + 2, two iterations a stage
+    // Size the CORDIC
     localparam int WIDTH = CORDIC_ITERATIONS + $clog2(CORDIC_ITERATIONS) + 2;
     localparam int STAGES = (CORDIC_ITERATIONS + 1) / 2;
     localparam int UNWRAP_OFFSET = STAGES + 7;
@@ -87,7 +87,7 @@ module combiner #(
     logic [63:0]             prior_write_data;
     logic [3:0][63:0]        prior_read_data;
 
-    // Reset synchronizers
+    // Synchronize both resets
     reset_sync u_core_reset (
         .clk         (clk),
         .reset_in_n  (rst_n),
@@ -102,7 +102,7 @@ module combiner #(
         .reset_out_n (config_reset_n)
     );
 
-    // Channel partitions, scan chains threaded 0 to 3; the layout flow adds the top's segment and the output
+    // Thread the scan chains through channels 0 to 3. The layout flow adds the top's segment and drives scan_out.
     channel u_channel0 (
         .clk               (clk),
         .rst_n             (core_reset_n),
@@ -189,7 +189,7 @@ module combiner #(
 
     assign scan_out = 8'h00;
 
-    // Link arbitration
+    // Arbitrate the links
     combiner_arbiter u_arbiter (
         .clk           (clk),
         .reset_n       (core_reset_n),
@@ -208,7 +208,7 @@ module combiner #(
         .grant_im      (grant_im)
     );
 
-    // Prior-vector SRAMs, read with the pop of their link
+    // Read each prior SRAM with the pop of its link
     sram_1024x64 u_prior0 (
         .clk          (clk),
         .read_enable  (link_ready[0]),
@@ -245,7 +245,7 @@ module combiner #(
         .read_data    (prior_read_data[3])
     );
 
-    // Words in flight, SRAM schedule and forwarding
+    // Track words in flight
     combiner_prior #(
         .STAGES (STAGES)
     ) u_prior (
@@ -273,7 +273,7 @@ module combiner #(
         .write_data     (prior_write_data)
     );
 
-    // Normalizer, beside the SRAM read
+    // Normalize beside the SRAM read
     combiner_normalizer u_normalizer (
         .clk         (clk),
         .test_mode   (test_mode),
@@ -286,7 +286,7 @@ module combiner #(
         .normal_im   (normal_im)
     );
 
-    // Conjugate multiply and cut to the CORDIC width
+    // Multiply by the prior conjugate
     combiner_multiplier #(
         .WIDTH (WIDTH)
     ) u_multiplier (
@@ -302,7 +302,7 @@ module combiner #(
         .zero_angle (zero_angle)
     );
 
-    // Pre-rotation and CORDIC
+    // Take the angle
     combiner_cordic #(
         .ITERATIONS (CORDIC_ITERATIONS),
         .WIDTH      (WIDTH),
@@ -318,7 +318,7 @@ module combiner #(
         .angle_zero (angle_zero)
     );
 
-    // Unwrap and phase output
+    // Unwrap and send
     combiner_unwrap #(
         .WIDTH (WIDTH)
     ) u_unwrap (
@@ -337,7 +337,7 @@ module combiner #(
         .phase_data  (phase_data)
     );
 
-    // Configuration registers and AXI4-Lite slave
+    // Configuration registers
     combiner_registers #(
         .ITERATIONS (CORDIC_ITERATIONS)
     ) u_registers (
@@ -367,7 +367,7 @@ module combiner #(
         .status_clear   (status_clear)
     );
 
-    // Sticky status flags in the core domain
+    // Sticky flags
     combiner_flags u_flags (
         .clk            (clk),
         .reset_n        (core_reset_n),
@@ -378,7 +378,7 @@ module combiner #(
         .status         (status)
     );
 
-    // Invariants
+    // Check the invariants
     phase_word_spacing: assert property (@(posedge clk) disable iff (!core_reset_n)
         phase_valid |=> !phase_valid);
 

@@ -26,7 +26,7 @@ module combiner_arbiter (
     logic       found;
     logic [1:0] chosen;
 
-    // Register the head-valid flags next to the arbiter
+    // Register the head-valid flags
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             valid_q <= 4'b0000;
@@ -35,7 +35,7 @@ module combiner_arbiter (
         end
     end
 
-    // Alternate grant slots with the other cycles
+    // Alternate grant slots
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             even_slot <= 1'b0;
@@ -51,7 +51,7 @@ module combiner_arbiter (
         end
     end
 
-    // Serve the blocked link first, else round robin after the last grant
+    // Serve the blocked link first, else round robin
     always_comb begin
         found = 1'b0;
         chosen = last_channel;
@@ -70,7 +70,7 @@ module combiner_arbiter (
     assign grant_valid = even_slot && found;
     assign grant_channel = chosen;
 
-    // Update the round-robin state once a slot
+    // Update the state once a slot
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             last_channel <= 2'd3;
@@ -85,7 +85,7 @@ module combiner_arbiter (
         end
     end
 
-    // Pop the granted link for one cycle
+    // Pop the granted link
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             link_ready <= 4'b0000;
@@ -96,7 +96,7 @@ module combiner_arbiter (
         end
     end
 
-    // Take the granted head entry straight from the link
+    // Take the head entry straight from the link
     assign grant_first = link_first[chosen];
     assign grant_gauge = link_gauge[chosen];
     assign grant_re = link_re[chosen];

@@ -25,7 +25,7 @@ module combiner_cordic #(
     logic [1:0]              quadrant_q;
     logic                    rotation_clk;
 
-    // Turn the left half plane by a quarter turn so that x starts non-negative
+    // Pre-rotate by a quarter turn into the right half plane
     always_comb begin
         if (!x[WIDTH-1]) begin
             x_rotated = x;
@@ -56,10 +56,10 @@ module combiner_cordic #(
         zero_stage[0] <= zero_angle;
     end
 
-    // The start angle is 0 or a quarter turn either way, so only its top two bits are stored
+    // Store only the quadrant of the start angle
     assign z_stage[0] = {quadrant_q, {(WIDTH - 2){1'b0}}};
 
-    // Two iterations a stage; an odd count leaves one in the last stage
+    // Run two iterations a stage, and one in the last for an odd count
     for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
         localparam int FIRST = 2 * (stage - 1);
         localparam int COUNT = (ITERATIONS - FIRST >= 2) ? 2 : 1;

@@ -78,7 +78,7 @@ module combiner_cordic_stage #(
     assign y_step[0] = y_in;
     assign z_step[0] = z_in;
 
-    // Rotate toward the x axis, accumulating the angle
+    // Rotate toward the x axis
     for (genvar k = 0; k < COUNT; k++) begin : g_iteration
         localparam logic signed [WIDTH-1:0] ANGLE = angle_constant(FIRST + k);
 
@@ -110,8 +110,8 @@ module combiner_cordic_stage #(
             .rounded  ()
         );
 
-        // Add or subtract the rounded shift in one adder, its round bit as the carry in;
-        // a subtraction takes the complement with the inverted round bit, as -(a + r) = ~a + !r
+        // Take each round bit as the adder's carry in. A subtraction adds the complement
+        // with the round bit inverted, because -(a + r) = ~a + !r.
         assign y_negative = y_step[k][WIDTH-1];
         assign negative[k] = y_negative;
         assign x_step[k+1] = x_step[k] + (y_shifted ^ {WIDTH{y_negative}}) + WIDTH'(y_round ^ y_negative);
@@ -135,7 +135,7 @@ module combiner_cordic_stage #(
         logic [COUNT-1:0]        negative_q;
         logic signed [WIDTH-1:0] code_step [COUNT+1];
 
-        // The first stage's angle follows from the quadrant and two directions, so store those
+        // Store the first stage's angle as its quadrant and two directions, because nothing else moves it
         always_ff @(posedge gated_clk) begin
             quadrant_q <= z_in[WIDTH-1:WIDTH-2];
             negative_q <= negative;
@@ -150,7 +150,7 @@ module combiner_cordic_stage #(
 
         assign z_out = code_step[COUNT];
     end else begin : g_angle
-        // Bit 0 is the parity of the constants added so far, whatever the directions, so it is not stored
+        // Leave bit 0 unstored. It is the parity of the constants added so far, whatever the directions.
         localparam bit PARITY = angle_parity(FIRST + COUNT);
 
         logic [WIDTH-1:1] angle_q;
@@ -162,7 +162,7 @@ module combiner_cordic_stage #(
         assign z_out = {angle_q, PARITY};
     end
 
-    // Only the angle leaves the last stage, so its x and y stay unregistered
+    // Register x and y except in the last stage, whose only result is the angle
     if (LAST) begin : g_last
         assign x_out = x_step[COUNT];
         assign y_out = y_step[COUNT];

@@ -25,7 +25,7 @@ module combiner_flags (
         end
     end
 
-    // A set on the clearing edge wins; the flags stay clear while the registers are in reset
+    // Let a set win over a clear, and hold the flags clear while the registers are in reset
     assign set_now = {overflow, short_shot};
 
     always_ff @(posedge clk or negedge reset_n) begin

@@ -58,7 +58,7 @@ module combiner_multiplier #(
         .gated_clk (cut_clk)
     );
 
-    // Split each prior component at bit 7, so that the multiplier tree spreads over two cycles
+    // Split each prior component at bit 7 to spread the multiplier tree over two cycles
     assign prior_re_high = prior_re[13:7];
     assign prior_im_high = prior_im[13:7];
     assign prior_re_low = {1'b0, prior_re[6:0]};
@@ -75,7 +75,7 @@ module combiner_multiplier #(
         low_ri <= normal_re * prior_im_low;
     end
 
-    // Multiply by the conjugate of the prior vector at full precision
+    // Add the partial products at full precision
     always_ff @(posedge sum_clk) begin
         sum_re <= (29'(high_rr) <<< 7) + 29'(low_rr) + (29'(high_ii) <<< 7) + 29'(low_ii);
         sum_im <= (29'(high_ir) <<< 7) + 29'(low_ir) - (29'(high_ri) <<< 7) - 29'(low_ri);

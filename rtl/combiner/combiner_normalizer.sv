@@ -44,16 +44,16 @@ module combiner_normalizer (
         .gated_clk (result_clk)
     );
 
-    // Hold the granted vector for both normalizer cycles
+    // Hold the granted vector
     always_ff @(posedge vector_clk) begin
         held_re <= vector_re;
         held_im <= vector_im;
     end
 
-    // Mark the bits that differ from the sign in either component
+    // Mark bits that differ from the sign
     assign magnitude = (held_re ^ {36{held_re[35]}}) | (held_im ^ {36{held_im[35]}});
 
-    // Find the smallest shift that fits both components into 14 bits
+    // Find the smallest shift to 14 bits
     always_comb begin
         shift = 5'd0;
         for (int position = 13; position <= 34; position++) begin
@@ -67,7 +67,7 @@ module combiner_normalizer (
         shift_q <= shift;
     end
 
-    // Shift both components by the common amount
+    // Apply the common shift
     assign shifted_re = held_re >>> shift_q;
     assign shifted_im = held_im >>> shift_q;
 

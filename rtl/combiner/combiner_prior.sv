@@ -27,12 +27,12 @@ module combiner_prior #(
     output logic [63:0]              write_data
 );
 
-    // Cycle of each step, counted from the read at the SRAM pins
+    // Offsets in cycles from the read at the SRAM pins
     localparam int UNWRAP_OFFSET = STAGES + 7;
     localparam int MATCH_OFFSET = UNWRAP_OFFSET - 1;
     localparam int WRITE_DISTANCE = (UNWRAP_OFFSET % 2 == 0) ? UNWRAP_OFFSET + 1 : UNWRAP_OFFSET + 2;
 
-    // A word enters an entry every second cycle, so entry k holds it at offsets 2k and 2k + 1
+    // Words are granted in even slots only, so entry k holds a word at offsets 2k and 2k + 1
     localparam int DEPTH = (WRITE_DISTANCE - 1) / 2;
     localparam int UNWRAP_ENTRY = UNWRAP_OFFSET / 2;
     localparam int MATCH_ENTRY = MATCH_OFFSET / 2;
@@ -54,18 +54,18 @@ module combiner_prior #(
     logic [UNWRAP_ENTRY:2][35:0]                read_phase_source;
     logic [LAST_ENTRY:NEW_PHASE_ENTRY][35:0]    entry_new_phase;
     logic [LAST_ENTRY:NEW_PHASE_ENTRY][35:0]    new_phase_source;
-    logic [3:0][63:0]   sram_word;
-    logic [63:0]        current_word;
-    logic [DEPTH:1]     stored_match;
-    logic [DEPTH:1]     stored_select;
-    logic [27:0]        prior_selected;
-    logic [27:0]        stored_next;
-    logic [DEPTH:1]     phase_match;
-    logic [DEPTH:1]     phase_select;
-    logic               write_due;
-    logic               prior_clk;
-    logic               address_clk;
-    logic               data_clk;
+    logic [3:0][63:0]                           sram_word;
+    logic [63:0]                                current_word;
+    logic [DEPTH:1]                             stored_match;
+    logic [DEPTH:1]                             stored_select;
+    logic [27:0]                                prior_selected;
+    logic [27:0]                                stored_next;
+    logic [DEPTH:1]                             phase_match;
+    logic [DEPTH:1]                             phase_select;
+    logic                                       write_due;
+    logic                                       prior_clk;
+    logic                                       address_clk;
+    logic                                       data_clk;
 
     // Track the words in flight
     always_ff @(posedge clk or negedge reset_n) begin
@@ -84,7 +84,7 @@ module combiner_prior #(
         end
     end
 
-    // Move each word to the next entry at the end of its slot
+    // Advance each word one entry a slot
     assign entry_load = {entry_valid[TAG_LAST-1:0] & {TAG_LAST{even_slot}}, grant_valid};
     assign channel_source = {entry_channel[TAG_LAST-1:0], grant_channel};
     assign gauge_source = {entry_gauge[TAG_LAST-1:0], grant_gauge};
@@ -96,7 +96,7 @@ module combiner_prior #(
     for (genvar k = 0; k <= LAST_ENTRY; k++) begin : g_entry
         logic entry_clk;
 
-        // The last entry, when it holds only a phase, follows the valid flag of the one before
+        // Gate each entry by the word moving into it
         if (k <= TAG_LAST) begin : g_gate
             clock_gate u_gate (
                 .clk       (clk),
@@ -113,7 +113,7 @@ module combiner_prior #(
             );
         end
 
-        // Channel and gauge, for the SRAM access and the same-gauge compare
+        // Hold channel and gauge
         if (k <= TAG_LAST) begin : g_tag
             logic [1:0] channel_q;
             logic [9:0] gauge_q;
@@ -137,7 +137,7 @@ module combiner_prior #(
             assign entry_first[k] = first_q;
         end
 
-        // Vector to store, from its resolution to the last read that can miss its write
+        // Hold the vector to store
         if (k >= 2 && k <= DEPTH + 1) begin : g_stored
             logic [27:0] stored_q;
 
@@ -148,7 +148,7 @@ module combiner_prior #(
             assign entry_stored[k] = stored_q;
         end
 
-        // Running phase as read, up to the unwrap
+        // Hold the phase as read
         if (k >= 2 && k <= UNWRAP_ENTRY) begin : g_read_phase
             logic [35:0] read_phase_q;
 
@@ -159,7 +159,7 @@ module combiner_prior #(
             assign entry_read_phase[k] = read_phase_q;
         end
 
-        // New running phase, kept until every read that can miss its write has passed
+        // Hold the new phase until no read can miss it
         if (k >= NEW_PHASE_ENTRY) begin : g_new_phase
             logic [35:0] new_phase_q;
 
@@ -190,10 +190,10 @@ module combiner_prior #(
         assign sram_word[bank] = word_q;
     end
 
-    // Reads of one SRAM are at least four cycles apart, so its output register still holds the word at offset 3
+    // Select the current word, whose output register holds until offset 3 because reads of one SRAM are four cycles apart
     assign current_word = sram_word[entry_channel[1]];
 
-    // Find the newest word in flight of the same channel and gauge whose write comes after this read
+    // Find the newest same-gauge word whose write follows this read
     always_comb begin
         stored_match = '0;
         for (int k = DEPTH; k >= 1; k--) begin
@@ -208,7 +208,7 @@ module combiner_prior #(
         stored_select <= stored_match;
     end
 
-    // Forward that word's stored vector in place of the SRAM's
+    // Forward its stored vector
     always_comb begin
         prior_selected = current_word[63:36];
         for (int k = 1; k <= DEPTH; k++) begin
@@ -229,10 +229,10 @@ module combiner_prior #(
         {prior_re, prior_im} <= prior_selected;
     end
 
-    // Keep the prior vector when the new one is zero, except in a first shot
+    // Keep the prior vector for a zero vector, except in a first shot
     assign stored_next = (entry_first[1] || {normal_re, normal_im} != '0) ? {normal_re, normal_im} : {prior_re, prior_im};
 
-    // Find the newest word in flight of the same channel and gauge for the running phase
+    // Find the newest same-gauge word for the phase
     always_comb begin
         phase_match = '0;
         for (int k = DEPTH; k >= 1; k--) begin
@@ -247,7 +247,7 @@ module combiner_prior #(
         phase_select <= phase_match;
     end
 
-    // The previous word's new phase is still in the write register; older ones are in the entries
+    // Forward its new phase, which for the previous word is still in the write register
     always_comb begin
         unwrap_phase = entry_read_phase[UNWRAP_ENTRY];
         if (phase_select[1]) begin
@@ -264,7 +264,7 @@ module combiner_prior #(
     assign unwrap_channel = entry_channel[UNWRAP_ENTRY];
     assign unwrap_gauge = entry_gauge[UNWRAP_ENTRY];
 
-    // Write back at an odd distance after the read, so reads and writes take alternate cycles
+    // Write back at an odd distance from the read
     assign write_due = entry_valid[DEPTH] && !even_slot;
 
     always_ff @(posedge clk or negedge reset_n) begin

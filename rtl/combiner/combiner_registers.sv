@@ -41,7 +41,7 @@ module combiner_registers #(
     logic [31:0] read_value;
     logic        read_clk;
 
-    // Take address and data together, one write at a time
+    // Take address and data together
     assign awready = awvalid && wvalid && !bvalid && reset_n;
     assign wready = awready;
     assign write_fire = awready;
@@ -59,7 +59,7 @@ module combiner_registers #(
 
     assign bresp = 2'b00;
 
-    // Configuration registers
+    // Write the configuration registers
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             channel_enable <= 4'h0;
@@ -74,7 +74,7 @@ module combiner_registers #(
         end
     end
 
-    // Present the written ones of a STATUS write for one cycle of this clock
+    // Present a STATUS write for one cycle
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             status_clear <= 8'h00;
@@ -85,7 +85,7 @@ module combiner_registers #(
         end
     end
 
-    // Read one register at a time
+    // Accept one read at a time
     assign arready = !rvalid && reset_n;
     assign read_fire = arvalid && arready;
 

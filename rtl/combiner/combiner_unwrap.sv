@@ -41,7 +41,7 @@ module combiner_unwrap #(
     // Accumulate the running phase; a first-shot vector starts it at zero
     assign phase_next = first ? 36'd0 : phase + 36'(delta);
 
-    // Send every vector except those of a first shot
+    // Send every word but a first-shot one
     assign emit = valid && !first;
 
     always_ff @(posedge clk or negedge reset_n) begin
