@@ -72,12 +72,12 @@ image-channel: doc/images/channel_placed.png
 doc/images/channel_placed.png: $(CHANNEL)/detail.odb flow/channel/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/channel/image.tcl > $(CHANNEL)/image.log 2>&1
 
-# Constraints and taps on the placed partition and the synthesized top level
+# Constraints and taps on the placed partition and the placed top level
 early: early-channel early-combiner
 early-channel: $(CHANNEL)/detail.odb
 	signoff run signoff/channel.toml --out $(BUILD)/signoff/channel-early --early $(CHANNEL)/detail.def
-early-combiner: $(COMBINER)/synth.v
-	signoff run signoff/combiner.toml --out $(BUILD)/signoff/combiner-early --early $(COMBINER)/synth.v
+early-combiner: $(COMBINER)/place.odb abstract-channel
+	signoff run signoff/combiner.toml --out $(BUILD)/signoff/combiner-early --early $(COMBINER)/place.def
 
 # Floorplan and scan targets of both levels, at the floorplan and after placement
 check-floorplan: $(CHANNEL)/floorplan.odb $(CHANNEL)/detail.odb $(COMBINER)/floorplan.odb $(COMBINER)/place.odb

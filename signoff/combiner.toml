@@ -18,6 +18,13 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "channel"
+lef = "build/channel/channel.lef"
+lib = { slow = "build/channel/channel_slow.lib", typical = "build/channel/channel_typ.lib", fast = "build/channel/channel_fast.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain passes from the core_clk flops to the cfg_clk flops"
 
 [[inserted]]
 hold = { scan_en = 0 }
