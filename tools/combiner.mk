@@ -8,14 +8,18 @@ PARTITION_VIEWS := $(CHANNEL)/channel.lef $(CHANNEL)/channel_slow.lib
 
 .PHONY: abstract-channel floorplan-combiner pdn-combiner place-combiner image-combiner
 
-# Partition abstract and slow-corner timing view, from the placed partition
-abstract-channel: $(CHANNEL)/channel.lef
+# Partition abstract and its timing views, one session a corner, from the
+# placed partition
+abstract-channel: $(CHANNEL)/channel.lef $(CHANNEL)/channel_slow.lib $(CHANNEL)/channel_typ.lib \
+	$(CHANNEL)/channel_fast.lib
 
-$(CHANNEL)/abstract.sum: $(CHANNEL)/detail.odb flow/channel/abstract.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
+$(CHANNEL)/abstract.sum: $(CHANNEL)/detail.odb flow/channel/abstract.tcl flow/channel/timing_view.tcl \
+	$(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
 	$(sum_inputs)
 $(CHANNEL)/channel.lef: $(CHANNEL)/abstract.sum
 	$(call lay_out,flow/channel/abstract.tcl,$(CHANNEL)/abstract.log)
-$(CHANNEL)/channel_slow.lib: $(CHANNEL)/channel.lef
+$(CHANNEL)/channel_%.lib: $(CHANNEL)/abstract.sum
+	VIEW_CORNER=$* $(call lay_out,flow/channel/timing_view.tcl,$(CHANNEL)/view_$*.log)
 
 # Top-level layout, one database and DEF a stage
 floorplan-combiner: $(COMBINER)/floorplan.odb
