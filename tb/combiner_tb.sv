@@ -1039,46 +1039,51 @@ module combiner_tb;
         plan_shot(channel, start + 2000 + 2 * BINS, PATTERN_DAS, 14);
     endtask
 
-    // Shots cut after 5 and 1001 bins, shots of 8 to 24 bins, then whole shots
+    // Shots cut within the write distance after whole shots, cuts after 5 and
+    // 1001 bins, shots of 8 to 24 bins, then whole shots
     task automatic run_short_shots();
         longint base;
         longint offsets[CHANNELS];
         longint start;
+        longint running;
+        int     cuts[$];
         base = 100;
         offsets = '{0, 0, 3, 5};
         axi_write(ADDRESS_AVERAGE, 0);
         axi_write(ADDRESS_ENABLE, 32'hF);
         for (int channel = 0; channel < CHANNELS; channel++) begin
+            int seed;
             start = base + offsets[channel];
-            plan_shot(channel, start, PATTERN_RANDOM, 1);
-            start += BINS;
-            plan_shot(channel, start, PATTERN_RANDOM, 2);
-            start += BINS;
-            plan_shot(channel, start, PATTERN_RANDOM, 3);
-            start += 5;
-            plan_shot(channel, start, PATTERN_RANDOM, 4);
-            start += 1001;
+            seed = 1;
+
+            // Priming and first shots, each also cut before the last writes of the shot before are due
+            cuts = '{2, BINS, 3, 6, BINS, 1, 2, 4, 7, 5, 1001};
+            foreach (cuts[index]) begin
+                plan_shot(channel, start, PATTERN_RANDOM, seed++);
+                start += cuts[index];
+            end
             for (int length = 8; length <= 24; length++) begin
-                plan_shot(channel, start, PATTERN_RANDOM, 5 + length);
+                plan_shot(channel, start, PATTERN_RANDOM, seed++);
                 start += length;
             end
-            plan_shot(channel, start, PATTERN_RANDOM, 40);
+            plan_shot(channel, start, PATTERN_RANDOM, seed++);
             start += BINS;
-            plan_shot(channel, start, PATTERN_RANDOM, 41);
+            plan_shot(channel, start, PATTERN_RANDOM, seed++);
         end
-        progress("priming and first shots, k = 0");
+        running = base + 2 + 2 * BINS + 9;
+        progress("priming cut after 2 bins, priming, first cut after 3 and 6 bins, first; k = 0");
         wait_edge(base + BINS + 4000);
         axi_write(ADDRESS_AVERAGE, 3);
         progress("averaging shift set to 3 in mid-shot");
-        wait_edge(base + 2 * BINS);
-        progress("running shots cut after 5 and 1001 bins, then shots of 8 to 24 bins");
-        wait_edge(base + 2 * BINS + 1006 + 300);
+        wait_edge(running);
+        progress("running shots cut after 1, 2, 4, 7, 5 and 1001 bins, then shots of 8 to 24 bins");
+        running += 1 + 2 + 4 + 7 + 5 + 1001 + 272;
+        wait_edge(running + 300);
         progress("whole running shot");
-        wait_edge(base + 2 * BINS + 1006 + 272 + 3000);
+        wait_edge(running + 3000);
         axi_write(ADDRESS_AVERAGE, 0);
         progress("averaging shift set to 0 in mid-shot");
-        start = base + 3 * BINS + 1006 + 272 + 2048;
-        drain(start);
+        drain(running + BINS + 2048);
     endtask
 
     // Zero gauge vectors, constant vectors and clipped bins, k = 0
