@@ -11,11 +11,11 @@ COMBINER_RTL := $(CHANNEL_RTL) $(sort $(wildcard rtl/combiner/*.sv))
 
 CHANNEL := $(BUILD)/channel
 COMBINER := $(BUILD)/combiner
-CHANNEL_FLOW := flow/channel/setup.tcl $(wildcard flow/common/*.tcl)
+CHANNEL_FLOW := flow/channel/setup.tcl $(wildcard flow/common/*.tcl) $(TOOL_HOOKS)
 CHANNEL_SDC := $(wildcard constraints/channel/*.sdc)
 COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
 
-.PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel \
+.PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel cts-channel route-channel \
 	image-channel early early-channel early-combiner check-floorplan check-floorplan-fault \
 	eqcheck-channel flow-faults FORCE
 .DELETE_ON_ERROR:
@@ -50,6 +50,8 @@ $(COMBINER)/synth.v: $(COMBINER)/synth.sum
 floorplan-channel: $(CHANNEL)/floorplan.odb
 pdn-channel: $(CHANNEL)/pdn.odb
 place-channel: $(CHANNEL)/detail.odb
+cts-channel: $(CHANNEL)/cts.odb
+route-channel: $(CHANNEL)/route.odb
 
 $(CHANNEL)/floorplan.sum: $(CHANNEL)/synth.v flow/channel/floorplan.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
 	$(sum_inputs)
@@ -60,6 +62,10 @@ $(CHANNEL)/place.sum: $(CHANNEL)/pdn.odb flow/channel/place.tcl $(CHANNEL_FLOW) 
 $(CHANNEL)/resize.sum: $(CHANNEL)/place.odb flow/channel/resize.tcl $(CHANNEL_FLOW) FORCE
 	$(sum_inputs)
 $(CHANNEL)/detail.sum: $(CHANNEL)/resize.odb flow/channel/detail.tcl $(CHANNEL_FLOW) FORCE
+	$(sum_inputs)
+$(CHANNEL)/cts.sum: $(CHANNEL)/detail.odb flow/channel/cts.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
+	$(sum_inputs)
+$(CHANNEL)/route.sum: $(CHANNEL)/cts.odb flow/channel/route.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
 	$(sum_inputs)
 
 $(CHANNEL)/%.odb: $(CHANNEL)/%.sum

@@ -15,7 +15,21 @@ proc save_stage {name} {
     puts "saved $build/$name.odb and $build/$name.def"
 }
 
-# Write the slow-corner timing of a stage, paths and summary
+# Take the layout tool's own options for some steps from the hook file
+# that the make include names; without it every step runs on its defaults
+set tool_options [dict create]
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
+proc tool_options {step} {
+    global tool_options
+    if {[dict exists $tool_options $step]} {
+        return [dict get $tool_options $step]
+    }
+    return {}
+}
+
+# Write the timing of a stage at every loaded corner, paths and summary
 proc report_stage {name} {
     global build
     set report $build/$name.timing.rpt
@@ -25,6 +39,14 @@ proc report_stage {name} {
     puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
     puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
     puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+    if {[info exists ::corners] && [llength $::corners] > 1} {
+        foreach corner $::corners {
+            puts $summary "setup_wns_${corner}_ns [format %.3f [sta::worst_slack -max -corner $corner]]"
+            puts $summary "setup_tns_${corner}_ns [format %.3f [sta::total_negative_slack -max -corner $corner]]"
+            puts $summary "hold_wns_${corner}_ns [format %.3f [sta::worst_slack -min -corner $corner]]"
+            puts $summary "hold_tns_${corner}_ns [format %.3f [sta::total_negative_slack -min -corner $corner]]"
+        }
+    }
     close $summary
 
     # List the worst setup paths with their depth in cells
