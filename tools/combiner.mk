@@ -3,7 +3,7 @@
 # Included at the end of the Makefile, after the channel partition's rules,
 # whose variables and sum_inputs it uses.
 
-COMBINER_FLOW := flow/combiner/setup.tcl $(wildcard flow/common/*.tcl)
+COMBINER_FLOW := flow/combiner/setup.tcl $(wildcard flow/common/*.tcl) $(TOOL_HOOKS)
 PARTITION_VIEWS := $(CHANNEL)/channel.lef $(CHANNEL)/channel_slow.lib
 
 .PHONY: abstract-channel floorplan-combiner pdn-combiner place-combiner image-combiner

@@ -9,8 +9,11 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
+# Layout tool options for the flow's steps
+TOOL_HOOKS := tools/layout_hooks.tcl
+
 # $(call lay_out,SCRIPT,LOG)
-lay_out = laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+lay_out = FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
 # $(call equivalence,TOP,OUT_DIR,NETLIST,SOURCES)
