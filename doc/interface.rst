@@ -46,14 +46,17 @@ Port                Dir   Width  Clock      Meaning
 ==================  ====  =====  =========  ==============================================
 
 In functional operation ``scan_en`` and ``test_mode`` must be 0. Each scan
-chain ``k`` runs from ``scan_in[k]`` through the top's own segment and through
-chain ``k`` of every partition to ``scan_out[k]``.
+chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of ``u_channel0`` to
+``u_channel3`` in turn, then through the top's own segment, to
+``scan_out[k]``.
 
 Phase output
 ~~~~~~~~~~~~
 
 ``phase_valid`` is high for one cycle with each phase word, at most once every
-two cycles. There is no back-pressure. The phase is in units of ``2^-16``
+two cycles. There is no back-pressure. ``phase_data`` holds the last word
+while ``phase_valid`` is low, and has no defined value after a core reset
+until the first word. The phase is in units of ``2^-16``
 turn, two's complement, and wraps modulo ``2^36``. Words of one channel come
 in gauge order within a shot. The order between channels is set by the
 arbitration.
@@ -88,7 +91,8 @@ Offset   Name        Bits    Access  Reset              Meaning
 =======  ==========  ======  ======  =================  ==================================
 
 Unlisted bits read as 0. Each channel samples its enable bit and the averaging
-shift at its own shot start.
+shift at its own shot start. A write to STATUS with zeros in bits 7 to 0
+clears nothing.
 
 AXI4-Lite slave
 ---------------
@@ -149,8 +153,9 @@ Event                     Effect
 ``rst_n`` rises           If it rises in the cycle before ``clk`` edge 1, the core
                           leaves reset after edge 2. A shot start sampled at edge 3 is
                           the first that is accepted.
-``cfg_rst_n`` low         Registers go to their reset values and the sticky flags are
-                          cleared. All AXI ready and valid outputs are low. Channels
+``cfg_rst_n`` low         Registers go to their reset values. The sticky flags are
+                          cleared at the next core edge and no set is kept while the
+                          configuration logic is in reset. All AXI ready and valid outputs are low. Channels
                           see their enables low and stop at their next shot start.
 ``cfg_rst_n`` rises       If it rises in the cycle before ``cfg_clk`` edge 1, the
                           configuration logic leaves reset after edge 2. The first
@@ -231,7 +236,7 @@ already written.
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
-A register write reaches the partitions within four core cycles of its
-handshake edge. A channel applies an enable or averaging shift that was
+A register write reaches the partitions' input registers one core cycle after
+its handshake edge. A channel applies an enable or averaging shift that was
 written at least four core cycles before its shot start reaches the ADC port.
 A write closer to the start may apply to that shot or to the next one.

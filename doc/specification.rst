@@ -238,7 +238,8 @@ running phase ``F``.
    sign-extended, the sum taken modulo ``2^36``). The word
    ``{N, F_new}`` is written back. When ``N`` is zero, the stored vector ``R``
    is kept and only the phase is written. For a vector with ``link_first``
-   set, the word ``{N, 0}`` is written and no phase word is sent.
+   set, the word ``{N, 0}`` is written, even when ``N`` is zero, and no phase
+   word is sent.
 
 8. Phase word. For every other vector the top sends
    ``{channel[1:0], gauge[9:0], F_new[35:0]}`` on ``phase_data``.
@@ -247,8 +248,11 @@ The running phase sums every angle, so a rounding bias becomes a drift. The
 product cut, the CORDIC shifts and the angle cut therefore round to nearest,
 ties to even. With 16 iterations the mean angle error over random vectors
 stays within 0.003 LSB (R7). With 12 to 14 iterations the residue of the last
-iteration is up to 5 LSB for a given angle, which is the accuracy that the
-iteration count gives. Only the exact zero-angle case is forced.
+iteration is up to 5 LSB for a given angle near full scale, which is the
+accuracy that the iteration count gives. Small products lose more to the cut,
+because it keeps fewer bits with fewer iterations (at 12 iterations, a product
+just above ``2^20`` was seen 34 LSB off). Only the exact zero-angle case is
+forced.
 
 Arbitration and the same-gauge hazard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,9 +262,15 @@ also limits the phase output to one word every two cycles. It takes the links
 in round-robin order, starting after the link granted last. A link is never
 granted in the slot right after its own previous grant, because the pop takes
 three cycles to be seen and the same vector would otherwise be granted twice
-(R6). When a slot stays empty only because of that rule, the blocked link is
+(R6). When a slot stays empty only because of that rule (no grant, and the
+only valid link was the one granted in the slot before), the blocked link is
 first in the next slot, ahead of the round robin, so that the rule never
-costs a slot.
+costs a slot. Slots alternate from the first cycle after a core reset ends,
+so the second cycle is the first even slot, and the round robin starts at
+channel 0.
+
+The prior SRAM is read in the cycle after the grant and written 15 cycles
+later for 12 to 14 iterations, or 17 cycles later for 15 to 18.
 
 Two vectors of the same channel and gauge can follow each other closely when
 shots are very short (a shot of eight bins sends gauge 0 eight cycles after
@@ -317,23 +327,26 @@ is at the ADC port to the cycle in which its phase word is on
 most 32 cycles, which egress time-stamps assume. When all four channels
 finish a gauge in the same cycle, the last one waits up to six more cycles.
 
-================================================  ======
-Stage                                             Cycles
-================================================  ======
-ADC port register                                 1
-Estimate read, SRAM output register, bank select  3
-Rotation multiply                                 3
-Window accumulator                                1
-Link registers and arbitration                    3
-Normalizer, in parallel with the prior read       2
-Conjugate multiply                                3
-Pre-rotation and CORDIC, 18 iterations            10
-Unwrap and output register                        2
-Total                                             28
-================================================  ======
+==============================================  ===========================
+Stage                                           Cycles
+==============================================  ===========================
+Partition, ADC port register to link output     7
+Link valid register at the top                  1
+Wait for the even slot                          0 or 1
+Grant, pop request and prior read address       1
+Normalizer, beside the prior read               2
+Prior select and conjugate multiply             3
+Cut to the CORDIC width                         1
+Pre-rotation                                    1
+CORDIC, two iterations a stage                  ``ceil(n / 2)``, 8 for n = 16
+Unwrap and output register                      1
+Total                                           ``17 + ceil(n / 2)``, plus the wait
+==============================================  ===========================
 
-A wait for the even slot adds one cycle, so the bound holds for every accepted
-iteration count. With four channels taking back-to-back shots, every shot
+With the wait this gives 24 cycles for 12 iterations, 26 for 16 and 27 for
+18, so the bound holds for every accepted iteration count. The plan's budget
+was 28 cycles. The partition needs two cycles fewer than planned, because the
+rotation sum fits one cycle and the queue head is the output register. With four channels taking back-to-back shots, every shot
 period of 8,192 cycles gives 4,096 phase words.
 
 Floorplan
