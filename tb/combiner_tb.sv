@@ -1,6 +1,6 @@
-`timescale 1ns / 1ps
-
 // Phase combiner testbench
+
+`timescale 1ns / 1ps
 
 module combiner_tb;
     import combiner_model_pkg::*;
