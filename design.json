@@ -27,26 +27,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "cfg_clk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "combiner_tb",
-    "files": ["model/combiner_model_pkg.sv", "tb/combiner_tb.sv"],
+    "files": [
+      "model/combiner_model_pkg.sv",
+      "tb/combiner_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=short_shots",
+      "+test=registers",
+      "+test=special",
+      "+test=arbitration"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/combiner_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "channel"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/combiner/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["CORDIC in VHDL", "3-D Geometric Transformations Using Cordic Algorithm"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/combiner/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "CORDIC in VHDL",
+      "3-D Geometric Transformations Using Cordic Algorithm"
+    ]
+  }
 }

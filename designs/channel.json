@@ -48,7 +48,13 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=short_shots",
+      "+test=registers",
+      "+test=special",
+      "+test=arbitration"
     ]
   },
   "spec": "doc/specification.rst",
