@@ -15,7 +15,7 @@ CHANNEL_FLOW := flow/channel/setup.tcl $(wildcard flow/common/*.tcl) $(TOOL_HOOK
 CHANNEL_SDC := $(wildcard constraints/channel/*.sdc)
 COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
 
-.PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel cts-channel route-channel \
+.PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel cts-channel route-channel final-channel gds-channel views-channel \
 	image-channel early early-channel early-combiner check-floorplan check-floorplan-fault \
 	eqcheck-channel flow-faults FORCE
 .DELETE_ON_ERROR:
@@ -52,6 +52,7 @@ pdn-channel: $(CHANNEL)/pdn.odb
 place-channel: $(CHANNEL)/detail.odb
 cts-channel: $(CHANNEL)/cts.odb
 route-channel: $(CHANNEL)/route.odb
+final-channel: $(CHANNEL)/final.odb
 
 $(CHANNEL)/floorplan.sum: $(CHANNEL)/synth.v flow/channel/floorplan.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
 	$(sum_inputs)
@@ -67,11 +68,27 @@ $(CHANNEL)/cts.sum: $(CHANNEL)/detail.odb flow/channel/cts.tcl $(CHANNEL_FLOW) $
 	$(sum_inputs)
 $(CHANNEL)/route.sum: $(CHANNEL)/cts.odb flow/channel/route.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
 	$(sum_inputs)
+$(CHANNEL)/final.sum: $(CHANNEL)/route.odb flow/channel/final.tcl $(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
+	$(sum_inputs)
 
 $(CHANNEL)/%.odb: $(CHANNEL)/%.sum
 	$(call lay_out,flow/channel/$*.tcl,$(CHANNEL)/$*.log)
 
 $(CHANNEL)/detail.v: $(CHANNEL)/detail.odb
+
+# GDS of the routed partition, merged with the cells' and SRAMs' layouts
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+gds-channel: $(CHANNEL)/channel.gds
+$(CHANNEL)/channel.gds: $(CHANNEL)/final.odb flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def_file=$(CHANNEL)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
+		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
+		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds" > $(CHANNEL)/gds.log 2>&1 \
+		|| { tail -5 $(CHANNEL)/gds.log; exit 1; }
+	tail -1 $(CHANNEL)/gds.log
+
+# Hand-off views of the routed partition
+views-channel: $(CHANNEL)/channel.gds abstract-channel $(CHANNEL)/final.odb
 
 # Picture of the placed partition
 image-channel: doc/images/channel_placed.png

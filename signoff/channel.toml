@@ -4,7 +4,8 @@ design = "designs/channel.json"
 
 [files]
 synth = "build/channel/synth.v"
-def = "build/channel/detail.def"
+def = "build/channel/final.def"
+gds = "build/channel/channel.gds"
 
 [[mode]]
 name = "func"

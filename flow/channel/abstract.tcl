@@ -1,7 +1,7 @@
 # Channel partition abstract
 
 source flow/channel/setup.tcl
-load_stage detail
+load_stage final
 
 # Block every layer that the partition uses over its whole outline, so that
 # the top level sees only the pins and owns TopMetal2 alone above it

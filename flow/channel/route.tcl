@@ -27,6 +27,9 @@ repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clocks
 detailed_placement
 global_route -end_incremental
+
+# Protect long wires into gates with diodes while the global routes stand
+repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 global_connect
 check_supplies
