@@ -9,11 +9,11 @@ PARTITION_VIEWS := $(CHANNEL)/channel.lef $(CHANNEL)/channel_slow.lib
 .PHONY: abstract-channel floorplan-combiner pdn-combiner place-combiner image-combiner
 
 # Partition abstract and its timing views, one session a corner, from the
-# placed partition
+# routed partition
 abstract-channel: $(CHANNEL)/channel.lef $(CHANNEL)/channel_slow.lib $(CHANNEL)/channel_typ.lib \
 	$(CHANNEL)/channel_fast.lib
 
-$(CHANNEL)/abstract.sum: $(CHANNEL)/detail.odb flow/channel/abstract.tcl flow/channel/timing_view.tcl \
+$(CHANNEL)/abstract.sum: $(CHANNEL)/final.odb flow/channel/abstract.tcl flow/channel/timing_view.tcl \
 	$(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
 	$(sum_inputs)
 $(CHANNEL)/channel.lef: $(CHANNEL)/abstract.sum
