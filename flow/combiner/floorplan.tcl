@@ -48,11 +48,11 @@ foreach inst [$block getInsts] {
 # The top row's height comes from the top logic, not from the partitions.
 # It holds two SRAM rows, each rounded up to whole rows with a clearance of
 # 10 um to the band (92 rows, 347.76 um), and a band as wide as a partition
-# (1,649.28 um) that takes the logic at 57% utilization. With 261,400 um2 of
-# logic (13,500 cells, 2,330 of them scan flops) the band needs
-# 261,400 / 0.57 / 1,649.28 = 278 um, rounded up to 74 rows (279.72 um), so
-# the row is 2 x 347.76 + 279.72 = 975.24 um, 60 um taller than a partition,
-# and starts at 56.7%. The partitions stand on the bottom of the top row, so
+# (1,649.28 um) that takes the logic at 57% utilization. With 258,800 um2 of
+# logic (13,400 cells, 2,300 of them scan flops) the band needs
+# 258,800 / 0.57 / 1,649.28 = 275 um, rounded up to 73 rows (275.94 um), so
+# the row is 2 x 347.76 + 275.94 = 971.46 um, 57 um taller than a partition,
+# and starts at 56.9%. The partitions stand on the bottom of the top row, so
 # that the ADC buses of channels 1 to 3 rise from the notch as little as
 # possible.
 set utilization 0.57
