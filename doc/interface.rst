@@ -90,7 +90,8 @@ Offset   Name        Bits    Access  Reset              Meaning
 0x10     PARAMETERS  4:0     RO      parameter          ``CORDIC_ITERATIONS``
 =======  ==========  ======  ======  =================  ==================================
 
-Unlisted bits read as 0. Each channel samples its enable bit and the averaging
+A short-shot flag is set at the second core edge after the shot start that
+ends the shot early is at the ADC port. Unlisted bits read as 0. Each channel samples its enable bit and the averaging
 shift at its own shot start. A write to STATUS with zeros in bits 7 to 0
 clears nothing.
 
@@ -99,16 +100,16 @@ AXI4-Lite slave
 
 The slave handles one write and one read at a time, independently.
 
-* Write. ``axi_awready`` and ``axi_wready`` are high together, and only in a
-  cycle in which ``axi_awvalid`` and ``axi_wvalid`` are both high, no write
-  response is pending and the configuration logic is out of reset. Both
-  handshakes therefore complete at the same ``cfg_clk`` edge, and the register
-  is written at that edge. ``axi_bvalid`` rises after it and stays high until
-  ``axi_bready``.
+* Write. ``axi_awready`` and ``axi_wready`` are high together, in every cycle
+  in which ``axi_awvalid`` and ``axi_wvalid`` are both high, no write response
+  is pending and the configuration logic is out of reset, and in no other
+  cycle. Both handshakes therefore complete at the same ``cfg_clk`` edge, and
+  the register is written at that edge. ``axi_bvalid`` is high from the
+  ``cfg_clk`` cycle right after the handshake until ``axi_bready``.
 * Read. ``axi_arready`` is high while no read response is pending and the
   configuration logic is out of reset. The read data is captured at the
-  handshake edge, and ``axi_rvalid`` rises after it and stays high until
-  ``axi_rready``.
+  handshake edge, and ``axi_rvalid`` is high from the ``cfg_clk`` cycle right
+  after the handshake until ``axi_rready``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -237,6 +238,7 @@ Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
 A register write reaches the partitions' input registers one core cycle after
-its handshake edge. A channel applies an enable or averaging shift that was
-written at least four core cycles before its shot start reaches the ADC port.
-A write closer to the start may apply to that shot or to the next one.
+its handshake edge. An enable or averaging shift whose write handshake edge
+comes before the core edge at which a shot start is sampled at the ADC port
+applies to that shot. A write at that edge or later applies to the next
+shot.

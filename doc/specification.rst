@@ -80,15 +80,24 @@ reset. One step is::
     feedback = S[0] ^ S[2] ^ S[3] ^ S[5]
     S = {feedback, S[15:1]}
 
-The LFSR steps once for every processed bin, that is, for every bin 0 to 8,191
-of a shot that the channel processes in any state (priming, first or running).
+The LFSR steps once at the start of every shot that the channel processes (in
+priming, first or running), and once more for every processed bin, that is,
+for every bin 0 to 8,191 of such a shot.
 It does not step for ignored bins or while the channel is off, and neither
 is the SRAM accessed then. In priming the estimates are still read and the
 rotation and accumulator still run, but no vector is sent. A processed bin
-uses the state before its own step::
+uses the state before its own step, so bin 0 uses the state after the shot's
+start step::
 
     ur = S[k-1:0]          (zero when k = 0)
     ui = S[15:16-k]        (zero when k = 0)
+
+The start step makes a whole shot 8,193 steps long. With 8,192 steps, a power
+of two, the state seen by a bin would come back shifted by one bit every
+eight shots (``8 * 8192 = 65535 + 1``), and the dither of a bin would be
+correlated from shot to shot. That correlation biased a noisy estimate by
+about 8 LSB at ``k`` = 8 in a model run, while the start step leaves the
+estimate as close to the mean as an ideal random dither does.
 
 Estimate memory and its cadence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,12 +224,20 @@ running phase ``F``.
 5. Vectoring iterations ``i = 0`` to ``n - 1``, two to a pipeline stage, with
    hardwired shifts::
 
-       if y[i] >= 0:  x[i+1] = x[i] + rne(y[i], i)
+       if y[i] > 0:   x[i+1] = x[i] + rne(y[i], i)
                       y[i+1] = y[i] - rne(x[i], i)
                       z[i+1] = z[i] + A[i]
-       else:          x[i+1] = x[i] - rne(y[i], i)
+       if y[i] < 0:   x[i+1] = x[i] - rne(y[i], i)
                       y[i+1] = y[i] + rne(x[i], i)
                       z[i+1] = z[i] - A[i]
+       if y[i] = 0:   x[i+1] = x[i]
+                      y[i+1] = 0
+                      z[i+1] = z[i]
+
+   An iteration with ``y = 0`` does nothing, because the vector already lies
+   on the axis. Turning it one way would leave a residue of the remaining
+   arctangents that always has the same sign, and that gave a mean angle
+   error of +0.009 LSB at 16 iterations, three times the bias limit below.
 
    ``A[i]`` is ``atan(2^-i) / (2 pi) * 2^D`` rounded to the nearest integer. The
    constants are computed at elaboration from ``CORDIC_ITERATIONS``; none is
@@ -231,8 +248,9 @@ running phase ``F``.
 6. Angle. The angle is ``delta = rne(z[n], D - 16)`` taken modulo ``2^16``, a
    16-bit two's complement value in units of ``2^-16`` turn. It is forced to
    0 when ``Y = 0`` and ``X >= 0``. That case covers a zero new or stored
-   vector (the product is then zero) and an unchanged vector, for which the
-   iterations would otherwise add a constant residue every shot.
+   vector (the product is then zero) and an unchanged vector. The rule for
+   ``y = 0`` in the iterations gives the same result, and the forced zero
+   states it at the product, where it is tested.
 
 7. Unwrap and store. The new running phase is ``F_new = F + delta`` (``delta``
    sign-extended, the sum taken modulo ``2^36``). The word
