@@ -20,3 +20,43 @@ the record says otherwise.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - :doc:`1-channel-route`
+     - 0c60592
+     - channel
+     - global route
+     - 1.149
+     - 0.000
+     - 0.053
+     - 0
+     - n/a
+     - 212,365
+   * - :doc:`1-channel-route`
+     - 7facb0f
+     - channel
+     - detailed route, GDS, views
+     - 1.146
+     - 0.000
+     - 0.070
+     - 0
+     - 0 (router)
+     - 212,365
+   * - :doc:`2-combiner-floorplan`
+     - 182c8a1
+     - combiner
+     - global placement
+     - 1.186
+     - 0.000
+     - -0.309 (no tree)
+     - n/a
+     - n/a
+     - 273,492
+   * - :doc:`3-early-signoff`
+     - 1ecdc63
+     - both
+     - early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
