@@ -20,7 +20,7 @@ COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
 	eqcheck-channel flow-faults FORCE
 .DELETE_ON_ERROR:
 
-all: place-channel synth-combiner
+all: views-channel place-combiner
 
 # Stages rerun when the content of their inputs changes, never for a date
 # alone: each stage's sum file is rewritten only when the sums differ.
