@@ -173,8 +173,12 @@ package combiner_model_pkg;
             state = next;
             shot_k = (state == PRIMING) ? 0 : k;
             last_bin = -1;
-            if (state != OFF)
+
+            // Step the dither once at the start, so that a whole shot is 8,193 steps
+            if (state != OFF) begin
+                lfsr = lfsr_step(lfsr);
                 shots_started++;
+            end
         endfunction
 
         // One core cycle at the ADC port
@@ -326,7 +330,10 @@ package combiner_model_pkg;
             // Vectoring iterations
             limit = 64'sd1 <<< (width - 1);
             for (int i = 0; i < iterations; i++) begin
-                if (y >= 0) begin
+                // Leave a vector on the axis where it is
+                if (y == 0)
+                    continue;
+                if (y > 0) begin
                     x_next = x + rne(y, i);
                     y = y - rne(x, i);
                     z = z + angles[i];

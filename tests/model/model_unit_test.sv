@@ -134,6 +134,14 @@ module model_unit_test;
         feed_shot(channel, 3, 32'h0200_0000, 0, 0);
         expect_value("no flag while off", channel.short_shot_events, 4);
 
+        // Check the dither steps of a shot: one at the start, one a bin, none while off
+        $display("model unit: dither steps of a shot");
+        channel = new(1);
+        feed_shot(channel, 1, 32'h0100_0000, 1, 8);
+        expect_value("start and bin 0", channel.lfsr, 16'hAB38);
+        feed_shot(channel, 3, 32'h0100_0000, 0, 8);
+        expect_value("held while off", channel.lfsr, 16'hAB38);
+
         verdict("unit", failures, "");
     end
 
