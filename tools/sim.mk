@@ -8,7 +8,7 @@ MODEL_TESTS := model_unit_test dither_test drift_test angle_bias_test
 
 # Each deliberate model fault and the test that must catch it
 MODEL_FAULTS := model_floor_shift:dither_test model_angle_truncate:angle_bias_test \
-	model_no_zero_angle:drift_test
+	model_no_zero_angle:drift_test model_no_start_step:dither_test model_turn_at_zero:angle_bias_test
 
 BENCH_RTL = rtl/common/*.sv rtl/channel/*.sv rtl/combiner/*.sv
 BENCH_KIT := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
