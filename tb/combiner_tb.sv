@@ -463,7 +463,7 @@ module combiner_tb;
             events_before[channel] = model.channels[channel].short_shot_events;
             if (start[channel]) begin
                 if (sample_edge - last_config_edge <= CONFIG_GUARD)
-                    scenario_error($sformatf("start of channel %0d within %0d edges of a configuration change",
+                    scenario_error($sformatf("start of channel %0d within %0d edges of a configuration reset",
                                              channel, CONFIG_GUARD));
                 last_start_edge[channel] = sample_edge;
             end
@@ -502,23 +502,27 @@ module combiner_tb;
         flag_clear_t clear;
         register_enable = 4'h0;
         register_average = AVERAGE_RESET;
-        config_changed(sample_edge - 1);
+        config_changed(sample_edge - 1, 1);
         clear.mask = 4'hF;
         clear.clock_edge = sample_edge - 1;
         clear.reset = 1;
         flag_clears.push_back(clear);
     endtask
 
-    task automatic config_changed(longint change_edge);
+    // A write applies to every start sampled after its handshake edge. A
+    // configuration reset has no such rule, so starts are kept away from it.
+    task automatic config_changed(longint change_edge, bit guarded);
         register_state_t state;
         state.clock_edge = change_edge;
         state.enable = register_enable;
         state.average = register_average;
         register_history.push_back(state);
+        if (!guarded)
+            return;
         last_config_edge = change_edge;
         for (int channel = 0; channel < CHANNELS; channel++)
             if (change_edge - last_start_edge[channel] <= CONFIG_GUARD)
-                scenario_error($sformatf("configuration change within %0d edges after a start of channel %0d",
+                scenario_error($sformatf("configuration reset within %0d edges after a start of channel %0d",
                                          CONFIG_GUARD, channel));
     endtask
 
@@ -535,13 +539,15 @@ module combiner_tb;
     longint      read_handshake_edge;
     longint      data_edge;
     logic [31:0] data_captured;
-    logic        previous_bvalid;
-    logic        previous_bready;
     logic        previous_rvalid;
     logic        previous_rready;
     logic [31:0] previous_rdata;
     bit          previous_held;
+    bit          write_pending;
+    bit          read_pending;
 
+    // A response is pending from the cycle after its request's handshake
+    // until its own handshake, and each ready output follows from that
     always @(posedge cfg_clk) begin
         bit held;
         held = cfg_held(edge_number);
@@ -552,53 +558,55 @@ module combiner_tb;
                 if (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid)
                     fail("AXI ready or valid output high during configuration reset");
             end else begin
-                if (axi_awready !== axi_wready)
+                if (axi_awready !== (axi_awvalid && axi_wvalid && !write_pending))
+                    fail($sformatf("awready %b with awvalid %b, wvalid %b, write response pending %b",
+                                   axi_awready, axi_awvalid, axi_wvalid, write_pending));
+                if (axi_wready !== axi_awready)
                     fail("awready and wready differ");
-                if (axi_awready && !(axi_awvalid && axi_wvalid))
-                    fail("awready high without both write valids");
-                if (axi_awready && axi_bvalid)
-                    fail("write accepted while a write response is pending");
-                if (axi_arready && axi_rvalid)
-                    fail("read accepted while a read response is pending");
-                if (!axi_arready && !axi_rvalid)
-                    fail("arready low with no read response pending");
+                if (axi_bvalid !== write_pending)
+                    fail($sformatf("bvalid %b, write response pending %b", axi_bvalid, write_pending));
+                if (axi_arready !== !read_pending)
+                    fail($sformatf("arready %b, read response pending %b", axi_arready, read_pending));
+                if (axi_rvalid !== read_pending)
+                    fail($sformatf("rvalid %b, read response pending %b", axi_rvalid, read_pending));
                 if (axi_bvalid && axi_bresp !== 2'b00)
                     fail($sformatf("bresp %0d, expected OKAY", axi_bresp));
                 if (axi_rvalid && axi_rresp !== 2'b00)
                     fail($sformatf("rresp %0d, expected OKAY", axi_rresp));
-                if (!previous_held && previous_bvalid && !previous_bready && !axi_bvalid)
-                    fail("bvalid fell before bready");
-                if (!previous_held && previous_rvalid && !previous_rready && !axi_rvalid)
-                    fail("rvalid fell before rready");
                 if (!previous_held && previous_rvalid && !previous_rready && axi_rdata !== previous_rdata)
                     fail("rdata changed while waiting for rready");
-                if (write_handshake_edge == edge_number - 2 && axi_bvalid !== 1'b1)
-                    fail("bvalid not high in the cycle after the write handshake");
-                if (read_handshake_edge == edge_number - 2 && axi_rvalid !== 1'b1)
-                    fail("rvalid not high in the cycle after the read handshake");
 
-                // Record the handshakes of this edge
+                // Record the handshakes of this edge, and the register written at it
                 if (axi_awvalid && axi_awready && axi_wvalid && axi_wready) begin
                     write_handshakes++;
                     write_handshake_edge = edge_number;
+                    write_pending = 1;
+                    register_written(axi_awaddr, axi_wdata, axi_wstrb, edge_number);
                 end
                 if (axi_bvalid && axi_bready) begin
                     response_handshakes++;
                     response_edge = edge_number;
+                    write_pending = 0;
                 end
                 if (axi_arvalid && axi_arready) begin
                     read_handshakes++;
                     read_handshake_edge = edge_number;
+                    read_pending = 1;
                 end
                 if (axi_rvalid && axi_rready) begin
                     data_handshakes++;
                     data_edge = edge_number;
                     data_captured = axi_rdata;
+                    read_pending = 0;
                 end
             end
         end
-        previous_bvalid = axi_bvalid;
-        previous_bready = axi_bready;
+
+        // Responses in progress are lost in a configuration reset
+        if (held) begin
+            write_pending = 0;
+            read_pending = 0;
+        end
         previous_rvalid = axi_rvalid;
         previous_rready = axi_rready;
         previous_rdata = axi_rdata;
@@ -615,11 +623,11 @@ module combiner_tb;
         case (address[7:2])
             6'h01: begin
                 register_enable = data[3:0];
-                config_changed(handshake);
+                config_changed(handshake, 0);
             end
             6'h02: begin
                 register_average = data[3:0];
-                config_changed(handshake);
+                config_changed(handshake, 0);
             end
             6'h03: begin
                 flag_clear_t clear;
@@ -693,7 +701,6 @@ module combiner_tb;
         handshake = write_handshake_edge;
         if (at_edge > 0 && handshake != at_edge)
             fail($sformatf("write to %h accepted at edge %0d, expected %0d", address, handshake, at_edge));
-        register_written(address, data, strobe, handshake);
 
         // Hold bready low for a while to see the response wait
         repeat (response_wait)
@@ -799,6 +806,8 @@ module combiner_tb;
         response_handshakes = 0;
         read_handshakes = 0;
         data_handshakes = 0;
+        write_pending = 0;
+        read_pending = 0;
         write_handshake_edge = -10;
         response_edge = -10;
         read_handshake_edge = -10;
@@ -1280,6 +1289,52 @@ module combiner_tb;
         check_register(ADDRESS_STATUS);
         axi_write(ADDRESS_STATUS, 32'h0000_00FA);
         check_register(ADDRESS_STATUS);
+
+        run_configuration_boundary();
+    endtask
+
+    // Channels 1 and 3 start at a cfg_clk edge and channels 0 and 2 one edge
+    // later, so that a write at that cfg_clk edge comes before the starts of
+    // 0 and 2 and at the starts of 1 and 3
+    task automatic run_configuration_boundary();
+        int     lengths[7];
+        longint boundaries[8];
+
+        progress("configuration writes at a start's own edge and at the edge before it");
+        axi_write(ADDRESS_ENABLE, 32'h0);
+        axi_write(ADDRESS_AVERAGE, 3);
+        boundaries[0] = edge_number + 20;
+        for (int channel = 0; channel < CHANNELS; channel++)
+            plan_shot(channel, boundaries[0] + channel, PATTERN_RANDOM, 500);
+
+        lengths = '{BINS, BINS, BINS, 512, 512, 512, 512};
+        boundaries[1] = boundaries[0] + 60;
+        if (!is_cfg_edge(boundaries[1]))
+            boundaries[1]++;
+        for (int index = 1; index < 8; index++) begin
+            if (index < 7)
+                boundaries[index + 1] = boundaries[index] + lengths[index - 1];
+            for (int channel = 0; channel < CHANNELS; channel++)
+                plan_shot(channel, boundaries[index] + ((channel % 2 == 0) ? 1 : 0), PATTERN_RANDOM, 510 + index);
+        end
+
+        // Enable: 0 and 2 prime from this start, 1 and 3 from the next
+        axi_write(ADDRESS_ENABLE, 32'hF, 4'hF, boundaries[1]);
+        progress("enable written at the boundary");
+
+        // Averaging shift: 0 and 2 take it in their running shot, 1 and 3 after their first shot
+        axi_write(ADDRESS_AVERAGE, 6, 4'hF, boundaries[3]);
+        progress("averaging shift written at the boundary");
+
+        // Disable: 0 and 2 stop at this start, 1 and 3 send one more shot
+        axi_write(ADDRESS_ENABLE, 32'h0, 4'hF, boundaries[5]);
+        progress("disable written at the boundary");
+
+        // Enable again after a running shot; the priming shot must send nothing
+        wait_edge(boundaries[6] + 2);
+        axi_write(ADDRESS_ENABLE, 32'hF);
+        progress("enabled again after running shots");
+        drain(boundaries[7] + 100);
     endtask
 
 endmodule
