@@ -153,15 +153,16 @@ module channel (
     );
 
     channel_estimate_update u_update (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .processed    (processed[4]),
-        .shift        (shift[4]),
-        .product_real (product_real),
-        .product_imag (product_imag),
-        .estimate     (estimate),
-        .write_odd    (write_odd),
-        .write_even   (write_even)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .processed        (processed[4]),
+        .shot_first_ahead (shot_first[3]),
+        .shift            (shift[4]),
+        .product_real     (product_real),
+        .product_imag     (product_imag),
+        .estimate         (estimate),
+        .write_odd        (write_odd),
+        .write_even       (write_even)
     );
 
     channel_rotation u_rotation (

@@ -4,6 +4,7 @@ module channel_estimate_update (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               processed,
+    input  logic               shot_first_ahead,
     input  logic [3:0]         shift,
     input  logic signed [15:0] product_real,
     input  logic signed [15:0] product_imag,
@@ -13,6 +14,7 @@ module channel_estimate_update (
 );
 
     logic [15:0]        lfsr;
+    logic [15:0]        lfsr_stepped;
     logic [14:0]        dither_real;
     logic [14:0]        dither_imag;
     logic signed [15:0] updated_real;
@@ -21,12 +23,22 @@ module channel_estimate_update (
     logic [31:0]        updated_stage5;
     logic [31:0]        updated_stage6;
 
-    // Step the LFSR once for every processed bin
+    function automatic logic [15:0] lfsr_step(input logic [15:0] state);
+        return {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
+    endfunction
+
+    // Step once for every processed bin and once at the start of every processed
+    // shot. The start step is taken while bin 0 is one stage ahead, so that the
+    // register already holds the state of bin 0 and the dither needs no extra step.
+    assign lfsr_stepped = processed ? lfsr_step(lfsr) : lfsr;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             lfsr <= 16'hACE1;
-        else if (processed)
-            lfsr <= {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
+        else if (shot_first_ahead)
+            lfsr <= lfsr_step(lfsr_stepped);
+        else
+            lfsr <= lfsr_stepped;
     end
 
     // Take the low k bits for the real part and the high k bits for the imaginary part
