@@ -156,6 +156,7 @@ module combiner_tb;
     longint core_reset_to;
     longint cfg_reset_from;
     longint cfg_reset_to;
+    int     cfg_settle_edges;
 
     // Register shadow, with its history for reads that meet writes
     logic [3:0]      register_enable;
@@ -300,9 +301,10 @@ module combiner_tb;
         return sample_edge >= core_reset_from && sample_edge < core_reset_to + 2;
     endfunction
 
-    // The configuration logic answers from the third cfg_clk edge after its reset rises
+    // The configuration logic answers from the third cfg_clk edge after its
+    // reset rises, or from the first in test mode
     function automatic bit cfg_held(longint sample_edge);
-        return sample_edge >= cfg_reset_from && sample_edge < cfg_reset_to + 4;
+        return sample_edge >= cfg_reset_from && sample_edge < cfg_reset_to + cfg_settle_edges;
     endfunction
 
     function automatic bit is_cfg_edge(longint clock_edge);
@@ -837,6 +839,7 @@ module combiner_tb;
         core_reset_to = 10;
         cfg_reset_from = 0;
         cfg_reset_to = 11;
+        cfg_settle_edges = 4;
         rst_n = 0;
         cfg_rst_n = 0;
         adc_start = '0;
@@ -1038,6 +1041,25 @@ module combiner_tb;
             plan_shot(channel, running + 2000 + channel, PATTERN_DAS, 20);
         progress("channels stop at their next start");
         drain(running + 2600);
+
+        // Configuration reset in test mode, which bypasses the synchronizer
+        wait_after_cfg_edge(0);
+        test_mode <= 1;
+        cfg_settle_edges = 0;
+        cfg_reset_from = edge_number + 7;
+        cfg_reset_to = cfg_reset_from + 6;
+        if (!is_cfg_edge(cfg_reset_to))
+            cfg_reset_to++;
+        progress("configuration reset in test mode");
+        fork
+            axi_read(ADDRESS_AVERAGE, data, 1, cfg_reset_to);
+            axi_write(ADDRESS_ENABLE, 32'h6, 4'hF, cfg_reset_to);
+        join
+        progress("read and write at the first edge after the reset in test mode");
+        check_register(ADDRESS_ENABLE);
+        wait_after_cfg_edge(0);
+        test_mode <= 0;
+        cfg_settle_edges = 4;
     endtask
 
     task automatic plan_startup(int channel, longint start);
