@@ -56,29 +56,19 @@ module combiner_cordic_stage #(
         return WIDTH'(((angle << WIDTH) + pi) / (2 * pi));
     endfunction
 
-    // Return bit 0 of the sum of the first count constants
-    function automatic bit angle_parity(input int count);
-        logic [WIDTH-1:0] constant_value;
-        bit               parity;
-        parity = 1'b0;
-        for (int i = 0; i < count; i++) begin
-            constant_value = angle_constant(i);
-            parity = parity ^ constant_value[0];
-        end
-        return parity;
-    endfunction
-
     logic signed [WIDTH-1:0] x_step [COUNT+1];
     logic signed [WIDTH-1:0] y_step [COUNT+1];
     logic signed [WIDTH-1:0] z_step [COUNT+1];
+    logic signed [WIDTH-1:0] angle_term [COUNT];
     logic [COUNT-1:0]        negative;
+    logic [COUNT-1:0]        active;
     logic                    gated_clk;
 
     assign x_step[0] = x_in;
     assign y_step[0] = y_in;
     assign z_step[0] = z_in;
 
-    // Rotate toward the x axis
+    // Rotate toward the x axis, and leave a vector on the axis where it is
     for (genvar k = 0; k < COUNT; k++) begin : g_iteration
         localparam logic signed [WIDTH-1:0] ANGLE = angle_constant(FIRST + k);
 
@@ -86,7 +76,10 @@ module combiner_cordic_stage #(
         logic signed [WIDTH-1:0] y_shifted;
         logic                    x_round;
         logic                    y_round;
-        logic                    y_negative;
+        logic signed [WIDTH-1:0] x_term;
+        logic                    x_carry;
+        logic signed [WIDTH-1:0] y_term;
+        logic                    y_carry;
 
         combiner_round #(
             .IN_WIDTH  (WIDTH),
@@ -112,11 +105,19 @@ module combiner_cordic_stage #(
 
         // Take each round bit as the adder's carry in. A subtraction adds the complement
         // with the round bit inverted, because -(a + r) = ~a + !r.
-        assign y_negative = y_step[k][WIDTH-1];
-        assign negative[k] = y_negative;
-        assign x_step[k+1] = x_step[k] + (y_shifted ^ {WIDTH{y_negative}}) + WIDTH'(y_round ^ y_negative);
-        assign y_step[k+1] = y_step[k] + (x_shifted ^ {WIDTH{!y_negative}}) + WIDTH'(x_round ^ !y_negative);
-        assign z_step[k+1] = y_negative ? z_step[k] - ANGLE : z_step[k] + ANGLE;
+        assign negative[k] = y_step[k][WIDTH-1];
+        assign active[k] = y_step[k] != '0;
+        assign x_term = active[k] ? x_shifted ^ {WIDTH{!negative[k]}} : '0;
+        assign x_carry = active[k] && (x_round ^ !negative[k]);
+        assign y_step[k+1] = y_step[k] + x_term + WIDTH'(x_carry);
+
+        // Need no test of y = 0 for x, because y and its quotient are then 0 and the direction is positive
+        assign y_term = y_shifted ^ {WIDTH{negative[k]}};
+        assign y_carry = y_round ^ negative[k];
+        assign x_step[k+1] = x_step[k] + y_term + WIDTH'(y_carry);
+
+        assign angle_term[k] = !active[k] ? '0 : negative[k] ? -ANGLE : ANGLE;
+        assign z_step[k+1] = z_step[k] + angle_term[k];
     end
 
     clock_gate u_gate (
@@ -133,33 +134,28 @@ module combiner_cordic_stage #(
     if (FIRST == 0) begin : g_angle_code
         logic [1:0]              quadrant_q;
         logic [COUNT-1:0]        negative_q;
+        logic [COUNT-1:0]        active_q;
         logic signed [WIDTH-1:0] code_step [COUNT+1];
 
-        // Store the first stage's angle as its quadrant and two directions, because nothing else moves it
+        // Store the first stage's angle as its quadrant and the iterations' directions, because nothing else moves it
         always_ff @(posedge gated_clk) begin
             quadrant_q <= z_in[WIDTH-1:WIDTH-2];
             negative_q <= negative;
+            active_q <= active;
         end
 
         assign code_step[0] = {quadrant_q, {(WIDTH - 2){1'b0}}};
         for (genvar k = 0; k < COUNT; k++) begin : g_code_step
             localparam logic signed [WIDTH-1:0] ANGLE = angle_constant(FIRST + k);
 
-            assign code_step[k+1] = negative_q[k] ? code_step[k] - ANGLE : code_step[k] + ANGLE;
+            assign code_step[k+1] = code_step[k] + (!active_q[k] ? '0 : negative_q[k] ? -ANGLE : ANGLE);
         end
 
         assign z_out = code_step[COUNT];
     end else begin : g_angle
-        // Leave bit 0 unstored. It is the parity of the constants added so far, whatever the directions.
-        localparam bit PARITY = angle_parity(FIRST + COUNT);
-
-        logic [WIDTH-1:1] angle_q;
-
         always_ff @(posedge gated_clk) begin
-            angle_q <= z_step[COUNT][WIDTH-1:1];
+            z_out <= z_step[COUNT];
         end
-
-        assign z_out = {angle_q, PARITY};
     end
 
     // Register x and y except in the last stage, whose only result is the angle
