@@ -72,6 +72,13 @@ Cell area (um2)             204,735             212,365           212,365
 Clock skew (ns)             n/a                 0.172 (tree)      0.095
 ==========================  ==================  ================  ==================
 
-The eight groups named above pass. KLayout's DRC, LVS, IR drop, power,
-equivalence of the routed netlist and the bench on it were not run. The
-equivalence check of the placed netlist (``make eqcheck-channel``) passed.
+The eight groups named above pass. ``signoff run signoff/channel.toml
+--only drc,lvs`` then passed on the merged GDS, with the SRAMs taken as
+black boxes and metal density not checked::
+
+   PASS  lvs          10 of 10 items passed, 174 s
+   PASS  drc          3 of 3 items passed, 457 s
+
+IR drop, power, the equivalence of the routed netlist and the bench on it
+were not run. The equivalence check of the placed netlist
+(``make eqcheck-channel``) passed.

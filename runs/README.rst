@@ -38,7 +38,7 @@ the record says otherwise.
      - 0.000
      - 0.070
      - 0
-     - 0 (router)
+     - 0 (router, DRC deck)
      - 212,365
    * - :doc:`2-combiner-floorplan`
      - 182c8a1
