@@ -80,5 +80,4 @@ black boxes and metal density not checked::
    PASS  drc          3 of 3 items passed, 457 s
 
 IR drop, power, the equivalence of the routed netlist and the bench on it
-were not run. The equivalence check of the placed netlist
-(``make eqcheck-channel``) passed.
+were not run. The equivalence check of the placed netlist passed.
