@@ -82,7 +82,8 @@ reset. One step is::
 
 The LFSR steps once at the start of every shot that the channel processes (in
 priming, first or running), and once more for every processed bin, that is,
-for every bin 0 to 8,191 of such a shot.
+for every bin 0 to 8,191 of such a shot. A bin whose estimate write is later
+cancelled still counts as processed.
 It does not step for ignored bins or while the channel is off, and neither
 is the SRAM accessed then. In priming the estimates are still read and the
 rotation and accumulator still run, but no vector is sent. A processed bin

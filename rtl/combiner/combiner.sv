@@ -1,7 +1,7 @@
 // Maupiti-SC phase combiner top level
 
 module combiner #(
-    parameter int CORDIC_ITERATIONS = 16
+    parameter int CORDIC_ITERATIONS = 18
 ) (
     input  logic        clk,
     input  logic        rst_n,
