@@ -118,6 +118,7 @@ module channel (
     // Estimate SRAMs, words 0 to 1023 in u_sram0 up to 3072 to 4095 in u_sram3
     sram_1024x64 u_sram0 (
         .clk          (clk),
+        .reset_n      (rst_n),
         .read_enable  (read_enable[0]),
         .write_enable (write_enable[0]),
         .address      (address[0]),
@@ -127,6 +128,7 @@ module channel (
 
     sram_1024x64 u_sram1 (
         .clk          (clk),
+        .reset_n      (rst_n),
         .read_enable  (read_enable[1]),
         .write_enable (write_enable[1]),
         .address      (address[1]),
@@ -136,6 +138,7 @@ module channel (
 
     sram_1024x64 u_sram2 (
         .clk          (clk),
+        .reset_n      (rst_n),
         .read_enable  (read_enable[2]),
         .write_enable (write_enable[2]),
         .address      (address[2]),
@@ -145,6 +148,7 @@ module channel (
 
     sram_1024x64 u_sram3 (
         .clk          (clk),
+        .reset_n      (rst_n),
         .read_enable  (read_enable[3]),
         .write_enable (write_enable[3]),
         .address      (address[3]),

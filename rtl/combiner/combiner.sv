@@ -211,6 +211,7 @@ module combiner #(
     // Read each prior SRAM with the pop of its link
     sram_1024x64 u_prior0 (
         .clk          (clk),
+        .reset_n      (core_reset_n),
         .read_enable  (link_ready[0]),
         .write_enable (prior_write_enable[0]),
         .address      (prior_address),
@@ -220,6 +221,7 @@ module combiner #(
 
     sram_1024x64 u_prior1 (
         .clk          (clk),
+        .reset_n      (core_reset_n),
         .read_enable  (link_ready[1]),
         .write_enable (prior_write_enable[1]),
         .address      (prior_address),
@@ -229,6 +231,7 @@ module combiner #(
 
     sram_1024x64 u_prior2 (
         .clk          (clk),
+        .reset_n      (core_reset_n),
         .read_enable  (link_ready[2]),
         .write_enable (prior_write_enable[2]),
         .address      (prior_address),
@@ -238,6 +241,7 @@ module combiner #(
 
     sram_1024x64 u_prior3 (
         .clk          (clk),
+        .reset_n      (core_reset_n),
         .read_enable  (link_ready[3]),
         .write_enable (prior_write_enable[3]),
         .address      (prior_address),

@@ -2,6 +2,7 @@
 
 module sram_1024x64 (
     input  logic        clk,
+    input  logic        reset_n,
     input  logic        read_enable,
     input  logic        write_enable,
     input  logic [9:0]  address,
@@ -30,7 +31,7 @@ module sram_1024x64 (
         .A_BIST_BM   (64'd0)
     );
 
-    // One access a cycle on the single port
-    read_write_exclusive: assert property (@(posedge clk) !(read_enable && write_enable));
+    // Judge the port only once reset has acted, because the enables are random before it
+    read_write_exclusive: assert property (@(posedge clk) disable iff (!reset_n) !(read_enable && write_enable));
 
 endmodule
