@@ -840,6 +840,11 @@ module combiner_tb;
         cfg_reset_from = 0;
         cfg_reset_to = 11;
         cfg_settle_edges = 4;
+        // Drop both resets 1 ps after the start, so that the asynchronous resets
+        // see an edge whatever value a random start gave them
+        rst_n = 1;
+        cfg_rst_n = 1;
+        #1ps;
         rst_n = 0;
         cfg_rst_n = 0;
         adc_start = '0;
