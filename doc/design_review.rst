@@ -23,8 +23,11 @@ that covers it. The state of each test is in the README.
      - high
      - Dithered rounding from a 16-bit LFSR before the shift, then
        saturation.
-     - Model test ``r1`` (rotating and noisy P at ``k`` = 8 and 15 for
-       4 x 2^k shots); the bench compares every phase word with the model.
+     - Model test ``dither_test``: a rotating P and a noisy constant P at
+       ``k`` = 8 and 15 for 4 x 2^k shots, and a noisy P of +-128 through the
+       whole channel, whose per-gauge offset must stay within 2.5 LSB rms (an
+       ideal random dither gives 1.3 LSB, a dither stepped 8,192 times a shot
+       3.6 LSB). The bench compares every phase word with the model.
    * - R2
      - A shot cut after an odd number of bins puts the old shot's pending
        writes on the new shot's read cycles of the same SRAM.
@@ -68,8 +71,9 @@ that covers it. The state of each test is in the README.
      - medium
      - Round to nearest, ties to even, at the product cut, in the CORDIC
        shifts and at the angle cut.
-     - Model test ``r7`` over 10^6 random vector pairs; the bench compares
-       the RTL with the model exactly.
+     - Model test ``angle_bias_test`` over 10^6 random vector pairs (mean
+       error +0.0002 LSB at 16 iterations); the bench compares the RTL with
+       the model exactly.
    * - R8
      - Near a bank boundary, an enable that follows the bank being read
        loses the writes still due in the previous bank.
@@ -118,4 +122,5 @@ that covers it. The state of each test is in the README.
        3 LSB a shot, because the residue of the iterations is not zero.
      - medium
      - The zero-angle rule above also covers an unchanged vector.
-     - Model test of a constant vector at 12, 13, 14 and 16 iterations.
+     - Model test ``drift_test``: a constant vector for 1,000 shots at 12,
+       13, 14 and 16 iterations.

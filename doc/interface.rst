@@ -163,8 +163,11 @@ Event                     Effect
                           AXI handshake can complete at edge 3.
 ========================  =============================================================
 
-A write or a read that is in progress when ``cfg_rst_n`` falls is lost. In
-test mode both synchronizers are bypassed, so the resets act directly.
+A write or a read that is in progress when ``cfg_rst_n`` falls is lost. A shot
+start sampled at the first core edge after ``cfg_rst_n`` falls, or later,
+sees its channel disabled. In test mode both synchronizers are bypassed, so
+the resets act directly, and the first AXI handshake can complete at the
+first ``cfg_clk`` edge after ``cfg_rst_n`` rises.
 
 Partition ports
 ---------------

@@ -174,6 +174,15 @@ entries. A gauge vector that finds both entries full is dropped and the
 partition raises ``status_overflow`` for one cycle. The protocol is given in
 :doc:`interface`.
 
+In operation no vector is dropped. A channel pushes at most one vector every
+eight cycles, because a shot start drops the open window. The top serves the
+four links one every two cycles in round-robin order, so a waiting vector is
+granted within six cycles, plus one for the even slot, and the second entry
+is never needed for longer than that. The drop path and the overflow flag
+guard against a fault that this argument does not cover, and no sequence at
+the ports reaches them, so the testbench checks only that the flag stays
+clear.
+
 Top-level arithmetic
 ~~~~~~~~~~~~~~~~~~~~
 
