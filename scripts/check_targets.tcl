@@ -1,0 +1,188 @@
+# Targets that the sign-off command does not measure
+
+package require json
+
+set floorplan_logs $::env(TARGETS_FLOORPLAN_LOGS)
+set bench_logs $::env(TARGETS_BENCH_LOGS)
+set signoff_reports $::env(TARGETS_SIGNOFF)
+set failures 0
+set results {}
+
+# Record and print the result of one target
+proc judge {target limit measured passed} {
+    global failures results
+    lappend results [list $target $limit $measured [expr {$passed ? "pass" : "FAIL"}]]
+    if {$passed} {
+        puts "pass $target: $measured ($limit)"
+    } else {
+        puts "FAIL $target: $measured ($limit)"
+        incr failures
+    }
+}
+
+# Read the floorplan check's lines of each database, by level and stage
+foreach entry $floorplan_logs {
+    lassign [split $entry :] level stage log
+    puts "reading the floorplan check of $level at $stage from $log"
+    set lines($level,$stage) {}
+    if {![file exists $log]} {
+        set finished($level,$stage) 0
+        continue
+    }
+    set file [open $log r]
+    set lines($level,$stage) [split [read $file] \n]
+    close $file
+    set finished($level,$stage) [expr {[llength [lsearch -all -regexp $lines($level,$stage) {^floorplan check: }]] == 1}]
+}
+
+# Return the pass and FAIL lines of a rule in the named logs, or a failure
+# when a log is missing, ended early or has no line of that rule
+proc rule_lines {rule keys} {
+    global lines finished
+    set passes {}
+    set fails {}
+    set missing {}
+    foreach key $keys {
+        if {![info exists finished($key)] || !$finished($key)} {
+            lappend missing "no finished check of [string map {, { at }} $key]"
+            continue
+        }
+        set found 0
+        foreach line $lines($key) {
+            if {[regexp "^pass $rule: (.*)" $line -> text]} {
+                lappend passes $text
+                set found 1
+            } elseif {[regexp "^FAIL $rule: (.*)" $line -> text]} {
+                lappend fails $text
+                set found 1
+            }
+        }
+        if {!$found} {
+            lappend missing "no $rule line at [string map {, { at }} $key]"
+        }
+    }
+    return [list $passes $fails $missing]
+}
+
+# Judge rules of the floorplan check as one target
+proc rule_target {target limit rules keys {figure_pattern ""}} {
+    set passes {}
+    set fails {}
+    set missing {}
+    foreach rule $rules {
+        lassign [rule_lines $rule $keys] rule_passes rule_fails rule_missing
+        lappend passes {*}$rule_passes
+        lappend fails {*}$rule_fails
+        lappend missing {*}$rule_missing
+    }
+    if {[llength $missing] > 0} {
+        judge $target $limit [join $missing "; "] 0
+    } elseif {[llength $fails] > 0} {
+        judge $target $limit "[llength $fails] failures, first: [lindex $fails 0]" 0
+    } else {
+        set measured "[llength $passes] checks passed"
+        if {$figure_pattern ne ""} {
+            set figures {}
+            foreach text $passes {
+                if {[regexp $figure_pattern $text -> figure]} {
+                    lappend figures $figure
+                }
+            }
+            if {[llength $figures] == 0} {
+                judge $target $limit "no figure in the [join $rules { and }] lines" 0
+                return
+            }
+            set measured [join [lsort -unique $figures] ", "]
+        }
+        judge $target $limit $measured 1
+    }
+}
+
+# Floorplan targets, from the floorplan check
+rule_target "partition utilization at the floorplan" "53%, 51.5 to 54.5% accepted" utilization {channel,floorplan} \
+    {^([0-9.]+%) at the floorplan}
+rule_target "channel widths" "at most 40 um" {channels edges} {combiner,floorplan combiner,placed} \
+    {channel of ([0-9.]+ um)}
+rule_target "notch share of the bounding box" "about a third, 30 to 40% accepted" notch \
+    {combiner,floorplan combiner,placed} {^the notch is ([0-9.]+%)}
+rule_target "pin sides" "ADC on the notch, phase on the top, AXI4-Lite on the left" pins \
+    {channel,placed combiner,placed} {^([0-9]+ ports) checked}
+rule_target "macro orientation" "SRAMs R0 or MX facing the band, partitions R0" orientation \
+    {channel,floorplan channel,placed combiner,floorplan combiner,placed}
+rule_target "routing layers" "partition to level 6 (TopMetal1), top to 7 (TopMetal2)" layers \
+    {channel,placed combiner,placed} {routing levels ([0-9]+ to [0-9]+)}
+
+# Return a bench figure and the run's verdict, or an empty figure
+proc bench_figure {test name} {
+    global bench_logs
+    set log ""
+    foreach entry $bench_logs {
+        if {[lindex [split $entry :] 0] eq $test} {
+            set log [lindex [split $entry :] 1]
+        }
+    }
+    puts "reading the bench's $name figure from $log"
+    if {$log eq "" || ![file exists $log]} {
+        return [list "" "no log of the $test run"]
+    }
+    set file [open $log r]
+    set text [read $file]
+    close $file
+    set verdict [expr {[regexp -line {^BENCH PASS$} $text] ? "BENCH PASS" : "no BENCH PASS in $log"}]
+    if {![regexp -line "^FIGURE $name (\[0-9\]+)$" $text -> figure]} {
+        return [list "" "no FIGURE $name in $log"]
+    }
+    return [list $figure $verdict]
+}
+
+# Latency and throughput, from the bench's figures
+lassign [bench_figure latency latency_cycles] latency verdict
+if {$latency eq "" || $verdict ne "BENCH PASS"} {
+    judge "latency without contention" "at most 32 cycles" "not measured: $verdict" 0
+} else {
+    judge "latency without contention" "at most 32 cycles" "$latency cycles" [expr {$latency <= 32}]
+}
+lassign [bench_figure workload words_per_shot] words verdict
+if {$words eq "" || $verdict ne "BENCH PASS"} {
+    judge "throughput" "4,096 words a shot" "not measured: $verdict" 0
+} else {
+    judge "throughput" "4,096 words a shot" "$words words a shot" [expr {$words >= 4096}]
+}
+
+# Static IR drop of each level, from a whole sign-off run only
+foreach entry $signoff_reports {
+    lassign [split $entry :] level report
+    set target "IR drop share of $level"
+    puts "reading the sign-off report of $level from $report"
+    if {![file exists $report]} {
+        judge $target "1.5% a level" "not run: no $report" 0
+        continue
+    }
+    set file [open $report r]
+    set data [json::json2dict [read $file]]
+    close $file
+    set verdict [dict get $data verdict]
+    set skipped [dict get $data not_run]
+    if {$verdict in {PARTIAL ERROR} || [llength $skipped] > 0} {
+        judge $target "1.5% a level" "not run: the run is $verdict and left out [join $skipped {, }]" 0
+        continue
+    }
+    if {![dict exists $data figures ir_drop_pct]} {
+        judge $target "1.5% a level" "not run: no ir_drop_pct in $report" 0
+        continue
+    }
+    set drop [dict get $data figures ir_drop_pct]
+    judge $target "1.5% a level" [format "%.3f%%" $drop] [expr {$drop <= 1.5}]
+}
+
+# Print the table and the verdict
+puts ""
+puts [format "%-40s %-58s %-24s %s" Target Limit Measured Result]
+foreach result $results {
+    puts [format "%-40s %-58s %-24s %s" {*}$result]
+}
+if {$failures > 0} {
+    puts "TARGETS FAIL: $failures of [llength $results] targets missed or not measured"
+    exit 1
+}
+puts "TARGETS PASS: [llength $results] targets met"
