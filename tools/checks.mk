@@ -1,0 +1,131 @@
+# Project checks beyond the sign-off command
+#
+# Included at the end of the Makefile, after the layout and simulation rules,
+# whose variables it uses. Every check writes its logs under build/checks.
+
+CHECKS := $(BUILD)/checks
+CHECK_SIM := poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify --timescale 1ns/1ps \
+	-DFUNCTIONAL
+
+# The routed top level once the flow writes it, else its placed netlist
+COMBINER_NETLIST = $(if $(wildcard $(COMBINER)/final.v),$(COMBINER)/final.v,$(CHECKS)/combiner/place.v)
+COMBINER_SPEF = $(if $(wildcard $(COMBINER)/final.v),$(COMBINER)/final.spef)
+
+# Sign-off runs whose IR drop figures the targets read
+TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD)/signoff/combiner/report.json
+TARGETS_BENCH_LOGS ?= latency:$(SIM_BUILD)/bench/latency.log workload:$(SIM_BUILD)/bench/workload.log
+
+.PHONY: checks checks-faults scan-shift-channel scan-shift-combiner scan-shift-fault xcheck xcheck-fault \
+	flat-timing flat-timing-fault targets targets-fault
+
+checks: scan-shift-channel scan-shift-combiner xcheck flat-timing targets
+checks-faults: scan-shift-fault xcheck-fault flat-timing-fault targets-fault
+
+$(CHANNEL)/final.v $(CHANNEL)/final.spef: $(CHANNEL)/final.odb
+
+$(CHECKS)/combiner/place.v: $(COMBINER)/place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_LEVEL=combiner CHECK_DB=$< CHECK_NETLIST=$@ $(call lay_out,scripts/write_netlist.tcl,$(@D)/netlist.log)
+
+# $(call check_layout,SCRIPT,LOG,PATTERN): run a check script in the layout
+# tool, print the log's lines that match, and keep the script's exit code
+check_layout = FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1; \
+	status=$$?; grep -E "$(3)" $(2); test $$status -eq 0
+
+# $(call trace_chains,LEVEL,NETLISTS,FOLDER)
+trace_chains = mkdir -p $(3) && echo "tracing the chains of $(1) in $(2)" && \
+	CHECK_LEVEL=$(1) CHECK_NETLISTS="$(2)" CHECK_CHAINS=$(3)/chains.txt \
+	$(call check_layout,scripts/scan_chains.tcl,$(3)/chains.log,^FAIL|^chain|^scan chain)
+
+# $(call shift_chains,DEFINES,NETLISTS,FOLDER): shift through every chain,
+# printing the bench's progress, and pass on its verdict alone
+shift_chains = echo "shifting through $(2)" && \
+	{ $(CHECK_SIM) $(1) $(BENCH_KIT) $(2) scripts/scan_shift_tb.sv --top scan_shift_tb +chains=$(3)/chains.txt; \
+	echo $$? > $(3)/shift.status; } 2>&1 | tee $(3)/shift.log | grep --line-buffered -v "timing check\|^- "; \
+	test "$$(cat $(3)/shift.status)" = 0 && grep -qx "SCAN SHIFT PASS" $(3)/shift.log
+
+# Scan shift through the routed partition's chains
+scan-shift-channel: $(CHANNEL)/final.v
+	@$(call trace_chains,channel,$<,$(CHECKS)/channel)
+	@$(call shift_chains,,$<,$(CHECKS)/channel)
+
+# Scan shift through the top's chains, flat with the partitions' netlists
+scan-shift-combiner: $(CHANNEL)/final.v $(COMBINER_NETLIST)
+	@$(call trace_chains,combiner,$^,$(CHECKS)/combiner)
+	@$(call shift_chains,-DCOMBINER,$^,$(CHECKS)/combiner)
+
+# The shift must fail on a copy of the partition's netlist with one scan
+# enable tied low, which the trace cannot see
+scan-shift-fault: $(CHANNEL)/final.v
+	@mkdir -p $(CHECKS)/fault_scan
+	@tclsh tests/faults/check_scan_enable.tcl $< $(CHECKS)/fault_scan/final.v
+	@$(call trace_chains,channel,$(CHECKS)/fault_scan/final.v,$(CHECKS)/fault_scan)
+	@if ( $(call shift_chains,,$(CHECKS)/fault_scan/final.v,$(CHECKS)/fault_scan) ) > /dev/null; then \
+		echo "scan shift passed on the broken chain, so it misses the fault"; exit 1; fi
+	@grep -E "^ERROR|^SCAN SHIFT FAIL" $(CHECKS)/fault_scan/shift.log
+
+# $(call four_state,DEFINES,SOURCES,LOG): run the four-state bench and pass on
+# its verdict alone
+four_state = echo "four-state run of $(2)" && \
+	{ $(CHECK_SIM) $(1) $(BENCH_KIT) $(2) scripts/xcheck_tb.sv --top xcheck_tb; echo $$? > $(3).status; } 2>&1 \
+	| tee $(3) | grep --line-buffered -v "timing check\|^- \|warning"; \
+	test "$$(cat $(3).status)" = 0 && grep -q "^XCHECK PASS" $(3)
+
+# No unknown control output after reset, on the RTL and the synthesized netlists
+xcheck: $(CHANNEL)/synth.v $(COMBINER)/synth.v
+	@mkdir -p $(CHECKS)/xcheck
+	@$(call four_state,,$(BENCH_RTL),$(CHECKS)/xcheck/rtl.log)
+	@$(call four_state,-DNETLIST,$(CHANNEL)/synth.v $(COMBINER)/synth.v,$(CHECKS)/xcheck/netlist.log)
+
+# The same run must fail on a copy of the RTL whose write response has no reset
+xcheck-fault:
+	@rm -rf $(CHECKS)/fault_xcheck
+	@mkdir -p $(CHECKS)/fault_xcheck
+	@cp -r rtl $(CHECKS)/fault_xcheck/
+	@patch -s -p1 -d $(CHECKS)/fault_xcheck < tests/faults/check_bvalid_reset.patch
+	@if ( $(call four_state,,$(addprefix $(CHECKS)/fault_xcheck/,$(BENCH_RTL)),$(CHECKS)/fault_xcheck/rtl.log) ) \
+		> /dev/null; then echo "the four-state run passed without the reset, so it misses the fault"; exit 1; fi
+	@grep -E "^ERROR|^XCHECK FAIL" $(CHECKS)/fault_xcheck/rtl.log
+
+# Flat timing of the top with the routed partitions, in functional mode
+FLAT_PATTERN := ^FAIL|^FLAT|^note|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  
+flat-timing: $(CHANNEL)/final.v $(CHANNEL)/final.spef $(COMBINER_NETLIST)
+	@mkdir -p $(CHECKS)/flat
+	@echo "flat timing of $(COMBINER_NETLIST) with $(CHANNEL)/final.v"
+	@FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF=$(CHANNEL)/final.spef \
+		FLAT_TOP_NETLIST=$(COMBINER_NETLIST) FLAT_TOP_SPEF="$(COMBINER_SPEF)" FLAT_REPORT=$(CHECKS)/flat/timing.rpt \
+		$(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/flat/timing.log,$(FLAT_PATTERN))
+
+# The same run must fail when the partition's parasitics are missing
+flat-timing-fault: $(CHANNEL)/final.v $(COMBINER_NETLIST)
+	@mkdir -p $(CHECKS)/fault_flat
+	@if FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF=$(CHECKS)/fault_flat/missing.spef \
+		FLAT_TOP_NETLIST=$(COMBINER_NETLIST) FLAT_REPORT=$(CHECKS)/fault_flat/timing.rpt \
+		$(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/fault_flat/timing.log,^FLAT); then \
+		echo "flat timing passed without the partition's parasitics"; exit 1; fi
+
+# Floorplan targets from the floorplan check of each level's floorplan and
+# placement, then the bench's figures and the IR drop of whole sign-off runs
+TARGET_DATABASES := channel:floorplan:$(CHANNEL)/floorplan.odb channel:placed:$(CHANNEL)/detail.odb \
+	combiner:floorplan:$(COMBINER)/floorplan.odb combiner:placed:$(COMBINER)/place.odb
+target_log = $(word 1,$(1)):$(word 2,$(1)):$(CHECKS)/targets/$(word 1,$(1))_$(word 2,$(1)).log
+TARGET_LOGS := $(foreach entry,$(TARGET_DATABASES),$(call target_log,$(subst :, ,$(entry))))
+
+targets: $(foreach entry,$(TARGET_DATABASES),$(word 3,$(subst :, ,$(entry))))
+	@mkdir -p $(CHECKS)/targets
+	@for entry in $(TARGET_DATABASES); do \
+		level=$$(echo $$entry | cut -d: -f1); stage=$$(echo $$entry | cut -d: -f2); database=$$(echo $$entry | cut -d: -f3); \
+		echo "floorplan check of $$level at $$stage: $$database"; \
+		CHECK_LEVEL=$$level CHECK_DB=$$database FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -exit \
+			scripts/check_floorplan.tcl > $(CHECKS)/targets/$${level}_$$stage.log 2>&1; \
+	done
+	@TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" TARGETS_BENCH_LOGS="$(TARGETS_BENCH_LOGS)" \
+		TARGETS_SIGNOFF="$(TARGETS_SIGNOFF)" tclsh scripts/check_targets.tcl
+
+# The targets must fail on a latency figure of 33 cycles
+targets-fault:
+	@if TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" \
+		TARGETS_BENCH_LOGS="latency:tests/cases/late_latency.txt workload:$(SIM_BUILD)/bench/workload.log" \
+		TARGETS_SIGNOFF="$(TARGETS_SIGNOFF)" tclsh scripts/check_targets.tcl > $(CHECKS)/targets/fault.log; then \
+		echo "the targets passed a latency of 33 cycles"; exit 1; fi
+	@grep "^FAIL latency" $(CHECKS)/targets/fault.log
