@@ -3,7 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set partition_netlist $::env(FLAT_PARTITION_NETLIST)
-set partition_spef $::env(FLAT_PARTITION_SPEF)
+set partition_spef [dict create slow $::env(FLAT_PARTITION_SPEF_SLOW) fast $::env(FLAT_PARTITION_SPEF_FAST)]
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
 set report $::env(FLAT_REPORT)
@@ -19,7 +19,7 @@ read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
-foreach input [concat $partition_netlist $partition_spef $top_netlist $top_spef] {
+foreach input [concat $partition_netlist [dict values $partition_spef] $top_netlist $top_spef] {
     if {![file exists $input]} {
         puts "FLAT TIMING FAIL: $input is missing"
         exit 1
@@ -35,8 +35,8 @@ puts "linked combiner flat: [llength [[ord::get_db_block] getInsts]] instances"
 # Read each copy's parasitics under its instance, and the top's where it is routed
 foreach corner {slow fast} {
     foreach instance $partitions {
-        puts "reading $partition_spef under $instance at the $corner corner"
-        read_spef -corner $corner -path $instance $partition_spef
+        puts "reading [dict get $partition_spef $corner] under $instance at the $corner corner"
+        read_spef -corner $corner -path $instance [dict get $partition_spef $corner]
     }
     if {$top_spef ne ""} {
         puts "reading $top_spef at the $corner corner"
