@@ -11,6 +11,11 @@ CHECK_SIM := poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 COMBINER_NETLIST = $(if $(wildcard $(COMBINER)/final.v),$(COMBINER)/final.v,$(CHECKS)/combiner/place.v)
 COMBINER_SPEF = $(if $(wildcard $(COMBINER)/final.v),$(COMBINER)/final.spef)
 
+# The partition's parasitics for flat timing: the flow's extraction, or a
+# sign-off run's parasitics of each corner
+PARTITION_SPEF_SLOW ?= $(CHANNEL)/final.spef
+PARTITION_SPEF_FAST ?= $(CHANNEL)/final.spef
+
 # Sign-off runs whose IR drop figures the targets read
 TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD)/signoff/combiner/report.json
 TARGETS_BENCH_LOGS ?= latency:$(SIM_BUILD)/bench/latency.log workload:$(SIM_BUILD)/bench/workload.log
@@ -89,17 +94,19 @@ xcheck-fault:
 
 # Flat timing of the top with the routed partitions, in functional mode
 FLAT_PATTERN := ^FAIL|^FLAT|^note|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  
-flat-timing: $(CHANNEL)/final.v $(CHANNEL)/final.spef $(COMBINER_NETLIST)
+flat-timing: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(COMBINER_NETLIST)
 	@mkdir -p $(CHECKS)/flat
 	@echo "flat timing of $(COMBINER_NETLIST) with $(CHANNEL)/final.v"
-	@FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF=$(CHANNEL)/final.spef \
+	@FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF_SLOW=$(PARTITION_SPEF_SLOW) \
+		FLAT_PARTITION_SPEF_FAST=$(PARTITION_SPEF_FAST) \
 		FLAT_TOP_NETLIST=$(COMBINER_NETLIST) FLAT_TOP_SPEF="$(COMBINER_SPEF)" FLAT_REPORT=$(CHECKS)/flat/timing.rpt \
 		$(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/flat/timing.log,$(FLAT_PATTERN))
 
 # The same run must fail when the partition's parasitics are missing
 flat-timing-fault: $(CHANNEL)/final.v $(COMBINER_NETLIST)
 	@mkdir -p $(CHECKS)/fault_flat
-	@if FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF=$(CHECKS)/fault_flat/missing.spef \
+	@if FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF_SLOW=$(CHECKS)/fault_flat/missing.spef \
+		FLAT_PARTITION_SPEF_FAST=$(PARTITION_SPEF_FAST) \
 		FLAT_TOP_NETLIST=$(COMBINER_NETLIST) FLAT_REPORT=$(CHECKS)/fault_flat/timing.rpt \
 		$(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/fault_flat/timing.log,^FLAT); then \
 		echo "flat timing passed without the partition's parasitics"; exit 1; fi
