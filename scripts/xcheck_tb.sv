@@ -18,6 +18,7 @@ module xcheck_tb;
     localparam int RESET_CYCLES = 8;
     localparam int REPORT_EVERY = 4096;
     localparam int CONTROLS = 6 + 3 * CHANNELS;
+    localparam int FIRST_OVERFLOW = 6 + 2 * CHANNELS;
 
     logic        clk;
     logic        cfg_clk;
@@ -238,10 +239,15 @@ module xcheck_tb;
                 high_count[index]);
             if (unknown_count[index] > 0) begin
                 failed++;
+            end else if (high_count[index] == 0 && index < FIRST_OVERFLOW) begin
+                // Only the overflow pulses may stay low, since this traffic never fills a link
+                $display("ERROR %s was never high, so the run did not exercise it", control_names[index]);
+                failed++;
             end
         end
         if (failed > 0) begin
-            $display("XCHECK FAIL: %0d of %0d control outputs unknown after reset", failed, CONTROLS);
+            $display("XCHECK FAIL: %0d of %0d control outputs unknown after reset or never exercised", failed,
+                CONTROLS);
         end else begin
             $display("XCHECK PASS: %0d control outputs known in all %0d cycles after reset", CONTROLS,
                 cycle - RESET_CYCLES);
