@@ -60,3 +60,13 @@ the record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - :doc:`4-channel-signoff`
+     - 4a6fffd
+     - channel
+     - whole sign-off (FAIL: gatesim, rtl, structure, record)
+     - 1.146
+     - 0.000
+     - 0.070
+     - n/a
+     - 0
+     - 212,360
