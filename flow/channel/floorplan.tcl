@@ -33,16 +33,18 @@ set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 # Size the partition: two SRAMs side by side set the width, and the band
 # between the SRAM rows takes the logic at the target utilization. The
 # columns beside and between the SRAMs are halo and hold no rows. The core
-# stops short of the side edges so that rails and straps make no pins there,
-# and a row short of the top and bottom edges, because the grid extends its
-# stripes half a rail width past the core.
+# holds the SRAMs and stops five sites short of the side edges and a row
+# short of the top and bottom edges, because the grid extends its rails and
+# stripes past the core and the rails would otherwise make pins on the
+# outline.
 set utilization 0.53
 set halo_side 20.0
 set halo_band 10.0
-set core_margin [expr {5 * $site_width}]
+set margin_x [expr {5 * $site_width}]
+set margin_y $rows_height
 set width [expr {ceil((2 * $sram_width + 4 * $halo_side) / $site_width) * $site_width}]
-set core_width [expr {$width - 2 * $core_margin}]
-set band_low [expr {ceil(($sram_height + $halo_band) / $rows_height) * $rows_height}]
+set core_width [expr {$width - 2 * $margin_x}]
+set band_low [expr {$margin_y + ceil(($sram_height + $halo_band) / $rows_height) * $rows_height}]
 set band_rows [expr {int(ceil($cell_area / $utilization / $core_width / $rows_height))}]
 set band_high [expr {$band_low + $band_rows * $rows_height}]
 set height [expr {$band_high + $band_low}]
@@ -50,27 +52,25 @@ puts [format "logic area %.0f um2, band %d rows (%.2f um), partition %.2f x %.2f
     $cell_area $band_rows [expr {$band_high - $band_low}] $width $height]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
-    -core_area [list $core_margin $rows_height [expr {$width - $core_margin}] [expr {$height - $rows_height}]]
+    -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 make_routing_tracks
 
 # Place the SRAMs with their halos: the first two in name order along the
-# bottom edge, mirrored so that their pins face up, the other two along the
-# top edge. Each halo stops 1 um short of the band, so that the band's outer
-# rails keep their vias to the grid. The SRAMs reach the die's edges,
-# outside the core, which place_macro refuses, so they are set directly.
+# bottom of the core, mirrored so that their pins face up, the other two
+# along the top of the core. Each halo stops 1 um short of the band, so
+# that the band's outer rails keep their vias to the grid.
 set columns [list $halo_side [expr {$width - $halo_side - $sram_width}]]
 foreach inst $srams index {0 1 2 3} {
     set x [lindex $columns [expr {$index % 2}]]
     if {$index < 2} {
-        $inst setOrient MX
-        $inst setLocation [ord::microns_to_dbu $x] 0
+        place_macro -macro_name [$inst getName] -location [list $x $margin_y] -orientation MX -exact
     } else {
-        $inst setOrient R0
-        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$height - $sram_height}]]
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$height - $margin_y - $sram_height}]] \
+            -orientation R0 -exact
     }
     $inst setPlacementStatus FIRM
     set side [ord::microns_to_dbu $halo_side]
-    set band [ord::microns_to_dbu [expr {$band_low - $sram_height - 1.0}]]
+    set band [ord::microns_to_dbu [expr {$band_low - $margin_y - $sram_height - 1.0}]]
     odb::dbBox_create $inst $side $band $side $band
 }
 
@@ -91,7 +91,9 @@ foreach port [get_ports *] {
         lappend left_pins $port
     }
 }
-set band_range [format "%.2f-%.2f" $band_low $band_high]
+# Keep the pins 1 um inside the band's ends, since a pin at the very end
+# would stand half its width past the rows
+set band_range [format "%.2f-%.2f" [expr {$band_low + 1.0}] [expr {$band_high - 1.0}]]
 set_io_pin_constraint -region right:$band_range -pin_names [lmap port $right_pins {get_name $port}]
 set_io_pin_constraint -region left:$band_range -pin_names [lmap port $left_pins {get_name $port}]
 place_pins -hor_layers Metal3 -ver_layers Metal2
