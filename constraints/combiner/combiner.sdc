@@ -47,9 +47,12 @@ set_output_delay {*}$config -max 9.0 $axi_outputs
 set_output_delay {*}$config -min 0.0 $axi_outputs
 
 # Resets
-# Both resets assert asynchronously and are synchronized inside; bound the
-# path to the synchronizers to one core cycle instead of timing it to a clock
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_n cfg_rst_n}]
+# Both resets assert asynchronously and are synchronized inside. Bound each
+# path from them to one core cycle of the mode instead of timing it to a
+# clock. In scan shift the synchronizers are bypassed, so the bound also
+# covers the path through the bypass to the AXI4-Lite ready outputs, which
+# then keeps the output budget inside the 40 ns cycle.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n cfg_rst_n}]
 # The same two inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
