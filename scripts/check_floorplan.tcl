@@ -49,6 +49,11 @@ set rows_low [$die yMax]
 set rows_high [$die yMin]
 set row_area 0.0
 foreach row [$block getRows] {
+    # Leave out the top level's channel rows, which hold only buffers and
+    # diodes and would dilute the band's utilization
+    if {[string match channel_* [$row getName]]} {
+        continue
+    }
     set box [$row getBBox]
     set rows_low [expr {min($rows_low, [$box yMin])}]
     set rows_high [expr {max($rows_high, [$box yMax])}]

@@ -109,7 +109,7 @@ foreach inst $srams index {0 1 2 3} {
 # Keep rows in the band between the SRAM rows alone, at least 10 um clear
 # of the SRAM pins, and give each SRAM a halo out to 1 um short of the band,
 # so that the band's outer rails keep their vias, and half way across the
-# gaps beside it. The channels stay plain for now.
+# gaps beside it.
 set band_low [expr {$top_row_y + $sram_rows * $row_height}]
 set band_high [expr {$band_low + $band_rows * $row_height}]
 set halo_side [expr {$sram_gap / 2}]
@@ -132,6 +132,52 @@ for {set index 0} {$index < $row_count} {incr index} {
         $orient HORIZONTAL $band_sites [$site getWidth]
 }
 puts [format "band %.2f to %.2f um, %d rows of %d sites" $band_low $band_high $row_count $band_sites]
+
+# Give the vertical channels beside each partition rows for port buffers,
+# repeaters, clock buffers and antenna diodes, level with the partition's
+# pins and 20 um beyond them, and give the channels right of channels 1 to
+# 3 a few more rows just above the notch for the buffers of their ADC
+# ports. The rest of each channel stays plain, because the grid's vias down
+# to the rails would take a fifth of its upright tracks, which the links
+# need. Each strip stands 10 um clear of the partitions on both sides, so
+# that their edge pins keep a way out.
+set clearance [expr {ceil(10.0 / $site_width) * $site_width}]
+set strip_sites [expr {int(round(($gap_x - 2 * $clearance) / $site_width))}]
+set pin_margin 20.0
+set strips {}
+foreach inst $partitions index {0 1 2 3} {
+    set box [$inst getBBox]
+    set left [expr {[ord::dbu_to_microns [$box xMin]] - $gap_x + $clearance}]
+    set right [expr {[ord::dbu_to_microns [$box xMax]] + $clearance}]
+    set pins_low Inf
+    set pins_high -Inf
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            set pins_low [expr {min($pins_low, [ord::dbu_to_microns [[$iterm getBBox] yMin]])}]
+            set pins_high [expr {max($pins_high, [ord::dbu_to_microns [[$iterm getBBox] yMax]])}]
+        }
+    }
+    set low [expr {floor(($pins_low - $pin_margin) / $row_height) * $row_height}]
+    set high [expr {ceil(($pins_high + $pin_margin) / $row_height) * $row_height}]
+    if {$index <= 1} {
+        lappend strips [list $left $low $high]
+    }
+    lappend strips [list $right $low $high]
+    if {$index >= 1} {
+        lappend strips [list $right [expr {$notch_y + $row_height}] [expr {$notch_y + 5 * $row_height}]]
+    }
+}
+set channel_rows 0
+foreach strip $strips {
+    lassign $strip x low high
+    for {set y $low} {$y < $high - 1e-3} {set y [expr {$y + $row_height}]} {
+        set orient [expr {int(round($y / $row_height)) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block channel_$channel_rows $site [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] \
+            $orient HORIZONTAL $strip_sites [$site getWidth]
+        incr channel_rows
+    }
+}
+puts [format "%d channel rows in %d strips, %d sites across each vertical strip" $channel_rows [llength $strips] $strip_sites]
 
 # Block the notch for placement and on every routing layer. The routing
 # blockage stands 2 um (the TopMetal2 spacing) inside the notch's edges, so

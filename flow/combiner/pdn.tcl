@@ -7,8 +7,9 @@ connect_supplies
 
 # Build the top grid: TopMetal2 straps across the whole L, which are the
 # supply pins, and TopMetal1 stripes down to the Metal1 rails of the band.
-# One strap of each net every 120 um leaves more than four fifths of
-# TopMetal2 to the links that cross the partitions. The TopMetal1 pairs
+# One strap of each net every 240 um leaves nine tenths of TopMetal2 to
+# the links that cross the partitions, because 201 nets cross channel 1,
+# which has 230 TopMetal2 tracks over its height. The TopMetal1 pairs
 # repeat at a whole fraction of the partitions' pitch, centred on the
 # channels, so that every vertical channel holds one pair and those beside
 # channel 0 join the bottom row's straps to the top row's.
@@ -25,7 +26,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $stripe_spacing \
     -pitch $stripe_pitch -offset $stripe_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 120.0 -offset 30.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 240.0 -offset 30.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -100,10 +100,22 @@ set_io_pin_constraint -region left:[format "%.2f-%.2f" [expr {$chain_low - 10}] 
     -pin_names [lmap port [get_ports scan_in*] {get_name $port}]
 place_pins -hor_layers Metal3 -ver_layers Metal4
 
-# Place the top's own cells in the band for timing
+# Place the top's own cells in the band for timing. The channel rows are
+# blocked meanwhile, because the placer would otherwise pull the registers
+# that face the partitions out into the channels.
+set channel_blockages {}
+foreach row [$block getRows] {
+    if {[string match channel_* [$row getName]]} {
+        set box [$row getBBox]
+        lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 global_placement -timing_driven -density 0.65
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Stitch the top's segment of every chain by where its flops landed. The
 # chains enter the partitions at the scan ports, so the top's segment is

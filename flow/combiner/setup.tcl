@@ -6,14 +6,30 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set partition channel
 
-# Read the kit's views and the partition's abstract, slow corner
+# Read the kit's views and the partition's abstract, at the slow corner
+# alone unless a stage that repairs hold sets both corners before it comes
+# here. The partition's timing view of each corner goes with the kit's.
+set corner_libs [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram.lef
 read_lef build/$partition/$partition.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
-read_liberty build/$partition/${partition}_slow.lib
+if {![info exists corners]} {
+    set corners slow
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach name $corners {
+    lassign [dict get $corner_libs $name] cell_lib sram_lib
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    read_liberty {*}$corner_option $platform/lib/$cell_lib.lib
+    read_liberty {*}$corner_option $platform/lib/${sram}_$sram_lib.lib
+    read_liberty {*}$corner_option build/$partition/${partition}_$name.lib
+}
 
 source flow/common/stage.tcl
 source flow/common/scan.tcl
