@@ -95,3 +95,55 @@ proc check_supplies {} {
     }
     puts "flow check supplies: $pins supply pins connected"
 }
+
+# Stop unless every net of the ADC streams, from each port to the pins of its
+# partition, has a route that reaches each of its pins (R9)
+proc check_adc_routes {partition} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[string match adc* [$bterm getName]]} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[string match adc_* [[$iterm getMTerm] getName]]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
+    foreach net $nets {
+        if {$net eq "NULL"} {
+            flow_check_failed routes "an ADC port or partition pin is on no net"
+        }
+        set guides [$net getGuides]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getBBox]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [list [$bterm getName] [$bterm getBBox]]
+        }
+        foreach pin $pins {
+            lassign $pin name box
+            set reached 0
+            foreach guide $guides {
+                set area [$guide getBox]
+                if {[$area xMin] <= [$box xMax] && [$area xMax] >= [$box xMin] \
+                    && [$area yMin] <= [$box yMax] && [$area yMax] >= [$box yMin]} {
+                    set reached 1
+                    break
+                }
+            }
+            if {!$reached} {
+                flow_check_failed routes "[$net getName] has no global route to $name"
+            }
+        }
+    }
+    puts "flow check routes: [llength $nets] nets of the ADC streams reach every pin"
+}

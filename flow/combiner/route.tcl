@@ -1,0 +1,101 @@
+# Top-level global route, repair on its wires and antenna diodes
+
+set corners {slow fast}
+source flow/combiner/setup.tcl
+load_stage cts
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+
+set block [ord::get_db_block]
+
+# Leave Metal2 and Metal3 room for the cells' pins and the detailed router
+# in the band, a little less than in the partition because the SRAM pins on
+# both edges of the band need the upright tracks. Elsewhere the top level is
+# channels and the space over macros, with few pins, and the links of the
+# partitions need nearly all of the channels' upright tracks.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+set_global_routing_layer_adjustment TopMetal2 0.0
+set band_low Inf
+set band_high -Inf
+set band_right -Inf
+foreach row [$block getRows] {
+    if {[string match band_* [$row getName]]} {
+        set band_low [expr {min($band_low, [ord::dbu_to_microns [[$row getBBox] yMin]])}]
+        set band_high [expr {max($band_high, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
+        set band_right [expr {max($band_right, [ord::dbu_to_microns [[$row getBBox] xMax]])}]
+    }
+}
+set band_region [list 0 $band_low $band_right $band_high]
+set_global_routing_region_adjustment $band_region -layer Metal2 -adjustment 0.5
+set_global_routing_region_adjustment $band_region -layer Metal3 -adjustment 0.4
+set_global_routing_region_adjustment $band_region -layer Metal4 -adjustment 0.1
+set_global_routing_region_adjustment $band_region -layer Metal5 -adjustment 0.1
+
+global_route -congestion_report_file $build/route.congestion.rpt -verbose
+
+# Check that every ADC bus is connected (R9)
+check_adc_routes $partition
+
+# Repair setup and hold on the routed wires
+estimate_parasitics -global_routing
+report_stage route_before_repair
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] -filter "name == A_CLK"]
+global_route -start_incremental
+repair_timing -setup
+set_clock_uncertainty -hold 0.15 $sram_clocks
+repair_timing -hold -hold_margin 0.05
+unset_clock_uncertainty -hold $sram_clocks
+
+# Put a diode beside each input of every partition and beside each gate
+# that a partition drives. The partition's abstract carries no antenna
+# figures, so the router cannot see what a long wire does to the gates
+# behind those pins.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [instances_of $partition] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set protected {}
+        if {[$iterm isInputSignal]} {
+            lappend protected $iterm
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lappend protected $load
+                }
+            }
+        }
+        foreach pin $protected {
+            set diode [odb::dbInst_create $block $diode_master diode_$diodes]
+            set box [$pin getBBox]
+            $diode setLocation [$box xMin] [$box yMin]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr diodes
+        }
+    }
+}
+puts "placed $diodes diodes at the partitions' pins and the gates they drive"
+global_connect
+detailed_placement
+global_route -end_incremental
+check_adc_routes $partition
+
+# Protect the other long wires with diodes while the global routes stand
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_stage route
+save_stage route
