@@ -16,5 +16,5 @@ TOOL_HOOKS := tools/layout_hooks.tcl
 lay_out = FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
-# $(call equivalence,TOP,OUT_DIR,NETLIST,SOURCES)
-equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(5) $(4)
+# $(call equivalence,LEVEL,OUT_DIR,NETLIST,SOURCES,STAGES)
+equivalence = tools/eqcheck.sh tools/$(1).eqcheck.yaml $(2) $(3) $(5) $(4)
