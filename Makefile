@@ -4,6 +4,7 @@ BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
+include tools/sim.mk
 
 COMMON_RTL := rtl/common/clock_gate.sv rtl/common/reset_sync.sv rtl/common/sram_1024x64.sv
 CHANNEL_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/channel/*.sv))
@@ -17,10 +18,10 @@ COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
 
 .PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel cts-channel route-channel final-channel gds-channel views-channel \
 	image-channel early early-channel early-combiner check-floorplan check-floorplan-fault \
-	eqcheck-channel flow-faults FORCE
+	equivalence-channel flow-faults FORCE
 .DELETE_ON_ERROR:
 
-all: views-channel place-combiner
+all: views-channel views-combiner
 
 # Stages rerun when the content of their inputs changes, never for a date
 # alone: each stage's sum file is rewritten only when the sums differ.
@@ -93,7 +94,8 @@ views-channel: $(CHANNEL)/channel.gds abstract-channel $(CHANNEL)/final.odb
 # Picture of the placed partition
 image-channel: doc/images/channel_placed.png
 doc/images/channel_placed.png: $(CHANNEL)/detail.odb flow/channel/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/channel/image.tcl > $(CHANNEL)/image.log 2>&1
+	IMAGE_DEF=$(CHANNEL)/detail.def IMAGE_FILE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/channel/image.tcl > $(CHANNEL)/image.log 2>&1
 
 # Constraints and taps on the placed partition and the placed top level
 early: early-channel early-combiner
@@ -152,8 +154,10 @@ flow-faults:
 	test $$failed -eq 0
 
 # Equivalence of the placed netlist with the RTL
-eqcheck-channel: $(CHANNEL)/detail.v
-	$(call equivalence,tools/channel.eqcheck.yaml,$(CHANNEL)/eqcheck,$(CHANNEL)/detail.v,$(CHANNEL_RTL),$(CHANNEL)/stages)
+equivalence-channel: $(CHANNEL)/detail.v
+	$(call equivalence,channel,$(CHANNEL)/equivalence,$(CHANNEL)/detail.v,$(CHANNEL_RTL),$(CHANNEL)/stages)
 
 # Top-level layout and the partition abstract
 include tools/combiner.mk
+
+-include tools/checks.mk
