@@ -4,6 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/combiner/synth.v"
+def = "build/combiner/final.def"
+gds = "build/combiner/combiner.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +21,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "channel"
 lef = "build/channel/channel.lef"
+gds = "build/channel/channel.gds"
 lib = { slow = "build/channel/channel_slow.lib", typical = "build/channel/channel_typ.lib", fast = "build/channel/channel_fast.lib" }
 
 [[allow]]
