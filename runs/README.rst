@@ -70,3 +70,23 @@ the record says otherwise.
      - n/a
      - 0
      - 212,360
+   * - :doc:`4-combiner-route`
+     - 9ddc6bf
+     - channel
+     - detailed route, GDS, views
+     - 1.212
+     - 0.000
+     - 0.069
+     - 6 (3 after repair)
+     - 0 (router)
+     - 213,230
+   * - :doc:`4-combiner-route`
+     - 9ddc6bf
+     - combiner
+     - detailed route, GDS, views
+     - 0.853
+     - 0.000
+     - 0.070
+     - 404 (341 after repair)
+     - 0 (router)
+     - 337,145
