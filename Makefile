@@ -104,12 +104,13 @@ early-channel: $(CHANNEL)/detail.odb
 early-combiner: $(COMBINER)/place.odb abstract-channel
 	signoff run signoff/combiner.toml --out $(BUILD)/signoff/combiner-early --early $(COMBINER)/place.def
 
-# Floorplan and scan targets of both levels, at the floorplan and after placement
-check-floorplan: $(CHANNEL)/floorplan.odb $(CHANNEL)/detail.odb $(COMBINER)/floorplan.odb $(COMBINER)/place.odb
+# Floorplan and scan targets of both levels, at the floorplan and on the
+# first legal placement, since global placement leaves cells over the SRAMs
+check-floorplan: $(CHANNEL)/floorplan.odb $(CHANNEL)/detail.odb $(COMBINER)/floorplan.odb $(COMBINER)/resize.odb
 	CHECK_LEVEL=channel CHECK_DB=$(CHANNEL)/floorplan.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_floorplan.log)
 	CHECK_LEVEL=channel CHECK_DB=$(CHANNEL)/detail.odb $(call lay_out,scripts/check_floorplan.tcl,$(CHANNEL)/check_placed.log)
 	CHECK_LEVEL=combiner CHECK_DB=$(COMBINER)/floorplan.odb $(call lay_out,scripts/check_floorplan.tcl,$(COMBINER)/check_floorplan.log)
-	CHECK_LEVEL=combiner CHECK_DB=$(COMBINER)/place.odb $(call lay_out,scripts/check_floorplan.tcl,$(COMBINER)/check_placed.log)
+	CHECK_LEVEL=combiner CHECK_DB=$(COMBINER)/resize.odb $(call lay_out,scripts/check_floorplan.tcl,$(COMBINER)/check_placed.log)
 	grep -h "^floorplan check" $(CHANNEL)/check_floorplan.log $(CHANNEL)/check_placed.log \
 		$(COMBINER)/check_floorplan.log $(COMBINER)/check_placed.log
 
