@@ -70,7 +70,7 @@ the record says otherwise.
      - n/a
      - 0
      - 212,360
-   * - :doc:`4-combiner-route`
+   * - :doc:`5-combiner-route`
      - 9ddc6bf
      - channel
      - detailed route, GDS, views
@@ -80,7 +80,7 @@ the record says otherwise.
      - 6 (3 after repair)
      - 0 (router)
      - 213,230
-   * - :doc:`4-combiner-route`
+   * - :doc:`5-combiner-route`
      - 9ddc6bf
      - combiner
      - detailed route, GDS, views
