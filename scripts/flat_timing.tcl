@@ -57,6 +57,34 @@ if {$top_spef ne ""} {
     puts "note: the top has no parasitics and no clock tree, so its wires are ideal and the clocks are ideal"
 }
 
+# Fail on any driver without parasitics once the top is routed. Before
+# that, every net that leaves a partition lacks the top's part, so the
+# annotation is not judged.
+set failures 0
+if {$top_spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set bare {}
+    foreach line [split $annotation \n] {
+        set driver [string trim $line]
+        if {$driver ne "" && ![string match Found* $driver]} {
+            lappend bare $driver
+        }
+    }
+    if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
+        puts "FAIL parasitics: the annotation report could not be read"
+        incr failures
+    } elseif {[llength $bare] > 0} {
+        puts "FAIL parasitics: [llength $bare] drivers have no parasitics, first [join [lrange $bare 0 3] {, }]"
+        incr failures
+    } else {
+        puts "every driver has parasitics"
+    }
+} else {
+    puts "note: parasitic annotation is judged once the top is routed"
+}
+
 # Return the side of the boundary that a pin lies on: a partition, the top's
 # own cells, or a top-level port
 proc region {pin} {
@@ -74,7 +102,6 @@ proc region {pin} {
 }
 
 set file [open $report w]
-set failures 0
 
 # Report setup at the slow corner and hold at the fast corner, with the
 # worst paths of each kind that crosses a partition boundary
