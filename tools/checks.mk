@@ -93,7 +93,7 @@ xcheck-fault:
 	@grep -E "^ERROR|^XCHECK FAIL" $(CHECKS)/fault_xcheck/rtl.log
 
 # Flat timing of the top with the routed partitions, in functional mode
-FLAT_PATTERN := ^FAIL|^FLAT|^note|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  
+FLAT_PATTERN := ^FAIL|^FLAT|^note|^every|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  
 flat-timing: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(COMBINER_NETLIST)
 	@mkdir -p $(CHECKS)/flat
 	@echo "flat timing of $(COMBINER_NETLIST) with $(CHANNEL)/final.v"
