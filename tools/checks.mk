@@ -114,7 +114,7 @@ flat-timing-fault: $(CHANNEL)/final.v $(COMBINER_NETLIST)
 # Floorplan targets from the floorplan check of each level's floorplan and
 # placement, then the bench's figures and the IR drop of whole sign-off runs
 TARGET_DATABASES := channel:floorplan:$(CHANNEL)/floorplan.odb channel:placed:$(CHANNEL)/detail.odb \
-	combiner:floorplan:$(COMBINER)/floorplan.odb combiner:placed:$(COMBINER)/place.odb
+	combiner:floorplan:$(COMBINER)/floorplan.odb combiner:placed:$(COMBINER)/resize.odb
 target_log = $(word 1,$(1)):$(word 2,$(1)):$(CHECKS)/targets/$(word 1,$(1))_$(word 2,$(1)).log
 TARGET_LOGS := $(foreach entry,$(TARGET_DATABASES),$(call target_log,$(subst :, ,$(entry))))
 
