@@ -101,8 +101,7 @@ proc rule_target {target limit rules keys {figure_pattern ""}} {
 # Floorplan targets, from the floorplan check
 rule_target "partition utilization at the floorplan" "53%, 51.5 to 54.5% accepted" utilization {channel,floorplan} \
     {^([0-9.]+%) at the floorplan}
-rule_target "channel widths" "at most 40 um" {channels edges} {combiner,floorplan combiner,placed} \
-    {channel of ([0-9.]+ um)}
+rule_target "channel widths" "at most 40 um" {channels edges} {combiner,floorplan combiner,placed}
 rule_target "notch share of the bounding box" "about a third, 30 to 40% accepted" notch \
     {combiner,floorplan combiner,placed} {^the notch is ([0-9.]+%)}
 rule_target "pin sides" "ADC on the notch, phase on the top, AXI4-Lite on the left" pins \
