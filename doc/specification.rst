@@ -396,12 +396,12 @@ A partition has two SRAMs in R0 along its top edge and two in MX along its
 bottom edge, so that all four face a logic band across the middle. The ADC
 pins are at the right end of the band. The link, configuration, reset and scan
 pins are at the left end. At 53% utilization of the area outside the macros
-and their halos, the band is about 440 um high and the partition about 1.65
-by 1.11 mm. Its supply pins are TopMetal1 stripes, crossed by Metal5 straps
-over the band and over the SRAM supply pins.
+and their halos, the band is 219 um high and the partition 1.65 by 0.92 mm
+(see the table below). Its supply pins are TopMetal1 stripes, crossed by
+Metal5 straps over the band and over the SRAM supply pins.
 
-The die is an L, about 6.76 by 2.3 mm, with the notch for the ADC in the
-lower right, about 37% of the bounding box. It is made as a rectangle in which
+The die is an L of 6.80 by 1.97 mm, with the notch for the ADC in the lower
+right, 34.9% of the bounding box. It is made as a rectangle in which
 the notch has no rows and a blockage on every layer::
 
    +----------+----------+----------+----------+   phase_* on the top edge
@@ -421,6 +421,49 @@ the top logic through the left channel. The top logic and its four SRAMs fill
 the top-left corner, with the phase outputs routed over the upper SRAMs. The
 clock enters at the inner corner of the notch, which is nearly equidistant
 from the five regions. Supply enters on TopMetal2 straps across the whole L.
+
+Size and die area
+~~~~~~~~~~~~~~~~~
+
+The first synthesis, at 16 iterations, gave 12,047 cells for a partition and
+13,393 for the top level, about 61,600 in all against the planned 84,000.
+The iteration count was then set to 18, the most the specification accepts,
+which brings the total nearest the plan without adding or cutting function.
+At 18 iterations the top synthesizes to 15,714 cells. After placement,
+repair and the clock tree a partition holds about 14,900 cells and the top
+level about 20,900, so the block holds about 80,500 placed cells. The
+partition and the top level both stay well under their ceilings (34,000 and
+32,000 cells).
+
+The floorplan scripts derive every size from the synthesized netlist, with
+each flop counted as its scan twin.
+
+==============================  ==========================================  ===================
+Size                            Derivation                                  Value
+==============================  ==========================================  ===================
+Partition width                 two SRAMs (784.48 um) and four 20 um         1,649.28 um
+                                halos, in whole sites
+Partition band                  188,231 um2 of logic at 53% over the core    58 rows, 219.24 um
+                                width, in whole rows
+Partition height                band, two SRAM rows with a 10 um halo and a  922.32 um
+                                row of margin each
+Top row height                  two SRAM rows and a band that takes the top  1,009.26 um
+                                logic (292,864 um2) at 57%
+Channels                        40 um at most, in whole sites or rows        39.84 um across,
+                                                                            37.80 um up
+Die width                       four partitions and five channels            6,796.32 um
+Die height                      top row, a channel and a partition           1,969.38 um
+Notch                           right of the second channel, below the top   34.9% of the
+                                row's channel                               bounding box
+==============================  ==========================================  ===================
+
+The bounding box of the L is therefore 6,796.32 by 1,969.38 um, or
+13.38 mm2, of which the notch takes 34.9%. The die is wider than the plan's
+6.76 mm because channel 0 needs a channel on each side: its link pins face
+the left die edge channel and its ADC pins face the channel before the
+notch. It is lower than the plan's 2.3 mm because the partition holds about
+12,000 cells rather than 17,000 and its band at 53% is 219 um high instead of
+440 um.
 
 Power
 -----
