@@ -2,6 +2,10 @@
 include = "signoff/combiner.limits.toml"
 design = "design.json"
 
+# cfg_clk is clk divided by two outside the block, with rising edges aligned,
+# and the constraints time the two clocks together
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/combiner/synth.v"
 def = "build/combiner/final.def"
@@ -106,3 +110,17 @@ reason = "every response of the slave is OKAY, as the register map specifies"
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "the registers are word-aligned and hold all their fields in byte lane 0, so address bits 1 and 0, data bits 31 to 8 and strobes 3 to 1 are ignored by the register map"
+
+# Reset inputs, asserted asynchronously and released through their own
+# two-flop synchronizers; test mode bypasses the synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is released through u_core_reset, a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "the configuration reset is released through u_config_reset, a two-flop synchronizer on cfg_clk"
