@@ -90,3 +90,23 @@ the record says otherwise.
      - 404 (341 after repair)
      - 0 (router)
      - 337,145
+   * - :doc:`9-whole-signoff`
+     - 03799e1
+     - channel
+     - whole sign-off (FAIL: structure, record)
+     - 1.212
+     - 0.000
+     - 0.069
+     - n/a
+     - 0
+     - 213,230
+   * - :doc:`9-whole-signoff`
+     - 03799e1
+     - combiner
+     - whole sign-off (FAIL: 8 checks)
+     - 0.853
+     - 0.000
+     - 0.070
+     - n/a
+     - 13 (TM2.bR)
+     - 337,140
