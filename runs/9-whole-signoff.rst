@@ -16,7 +16,7 @@ equiv, rtl              PASS                       FAIL, 13 ``u_registers.rdata`
 structure               FAIL, ``scan_out`` drivers FAIL, ``scan_out[1]``, ``[2]`` drivers
 crossings               PASS                       FAIL, reset and clock-domain crossings
 mutants                 PASS                       FAIL, 25 of 30 caught (26 needed)
-ir                      PASS, 0.035%               PASS, 0.119% (1.43 mV)
+ir                      PASS, 0.042%               PASS, 0.119% (1.43 mV)
 power                   PASS, 18.7 mW              PASS, 88.0 mW
 drc                     PASS                       FAIL, 13 markers of TM2.bR
 lvs                     PASS                       PASS
@@ -55,6 +55,6 @@ Figures
 -------
 
 The block holds 62,153 cells in all levels as counted by sign-off (logic
-cells without buffers), and the placed cells are 14,860 a partition and
-20,899 at the top, 80,339 in all. The partition's run is in
+cells without buffers), and the placed cells are 14,933 a partition and
+20,899 at the top, 80,631 in all. The partition's run is in
 ``build/signoff/channel``, the top's in ``build/signoff/combiner``.
