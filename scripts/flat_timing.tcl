@@ -166,6 +166,180 @@ foreach {check corner} {max slow min fast} {
         puts $file [sta::redirect_string_end]
     }
 }
+# Return the level that owns a pin: a partition or the top
+proc owner {name} {
+    global partitions
+    foreach instance $partitions {
+        if {[string match $instance/* $name]} {
+            return $instance
+        }
+    }
+    return top
+}
+
+# Return the late arrival in ns of each clock's rising edge at a pin, as a
+# dict by clock. A line of the arrival report that is not understood is an
+# error, so the figures never rest on a partial reading.
+proc clock_arrivals {pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 4 $pin
+    set text [sta::redirect_string_end]
+    set arrivals [dict create]
+    foreach line [split [string trim $text] \n] {
+        set pattern {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$}
+        if {![regexp $pattern [string trim $line] -> clock edge rise_early rise_late fall_early fall_late]} {
+            error "unreadable arrival line '$line' at [get_full_name $pin]"
+        }
+        if {$edge ne "^"} {
+            continue
+        }
+        foreach value [list $rise_late $fall_late] {
+            if {[string is double -strict $value] && \
+                (![dict exists $arrivals $clock] || $value > [dict get $arrivals $clock])} {
+                dict set arrivals $clock $value
+            }
+        }
+    }
+    return $arrivals
+}
+
+# Print and write one line of clock arrival figures
+proc arrival_line {text} {
+    global file
+    puts "clock arrival $text"
+    puts $file "clock_arrival $text"
+}
+
+# Find every register and SRAM clock pin of both levels, and check that
+# each clock runs through its tree
+set clock_pins [all_registers -clock_pins]
+set clock_pin_of [dict create]
+set clock_pin_names [dict create]
+foreach pin $clock_pins {
+    dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    dict set clock_pin_names [get_full_name $pin] 1
+}
+puts "clock arrival: [llength $clock_pins] register and SRAM clock pins"
+if {[llength $clock_pins] == 0} {
+    puts "FAIL clock arrival: no register clock pin found"
+    incr failures
+}
+set corners {slow fast}
+foreach clock [all_clocks] {
+    if {![sta::Clock_is_propagated $clock]} {
+        puts "FAIL clock arrival: [get_name $clock] is not propagated, so its arrival is not measured"
+        incr failures
+        set corners {}
+    }
+}
+
+# Pair the registers at the two ends of every path through a partition
+# port. The ports are registered on the partition's side, so each pair is
+# one register in the partition and one outside it.
+set pairs [dict create]
+foreach instance $partitions {
+    foreach boundary [get_pins $instance/*] {
+        set starts {}
+        foreach start [get_fanin -to $boundary -startpoints_only -flat] {
+            if {[dict exists $clock_pin_names [get_full_name $start]]} {
+                lappend starts [get_full_name $start]
+            }
+        }
+        foreach end [get_fanout -from $boundary -endpoints_only -flat] {
+            set cell [get_cells -quiet -of_objects $end]
+            if {$cell eq "" || ![dict exists $clock_pin_of [get_full_name $cell]]} {
+                continue
+            }
+            set capture [dict get $clock_pin_of [get_full_name $cell]]
+            if {$capture eq [get_full_name $end]} {
+                continue
+            }
+            foreach launch $starts {
+                if {[owner $launch] ne [owner $capture]} {
+                    dict set pairs "$launch $capture" 1
+                }
+            }
+        }
+    }
+}
+puts "clock arrival: [dict size $pairs] register pairs on paths across a partition boundary"
+if {[dict size $pairs] == 0} {
+    puts "FAIL clock arrival: no register pair found across a partition boundary"
+    incr failures
+}
+
+# Report the arrival at each corner by clock, for the top's own registers,
+# each partition and all of them, then the worst pair across a boundary.
+# The late arrival is taken at both corners, with the derates of the
+# constraints.
+foreach corner $corners {
+    set values [dict create]
+    set late [dict create]
+    if {[catch {
+        foreach pin $clock_pins {
+            set name [get_full_name $pin]
+            dict for {clock arrival} [clock_arrivals $pin $corner] {
+                dict lappend values "$clock [owner $name]" $arrival
+                dict lappend values "$clock all" $arrival
+                dict set late $name [list $clock $arrival]
+            }
+        }
+    } message]} {
+        puts "FAIL clock arrival: $message"
+        incr failures
+        continue
+    }
+    puts "clock arrival at the $corner corner: [dict size $late] of [llength $clock_pins] clock pins reached by a clock"
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        if {![dict exists $values "$clock all"]} {
+            puts "FAIL clock arrival: $clock reaches no register at the $corner corner"
+            incr failures
+            continue
+        }
+        foreach group [concat top $partitions all] {
+            if {![dict exists $values "$clock $group"]} {
+                arrival_line "$clock $corner $group pins 0"
+                continue
+            }
+            set arrivals [lsort -real [dict get $values "$clock $group"]]
+            set minimum [lindex $arrivals 0]
+            set maximum [lindex $arrivals end]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            arrival_line [format "%s %s %s pins %d min_ns %.3f max_ns %.3f mean_ns %.3f spread_ns %.3f" \
+                $clock $corner $group [llength $arrivals] $minimum $maximum $mean [expr {$maximum - $minimum}]]
+        }
+    }
+
+    # Take the pair whose two clock arrivals differ most, for each launch
+    # and capture clock
+    set worst [dict create]
+    set measured [dict create]
+    dict for {pair unused} $pairs {
+        lassign $pair launch capture
+        if {![dict exists $late $launch] || ![dict exists $late $capture]} {
+            continue
+        }
+        lassign [dict get $late $launch] launch_clock launch_arrival
+        lassign [dict get $late $capture] capture_clock capture_arrival
+        set clocks "$launch_clock $capture_clock"
+        dict incr measured $clocks
+        set spread [expr {$capture_arrival - $launch_arrival}]
+        if {![dict exists $worst $clocks] || abs($spread) > abs([lindex [dict get $worst $clocks] 0])} {
+            dict set worst $clocks [list $spread $launch $launch_arrival $capture $capture_arrival]
+        }
+    }
+    if {[dict size $worst] == 0} {
+        puts "FAIL clock arrival: no register pair across a partition boundary is clocked at the $corner corner"
+        incr failures
+        continue
+    }
+    dict for {clocks entry} $worst {
+        lassign $entry spread launch launch_arrival capture capture_arrival
+        arrival_line [format "%s across %s pairs %d worst_spread_ns %.3f launch %s %.3f capture %s %.3f" \
+            $corner [join $clocks " to "] [dict get $measured $clocks] $spread $launch $launch_arrival \
+            $capture $capture_arrival]
+    }
+}
 close $file
 
 if {$failures > 0} {
