@@ -93,7 +93,7 @@ xcheck-fault:
 	@grep -E "^ERROR|^XCHECK FAIL" $(CHECKS)/fault_xcheck/rtl.log
 
 # Flat timing of the top with the routed partitions, in functional mode
-FLAT_PATTERN := ^FAIL|^FLAT|^note|^every|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  
+FLAT_PATTERN := ^FAIL|^FLAT|^note|^every|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  |^clock arrival
 flat-timing: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(COMBINER_NETLIST)
 	@mkdir -p $(CHECKS)/flat
 	@echo "flat timing of $(COMBINER_NETLIST) with $(CHANNEL)/final.v"
@@ -102,14 +102,22 @@ flat-timing: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(
 		FLAT_TOP_NETLIST=$(COMBINER_NETLIST) FLAT_TOP_SPEF="$(COMBINER_SPEF)" FLAT_REPORT=$(CHECKS)/flat/timing.rpt \
 		$(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/flat/timing.log,$(FLAT_PATTERN))
 
-# The same run must fail when the partition's parasitics are missing
-flat-timing-fault: $(CHANNEL)/final.v $(COMBINER_NETLIST)
+# The same run must fail when the partition's parasitics are missing, and
+# the clock arrival must fail when the top's parasitics are left out, since
+# the clocks then stay ideal
+flat-timing-fault: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(COMBINER_NETLIST)
 	@mkdir -p $(CHECKS)/fault_flat
 	@if FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF_SLOW=$(CHECKS)/fault_flat/missing.spef \
 		FLAT_PARTITION_SPEF_FAST=$(PARTITION_SPEF_FAST) \
 		FLAT_TOP_NETLIST=$(COMBINER_NETLIST) FLAT_REPORT=$(CHECKS)/fault_flat/timing.rpt \
 		$(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/fault_flat/timing.log,^FLAT); then \
 		echo "flat timing passed without the partition's parasitics"; exit 1; fi
+	@if FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF_SLOW=$(PARTITION_SPEF_SLOW) \
+		FLAT_PARTITION_SPEF_FAST=$(PARTITION_SPEF_FAST) \
+		FLAT_TOP_NETLIST=$(COMBINER_NETLIST) FLAT_REPORT=$(CHECKS)/fault_flat/ideal.rpt \
+		$(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/fault_flat/ideal.log,^FLAT); then \
+		echo "flat timing passed with ideal clocks"; exit 1; fi
+	@grep "^FAIL clock arrival: .* is not propagated" $(CHECKS)/fault_flat/ideal.log
 
 # Floorplan targets from the floorplan check of each level's floorplan and
 # placement, then the bench's figures and the IR drop of whole sign-off runs
