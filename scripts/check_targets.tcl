@@ -148,7 +148,9 @@ if {$words eq "" || $verdict ne "BENCH PASS"} {
     judge "throughput" "4,096 words a shot" "$words words a shot" [expr {$words >= 4096}]
 }
 
-# Static IR drop of each level, from a whole sign-off run only
+# Static IR drop of each level, from a whole sign-off run only. The drops
+# of the two levels add on each rail, so each level has half the limit.
+set drops [dict create]
 foreach entry $signoff_reports {
     lassign [split $entry :] level report
     set target "IR drop share of $level"
@@ -158,20 +160,40 @@ foreach entry $signoff_reports {
         continue
     }
     set file [open $report r]
-    set data [json::json2dict [read $file]]
+    set text [read $file]
     close $file
+    if {[catch {json::json2dict $text} data] || ![dict exists $data verdict] || ![dict exists $data not_run]} {
+        judge $target "1.5% a level" "not run: $report is not a sign-off report" 0
+        continue
+    }
     set verdict [dict get $data verdict]
     set skipped [dict get $data not_run]
     if {$verdict in {PARTIAL ERROR} || [llength $skipped] > 0} {
         judge $target "1.5% a level" "not run: the run is $verdict and left out [join $skipped {, }]" 0
         continue
     }
-    if {![dict exists $data figures ir_drop_pct]} {
+    if {![dict exists $data figures ir_drop_pct] || ![string is double -strict [dict get $data figures ir_drop_pct]]} {
         judge $target "1.5% a level" "not run: no ir_drop_pct in $report" 0
         continue
     }
     set drop [dict get $data figures ir_drop_pct]
+    dict set drops $level $drop
     judge $target "1.5% a level" [format "%.3f%%" $drop] [expr {$drop <= 1.5}]
+}
+
+# Add the two levels' drops against the rail's limit
+set target "IR drop of both levels"
+set missing {}
+foreach level {channel combiner} {
+    if {![dict exists $drops $level]} {
+        lappend missing $level
+    }
+}
+if {[llength $missing] > 0} {
+    judge $target "3% a rail" "not run: no figure of [join $missing { and }]" 0
+} else {
+    set total [expr {[dict get $drops channel] + [dict get $drops combiner]}]
+    judge $target "3% a rail" [format "%.3f%%" $total] [expr {$total <= 3.0}]
 }
 
 # Print the table and the verdict
