@@ -137,10 +137,17 @@ targets: $(foreach entry,$(TARGET_DATABASES),$(word 3,$(subst :, ,$(entry))))
 	@TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" TARGETS_BENCH_LOGS="$(TARGETS_BENCH_LOGS)" \
 		TARGETS_SIGNOFF="$(TARGETS_SIGNOFF)" tclsh scripts/check_targets.tcl
 
-# The targets must fail on a latency figure of 33 cycles
+# The targets must fail on a latency figure of 33 cycles, and on a
+# partition whose IR drop is 1.62%, over its share
 targets-fault:
+	@mkdir -p $(CHECKS)/targets
 	@if TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" \
 		TARGETS_BENCH_LOGS="latency:tests/cases/late_latency.txt workload:$(SIM_BUILD)/bench/workload.log" \
 		TARGETS_SIGNOFF="$(TARGETS_SIGNOFF)" tclsh scripts/check_targets.tcl > $(CHECKS)/targets/fault.log; then \
 		echo "the targets passed a latency of 33 cycles"; exit 1; fi
 	@grep "^FAIL latency" $(CHECKS)/targets/fault.log
+	@if TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" TARGETS_BENCH_LOGS="$(TARGETS_BENCH_LOGS)" \
+		TARGETS_SIGNOFF="channel:tests/cases/ir_over_share.json combiner:$(BUILD)/signoff/combiner/report.json" \
+		tclsh scripts/check_targets.tcl > $(CHECKS)/targets/fault_ir.log; then \
+		echo "the targets passed a partition IR drop of 1.62%"; exit 1; fi
+	@grep "^FAIL IR drop share of channel" $(CHECKS)/targets/fault_ir.log
