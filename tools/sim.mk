@@ -23,7 +23,7 @@ BENCH_BINARY := $(SIM_BUILD)/bench/obj/Vcombiner_tb
 # Each deliberate design fault and the run that must catch it
 BENCH_FAULTS := bench_arbiter_repeat:latency bench_write_cancel:short_shots \
 	bench_flag_clear_twice:registers bench_angle_zero:special bench_response_late:registers \
-	bench_config_late:registers
+	bench_config_late:registers bench_reset_late:resets bench_rounding_carry:special
 
 .PHONY: model-test model-faults bench bench-build bench-one bench-faults bench-four-state
 
