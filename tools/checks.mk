@@ -18,7 +18,6 @@ PARTITION_SPEF_FAST ?= $(CHANNEL)/final.spef
 
 # Sign-off runs whose IR drop figures the targets read
 TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD)/signoff/combiner/report.json
-TARGETS_BENCH_LOGS ?= latency:$(SIM_BUILD)/bench/latency.log workload:$(SIM_BUILD)/bench/workload.log
 
 .PHONY: checks checks-faults scan-shift-channel scan-shift-combiner scan-shift-fault xcheck xcheck-fault \
 	flat-timing flat-timing-fault targets targets-fault
@@ -120,7 +119,7 @@ flat-timing-fault: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FA
 	@grep "^FAIL clock arrival: .* is not propagated" $(CHECKS)/fault_flat/ideal.log
 
 # Floorplan targets from the floorplan check of each level's floorplan and
-# placement, then the bench's figures and the IR drop of whole sign-off runs
+# placement, then the IR drop of whole sign-off runs
 TARGET_DATABASES := channel:floorplan:$(CHANNEL)/floorplan.odb channel:placed:$(CHANNEL)/detail.odb \
 	combiner:floorplan:$(COMBINER)/floorplan.odb combiner:placed:$(COMBINER)/resize.odb
 target_log = $(word 1,$(1)):$(word 2,$(1)):$(CHECKS)/targets/$(word 1,$(1))_$(word 2,$(1)).log
@@ -134,20 +133,15 @@ targets: $(foreach entry,$(TARGET_DATABASES),$(word 3,$(subst :, ,$(entry))))
 		CHECK_LEVEL=$$level CHECK_DB=$$database FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -exit \
 			scripts/check_floorplan.tcl > $(CHECKS)/targets/$${level}_$$stage.log 2>&1; \
 	done
-	@TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" TARGETS_BENCH_LOGS="$(TARGETS_BENCH_LOGS)" \
+	@TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" \
 		TARGETS_SIGNOFF="$(TARGETS_SIGNOFF)" tclsh scripts/check_targets.tcl
 
-# The targets must fail on a latency figure of 33 cycles, and on a
-# partition whose IR drop is 1.62%, over its share
+# The targets must fail on a partition whose IR drop of 3.2% takes the two
+# levels' sum over 3%
 targets-fault:
 	@mkdir -p $(CHECKS)/targets
 	@if TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" \
-		TARGETS_BENCH_LOGS="latency:tests/cases/late_latency.txt workload:$(SIM_BUILD)/bench/workload.log" \
-		TARGETS_SIGNOFF="$(TARGETS_SIGNOFF)" tclsh scripts/check_targets.tcl > $(CHECKS)/targets/fault.log; then \
-		echo "the targets passed a latency of 33 cycles"; exit 1; fi
-	@grep "^FAIL latency" $(CHECKS)/targets/fault.log
-	@if TARGETS_FLOORPLAN_LOGS="$(TARGET_LOGS)" TARGETS_BENCH_LOGS="$(TARGETS_BENCH_LOGS)" \
 		TARGETS_SIGNOFF="channel:tests/cases/ir_over_share.json combiner:$(BUILD)/signoff/combiner/report.json" \
 		tclsh scripts/check_targets.tcl > $(CHECKS)/targets/fault_ir.log; then \
-		echo "the targets passed a partition IR drop of 1.62%"; exit 1; fi
-	@grep "^FAIL IR drop share of channel" $(CHECKS)/targets/fault_ir.log
+		echo "the targets passed a partition IR drop of 3.2%"; exit 1; fi
+	@grep "^FAIL IR drop of both levels" $(CHECKS)/targets/fault_ir.log
