@@ -177,8 +177,9 @@ partition raises ``status_overflow`` for one cycle. The protocol is given in
 In operation no vector is dropped. A channel pushes at most one vector every
 eight cycles, because a shot start drops the open window. The top serves the
 four links one every two cycles in round-robin order, so a waiting vector is
-granted within six cycles, plus one for the even slot, and the second entry
-is never needed for longer than that. The drop path and the overflow flag
+granted within six cycles, plus one for the even slot. The link granted
+last under contention can still wait past its channel's next push, so the
+second entry is used in normal operation, but never a third. The drop path and the overflow flag
 guard against a fault that this argument does not cover, and no sequence at
 the ports reaches them, so the testbench checks only that the flag stays
 clear.

@@ -19,7 +19,7 @@ sdc = ["constraints/channel/shift.sdc"]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop and stitches eight chains after global placement"

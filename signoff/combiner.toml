@@ -34,7 +34,7 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where each scan chain passes from the core_clk flops to the cfg_clk flops"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop and stitches the chains through the partitions"
