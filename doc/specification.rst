@@ -378,6 +378,35 @@ was 28 cycles. The partition needs two cycles fewer than planned, because the
 rotation sum fits one cycle and the queue head is the output register. With four channels taking back-to-back shots, every shot
 period of 8,192 cycles gives 4,096 phase words.
 
+Port budgets
+~~~~~~~~~~~~
+
+The top level's ports take the specification's budgets: 3.5 ns of input
+delay on the ADC streams, because the ADC abuts the block, 5.0 ns of output
+delay on the phase stream, because it crosses the die, and 9 ns each way on
+AXI4-Lite, against ``cfg_clk``. Every budget counts from the mean clock
+arrival at the registers.
+
+Every data port of a partition is registered on the partition's side, so a
+partition's budgets follow from the top's budgets and the routes between the
+two levels. Minimum delays are 0 ns throughout, which is the bound for hold.
+
+==========================  =========  ==================================================
+Partition port              Budget     Derivation
+==========================  =========  ==================================================
+``adc_data``, ``adc_start``  4.5 ns in  the top's 3.5 ns and 1.0 ns for about 0.6 mm of
+                                       buffered route up the channel at the slow corner
+``link_ready``, ``cfg_*``,  4.0 ns in  3.0 ns from the top's register to its pin and
+``rst_n``, ``scan_in``                 1.0 ns of TopMetal2 across the partitions
+``link_*``, ``status_*``    7.0 ns out 10 ns less 3.0 ns kept in the partition for the
+                                       register and a driver for up to 800 fF (3.4 mm
+                                       of TopMetal2 and channel metal, no repeater)
+``scan_out``                7.0 ns out the same route to the next partition's chain
+==========================  =========  ==================================================
+
+The ``cfg_*`` inputs come from ``cfg_clk`` registers at the top. Because
+``cfg_clk`` rises with ``clk``, that path has one core cycle of 10 ns.
+
 Floorplan
 ---------
 
