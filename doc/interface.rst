@@ -223,14 +223,14 @@ Partition timing
 
 Counted from the cycle ``c`` in which a bin is at the partition's ADC port:
 
-=============================================  =========
-Event                                          Cycle
-=============================================  =========
-``status_short_shot`` for a shot start          ``c + 2``
-``link_valid`` with the vector of the gauge     ``c + 7``
+================================================  =========
+Event                                             Cycle
+================================================  =========
+``status_short_shot`` for a shot start            ``c + 2``
+``link_valid`` with the vector of the gauge       ``c + 7``
 whose last bin this is (empty queue)
-``status_overflow`` for that vector if dropped  ``c + 7``
-=============================================  =========
+``status_overflow`` for that vector if dropped    ``c + 7``
+================================================  =========
 
 The partition samples ``cfg_enable`` and ``cfg_avg_shift`` as they stand at
 its ports in the cycle in which ``adc_start`` is high there. A core reset in

@@ -319,13 +319,13 @@ between channels is set by the arbitration and is free.
 Clocks, resets and modes
 ------------------------
 
-=========  ==================================  ====================================
-Mode       Clocks                              Notes
-=========  ==================================  ====================================
-func       ``core_clk`` 10 ns on ``clk``,       synchronous, timed together
+=========  =====================================  ====================================
+Mode       Clocks                                 Notes
+=========  =====================================  ====================================
+func       ``core_clk`` 10 ns on ``clk``,         synchronous, timed together
            ``cfg_clk`` 20 ns on ``cfg_clk``
-shift      both clocks 40 ns on the same ports  ``scan_en`` = 1, ``test_mode`` = 1
-=========  ==================================  ====================================
+shift      both clocks 40 ns on the same ports    ``scan_en`` = 1, ``test_mode`` = 1
+=========  =====================================  ====================================
 
 ``cfg_clk`` is ``clk`` divided by two outside the block, with rising edges
 aligned. Paths between the two clocks are timed as ordinary synchronous paths,
@@ -391,18 +391,18 @@ Every data port of a partition is registered on the partition's side, so a
 partition's budgets follow from the top's budgets and the routes between the
 two levels. Minimum delays are 0 ns throughout, which is the bound for hold.
 
-==========================  =========  ==================================================
-Partition port              Budget     Derivation
-==========================  =========  ==================================================
-``adc_data``, ``adc_start``  4.5 ns in  the top's 3.5 ns and 1.0 ns for about 0.6 mm of
-                                       buffered route up the channel at the slow corner
-``link_ready``, ``cfg_*``,  4.0 ns in  3.0 ns from the top's register to its pin and
-``rst_n``, ``scan_in``                 1.0 ns of TopMetal2 across the partitions
-``link_*``, ``status_*``    7.0 ns out 10 ns less 3.0 ns kept in the partition for the
-                                       register and a driver for up to 800 fF (3.4 mm
-                                       of TopMetal2 and channel metal, no repeater)
-``scan_out``                7.0 ns out the same route to the next partition's chain
-==========================  =========  ==================================================
+================================  ==========  ================================================
+Partition port                    Budget      Derivation
+================================  ==========  ================================================
+``adc_data``, ``adc_start``       4.5 ns in   the top's 3.5 ns and 1.0 ns for about 0.6 mm of
+                                              buffered route up the channel at the slow corner
+``link_ready``, ``cfg_*``,        4.0 ns in   3.0 ns from the top's register to its pin and
+``rst_n``, ``scan_in``                        1.0 ns of TopMetal2 across the partitions
+``link_*``, ``status_*``          7.0 ns out  10 ns less 3.0 ns kept in the partition for the
+                                              register and a driver for up to 800 fF (3.4 mm
+                                              of TopMetal2 and channel metal, no repeater)
+``scan_out``                      7.0 ns out  the same route to the next partition's chain
+================================  ==========  ================================================
 
 The ``cfg_*`` inputs come from ``cfg_clk`` registers at the top. Because
 ``cfg_clk`` rises with ``clk``, that path has one core cycle of 10 ns.

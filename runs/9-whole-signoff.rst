@@ -5,25 +5,25 @@ Both levels were rebuilt from a clean ``make all`` at commit 03799e1 (18
 CORDIC iterations, the SRAM wrapper's assertion gated by reset) and went
 through every sign-off check, the partition first.
 
-======================  =========================  ======================================
-Check                   channel                    combiner
-======================  =========================  ======================================
-slack                   PASS, setup 1.212 ns,      PASS, setup 0.853 ns, hold 0.070 ns
-                        hold 0.069 ns
-clocks                  PASS                       PASS, skew 0.206 ns, insertion 2.658 ns
-gatesim                 PASS, 14 of 14             PASS, 14 of 14
-equiv, rtl              PASS                       FAIL, 13 ``u_registers.rdata`` bits
-structure               FAIL, ``scan_out`` drivers FAIL, ``scan_out[1]``, ``[2]`` drivers
-crossings               PASS                       FAIL, reset and clock-domain crossings
-mutants                 PASS                       FAIL, 25 of 30 caught (26 needed)
-ir                      PASS, 0.042%               PASS, 0.119% (1.43 mV)
-power                   PASS, 18.7 mW              PASS, 88.0 mW
-drc                     PASS                       FAIL, 13 markers of TM2.bR
-lvs                     PASS                       PASS
-levels                  n/a                        FAIL, the partition's run is FAIL
-record                  ERROR, no row yet          ERROR, no row yet
-verdict                 FAIL, 27 passed            FAIL, 23 passed
-======================  =========================  ======================================
+======================  ==============================  ======================================
+Check                   channel                         combiner
+======================  ==============================  ======================================
+slack                   PASS, setup 1.212 ns,           PASS, setup 0.853 ns, hold 0.070 ns
+                        hold 0.069 ns                   
+clocks                  PASS                            PASS, skew 0.206 ns, insertion 2.658 ns
+gatesim                 PASS, 14 of 14                  PASS, 14 of 14
+equiv, rtl              PASS                            FAIL, 13 ``u_registers.rdata`` bits
+structure               FAIL, ``scan_out`` drivers      FAIL, ``scan_out[1]``, ``[2]`` drivers
+crossings               PASS                            FAIL, reset and clock-domain crossings
+mutants                 PASS                            FAIL, 25 of 30 caught (26 needed)
+ir                      PASS, 0.042%                    PASS, 0.119% (1.43 mV)
+power                   PASS, 18.7 mW                   PASS, 88.0 mW
+drc                     PASS                            FAIL, 13 markers of TM2.bR
+lvs                     PASS                            PASS
+levels                  n/a                             FAIL, the partition's run is FAIL
+record                  ERROR, no row yet               ERROR, no row yet
+verdict                 FAIL, 27 passed                 FAIL, 23 passed
+======================  ==============================  ======================================
 
 Causes
 ------
