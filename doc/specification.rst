@@ -468,24 +468,24 @@ partition and the top level both stay well under their ceilings (34,000 and
 The floorplan scripts derive every size from the synthesized netlist, with
 each flop counted as its scan twin.
 
-==============================  ==========================================  ===================
-Size                            Derivation                                  Value
-==============================  ==========================================  ===================
-Partition width                 two SRAMs (784.48 um) and four 20 um         1,649.28 um
-                                halos, in whole sites
-Partition band                  188,231 um2 of logic at 53% over the core    58 rows, 219.24 um
-                                width, in whole rows
-Partition height                band, two SRAM rows with a 10 um halo and a  922.32 um
-                                row of margin each
-Top row height                  two SRAM rows and a band that takes the top  1,009.26 um
-                                logic (292,864 um2) at 57%
-Channels                        40 um at most, in whole sites or rows        39.84 um across,
-                                                                            37.80 um up
-Die width                       four partitions and five channels            6,796.32 um
-Die height                      top row, a channel and a partition           1,969.38 um
-Notch                           right of the second channel, below the top   34.9% of the
-                                row's channel                               bounding box
-==============================  ==========================================  ===================
+==================  =============================================  ===================
+Size                Derivation                                     Value
+==================  =============================================  ===================
+Partition width     two SRAMs (784.48 um) and four 20 um halos,    1,649.28 um
+                    in whole sites
+Partition band      188,231 um2 of logic at 53% over the core      58 rows, 219.24 um
+                    width, in whole rows
+Partition height    the band, two SRAM rows with a 10 um halo,     922.32 um
+                    and a row of margin at each edge
+Top row height      two SRAM rows and a band that takes the top    1,009.26 um
+                    logic (292,864 um2) at 57%
+Channels            40 um at most, in whole sites or rows          39.84 um across,
+                                                                   37.80 um up
+Die width           four partitions and five channels              6,796.32 um
+Die height          the top row, a channel and a partition         1,969.38 um
+Notch               right of the second channel, below the top     34.9% of the
+                    row's channel                                  bounding box
+==================  =============================================  ===================
 
 The bounding box of the L is therefore 6,796.32 by 1,969.38 um, or
 13.38 mm2, of which the notch takes 34.9%. The die is wider than the plan's
