@@ -28,9 +28,14 @@ unset_case_analysis [get_ports scan_en]
 
 # Repair setup, then hold at both corners. The SRAM inputs get 0.1 ns more
 # hold uncertainty while hold is repaired, because their hold time of about
-# 1 ns at the slow corner moves most with the wires still to come.
+# 1 ns at the slow corner moves most with the wires still to come. The nets
+# that the partitions drive stay out of the setup repair, as after
+# placement.
+set partition_outputs [partition_output_nets]
+set_dont_touch $partition_outputs
 repair_design
 repair_timing -setup
+unset_dont_touch $partition_outputs
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] -filter "name == A_CLK"]
 set_clock_uncertainty -hold 0.15 $sram_clocks
 repair_timing -hold -hold_margin 0.05

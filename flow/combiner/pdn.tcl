@@ -13,6 +13,11 @@ connect_supplies
 # repeat at a whole fraction of the partitions' pitch, centred on the
 # channels, so that every vertical channel holds one pair and those beside
 # channel 0 join the bottom row's straps to the top row's.
+#
+# The vias from the rails up to TopMetal1 are two cuts wide. A stack as wide
+# as the stripe would close the upright tracks under both stripes of a
+# channel's pair at every rail of its rows, a fifth of the channel, where the
+# links and the ADC buses need them.
 set partitions [instances_of $partition]
 set partition_pitch [ord::dbu_to_microns [expr {[[[lindex $partitions 2] getBBox] xMin] - [[[lindex $partitions 1] getBBox] xMin]}]]
 set channel_centre [expr {[ord::dbu_to_microns [[[lindex $partitions 0] getBBox] xMin]] / 2}]
@@ -27,7 +32,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $stripe_spacing \
     -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 240.0 -offset 30.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the partitions' TopMetal1 supply pins to the straps that cross them

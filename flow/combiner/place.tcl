@@ -6,12 +6,14 @@ load_stage pdn
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Find the band and the upper SRAMs from the rows and the macros
+# Find the band and the upper SRAMs from the band's rows and the macros
 set band_low Inf
 set band_high -Inf
 foreach row [$block getRows] {
-    set band_low [expr {min($band_low, [ord::dbu_to_microns [[$row getBBox] yMin]])}]
-    set band_high [expr {max($band_high, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
+    if {[string match band_* [$row getName]]} {
+        set band_low [expr {min($band_low, [ord::dbu_to_microns [[$row getBBox] yMin]])}]
+        set band_high [expr {max($band_high, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
+    }
 }
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set upper_left Inf

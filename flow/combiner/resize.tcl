@@ -7,11 +7,17 @@ set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, load and fanout, then setup. The
-# buffers of the ADC ports and the repeaters on the long nets to the
-# partitions land in the channel rows.
+# buffers of the ADC ports land in the channel rows. The nets that the
+# partitions drive are kept out of the repair, because the estimate prices
+# them as lower-metal wires while they run on TopMetal2 (0.007 ohm/um), and
+# their repeaters would pull every link down into the channel rows and up
+# again.
 buffer_ports
+set partition_outputs [partition_output_nets]
+set_dont_touch $partition_outputs
 repair_design
 repair_timing -setup
+unset_dont_touch $partition_outputs
 
 detailed_placement
 check_placement -verbose

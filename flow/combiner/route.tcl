@@ -14,9 +14,12 @@ set block [ord::get_db_block]
 
 # Leave Metal2 and Metal3 room for the cells' pins and the detailed router
 # in the band, a little less than in the partition because the SRAM pins on
-# both edges of the band need the upright tracks. Elsewhere the top level is
-# channels and the space over macros, with few pins, and the links of the
-# partitions need nearly all of the channels' upright tracks.
+# both edges of the band need the upright tracks. Metal4 and above keep the
+# setting of the rest of the die, because a cut there overflowed the band's
+# lowest gcells, where every pin of the lower SRAMs rises into the band.
+# Elsewhere the top level is channels and the space over macros, with few
+# pins, and the links of the partitions need nearly all of the channels'
+# upright tracks.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
@@ -34,8 +37,6 @@ foreach row [$block getRows] {
 set band_region [list 0 $band_low $band_right $band_high]
 set_global_routing_region_adjustment $band_region -layer Metal2 -adjustment 0.5
 set_global_routing_region_adjustment $band_region -layer Metal3 -adjustment 0.4
-set_global_routing_region_adjustment $band_region -layer Metal4 -adjustment 0.1
-set_global_routing_region_adjustment $band_region -layer Metal5 -adjustment 0.1
 
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
 

@@ -53,5 +53,20 @@ proc master_size {master_name} {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# Return the nets that the partitions' outputs drive: the links, the status
+# flags and the scan chains between partitions
+proc partition_output_nets {} {
+    set nets {}
+    foreach inst [instances_of $::partition] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "SIGNAL"} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    return [get_nets $nets]
+}
+
 # Bar cells that repair must not pick
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
