@@ -76,21 +76,49 @@ proc is_first_sync_stage {inst} {
     return 0
 }
 
-# Drive a port from a net, removing the tie cell that held it
+# Remove a net that nothing reads, with the tie cells, buffers and inverters
+# that drove it alone; return 1 if it was removed
+proc remove_unread_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] || ![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        lappend drivers $inst
+    }
+    set inputs {}
+    foreach inst $drivers {
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_unread_net $input
+    }
+    return 1
+}
+
+# Drive a port from a net. The net that held the port before (the tie-off of
+# synthesis) is removed if nothing else reads it, and renamed otherwise,
+# because the netlist writer renames a net that has a port's name while the
+# parasitics keep it, and the two views would then disagree.
 proc drive_port {name net} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
-    if {$old eq "NULL"} {
+    if {$old eq "NULL" || [remove_unread_net $old]} {
         return
     }
-    if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-        set driver [lindex [$old getITerms] 0]
-        if {[string match *tie* [[[$driver getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$driver getInst]
-            odb::dbNet_destroy $old
-        }
+    if {[$old getName] eq $name} {
+        $old rename "[string map {\[ _ \] {}} $name]_tied"
     }
 }
 
