@@ -47,17 +47,13 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set rows_low [$die yMax]
 set rows_high [$die yMin]
-set row_area 0.0
 foreach row [$block getRows] {
-    # Leave out the top level's channel rows, which hold only buffers and
-    # diodes and would dilute the band's utilization
     if {[string match channel_* [$row getName]]} {
         continue
     }
     set box [$row getBBox]
     set rows_low [expr {min($rows_low, [$box yMin])}]
     set rows_high [expr {max($rows_high, [$box yMax])}]
-    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set rows_middle [expr {($rows_low + $rows_high) / 2}]
 set placed 0
@@ -111,8 +107,22 @@ set intruders 0
 foreach keepout $keepouts {
     lassign $keepout name x1 y1 x2 y2
     foreach row [$block getRows] {
-        if {[overlaps [$row getBBox] $x1 $y1 $x2 $y2]} {
-            fail halo "row [$row getName] reaches into the halo of $name"
+        set box [$row getBBox]
+        if {![overlaps $box $x1 $y1 $x2 $y2]} {
+            continue
+        }
+        set part [list [expr {max($x1, [$box xMin])}] [expr {max($y1, [$box yMin])}] \
+            [expr {min($x2, [$box xMax])}] [expr {min($y2, [$box yMax])}]]
+        set blocked 0
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {![$blockage isSoft] && [$area xMin] <= [lindex $part 0] && [$area yMin] <= [lindex $part 1] \
+                && [$area xMax] >= [lindex $part 2] && [$area yMax] >= [lindex $part 3]} {
+                set blocked 1
+            }
+        }
+        if {!$blocked} {
+            fail halo "row [$row getName] reaches into the halo of $name without a placement blockage over it"
         }
     }
     foreach inst $cells {
@@ -125,17 +135,60 @@ foreach keepout $keepouts {
     }
 }
 if {$intruders == 0 && [llength $keepouts] == [llength $srams]} {
-    pass halo "no row or cell inside the [llength $keepouts] halos"
+    pass halo "no cell inside the [llength $keepouts] halos, and no row inside them without a placement blockage"
 }
 
-# Utilization of the rows: the partition starts at 53%, the top level's
-# band at 55 to 60%, and neither exceeds 70% after placement
+# Return the length of a row's span that lies outside every keepout
+proc open_length {box} {
+    global keepouts
+    set spans {}
+    foreach keepout $keepouts {
+        lassign $keepout name x1 y1 x2 y2
+        if {[overlaps $box $x1 $y1 $x2 $y2]} {
+            lappend spans [list [expr {max($x1, [$box xMin])}] [expr {min($x2, [$box xMax])}]]
+        }
+    }
+    set covered 0
+    set reach [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span start end
+        set start [expr {max($start, $reach)}]
+        if {$end > $start} {
+            incr covered [expr {$end - $start}]
+            set reach $end
+        }
+    }
+    return [expr {[$box dx] - $covered}]
+}
+
+# Utilization of the rows outside the macros and their halos: the partition
+# starts at 53%, the top level's band at 55 to 60%, and neither exceeds 70%
+# after placement. The top level's channel rows are left out, because they
+# hold only buffers and diodes and would dilute the band's figure. The
+# pins' edges span the band, the rows that no halo reaches into.
+set row_area 0.0
+set band_low [$die yMax]
+set band_high [$die yMin]
+foreach row [$block getRows] {
+    if {[string match channel_* [$row getName]]} {
+        continue
+    }
+    set box [$row getBBox]
+    set length [open_length $box]
+    set row_area [expr {$row_area + double($length) * [$box dy]}]
+    if {$length == [$box dx]} {
+        set band_low [expr {min($band_low, [$box yMin])}]
+        set band_high [expr {max($band_high, [$box yMax])}]
+    }
+}
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100 * $cell_area / $row_area}]
+puts [format "note utilization: %.0f um2 of rows outside the macros and halos, band from %s to %s um" \
+    [expr {$row_area / pow([$block getDbUnitsPerMicron], 2)}] [um $band_low] [um $band_high]]
 if {$stage eq "floorplan"} {
     lassign [expr {$level eq "channel" ? "51.5 54.5" : "55.0 60.0"}] lowest highest
     if {$utilization < $lowest || $utilization > $highest} {
@@ -303,12 +356,12 @@ proc port_side {name} {
     return left
 }
 proc on_side {box side} {
-    global level die rows_low rows_high notch_x notch_y
+    global level die band_low band_high notch_x notch_y
     switch $side {
-        right {expr {[$box xMax] == [$die xMax] && [$box yMin] >= $rows_low && [$box yMax] <= $rows_high}}
+        right {expr {[$box xMax] == [$die xMax] && [$box yMin] >= $band_low && [$box yMax] <= $band_high}}
         left {
             if {$level eq "channel"} {
-                expr {[$box xMin] == [$die xMin] && [$box yMin] >= $rows_low && [$box yMax] <= $rows_high}
+                expr {[$box xMin] == [$die xMin] && [$box yMin] >= $band_low && [$box yMax] <= $band_high}
             } else {
                 expr {[$box xMin] == [$die xMin]}
             }

@@ -74,12 +74,23 @@ foreach inst $srams index {0 1 2 3} {
     odb::dbBox_create $inst $side $band $side $band
 }
 
-# Keep rows in the band only
+# Keep rows in the band only while the grid is built; the power grid stage
+# fills the rest of the core with rows once the rails are laid
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[ord::dbu_to_microns [$box yMin]] < $band_low - 1e-3 || [ord::dbu_to_microns [$box yMax]] > $band_high + 1e-3} {
         odb::dbRow_destroy $row
     }
+}
+
+# Block placement over each SRAM and its halo, where rows will run too
+set core [$block getCoreArea]
+foreach inst $srams {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    odb::dbBlockage_create $block [expr {max([$box xMin] - [$halo xMin], [$core xMin])}] \
+        [expr {max([$box yMin] - [$halo yMin], [$core yMin])}] [expr {min([$box xMax] + [$halo xMax], [$core xMax])}] \
+        [expr {min([$box yMax] + [$halo yMax], [$core yMax])}]
 }
 
 # Pins: the ADC stream and clock at the right end of the band, the link,

@@ -11,7 +11,7 @@ connect_supplies
 # stacks up to TopMetal1.
 set rows_height 3.78
 set first_row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
-    [[ord::get_db_block] getRows]] 0]
+    [open_rows]] 0]
 set band_low [ord::dbu_to_microns [[$first_row getBBox] yMin]]
 set strap_pitch [expr {10 * $rows_height}]
 set strap_offset [expr {fmod($band_low + $rows_height / 2, $strap_pitch)}]
@@ -29,5 +29,28 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_supplies
+
+# Run rows across the rest of the core, under the SRAMs' placement
+# blockages, so that the rows span the partition's core. They come after
+# the grid, which would otherwise lay rails along them that no stripe can
+# reach under the SRAMs.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [$first_row getSite]
+set row_pitch [[$first_row getBBox] dy]
+set first_index [expr {([[$first_row getBBox] yMin] - [$core yMin]) / $row_pitch}]
+set band_count [llength [open_rows]]
+set orients [list [$first_row getOrient] [expr {[$first_row getOrient] eq "R0" ? "MX" : "R0"}]]
+set added 0
+for {set index 0} {$index < [$core dy] / $row_pitch} {incr index} {
+    if {$index >= $first_index && $index < $first_index + $band_count} {
+        continue
+    }
+    odb::dbRow_create $block sram_row_$index $site [$core xMin] [expr {[$core yMin] + $index * $row_pitch}] \
+        [lindex $orients [expr {($index - $first_index) % 2}]] HORIZONTAL [expr {[$core dx] / [$site getWidth]}] \
+        [$site getWidth]
+    incr added
+}
+puts "added $added rows under the SRAMs' placement blockages"
 
 save_stage pdn

@@ -15,6 +15,28 @@ proc save_stage {name} {
     puts "saved $build/$name.odb and $build/$name.def"
 }
 
+# Return the rows that no hard placement blockage reaches into
+proc open_rows {} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set blocked 0
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {![$blockage isSoft] && [$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] \
+                && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} {
+            lappend open $row
+        }
+    }
+    return $open
+}
+
 # Take the layout tool's own options for some steps from the hook file
 # that the make include names; without it every step runs on its defaults
 set tool_options [dict create]
