@@ -12,27 +12,13 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
     {*}[tool_options clock_tree]
 report_clock_skew
 
-# Read the constraints again with the tree built, so that the port budgets
-# count from the mean clock arrival at the registers
-set ::clock_tree_built 1
-read_constraints $sdc
-set_propagated_clock [all_clocks]
+# Read the constraints again with the tree built
+constrain_with_tree
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners. The SRAM inputs get 0.1 ns more
-# hold uncertainty while hold is repaired, because their hold time of about
-# 1 ns at the slow corner moves most with the wires still to come.
-repair_design
-repair_timing -setup
-set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] -filter "name == A_CLK"]
-set_clock_uncertainty -hold 0.15 $sram_clocks
-repair_timing -hold -hold_margin 0.05
-unset_clock_uncertainty -hold $sram_clocks
+# Repair setup, then hold at both corners
+repair_setup
+repair_hold
 detailed_placement
-check_placement -verbose
-global_connect
-check_supplies
-
-estimate_parasitics -placement
-report_stage cts
-save_stage cts
+check_cells
+close_stage cts placement

@@ -8,7 +8,6 @@ estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, load and fanout, then setup
 buffer_ports
-repair_design
-repair_timing -setup
+repair_setup
 
 save_stage resize

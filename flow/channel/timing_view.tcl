@@ -1,10 +1,7 @@
 # Channel partition timing view at one corner
 
 source flow/channel/setup.tcl
-load_stage final
-set ::clock_tree_built 1
-read_constraints $sdc
-set_propagated_clock [all_clocks]
+load_stage_with_tree final
 
 # Write the view from the extracted wires. The clock port's driving cell is
 # given a zero drive first, because the model would otherwise count that

@@ -13,17 +13,8 @@ estimate_parasitics -placement
 # their repeaters would pull every link down into the channel rows and up
 # again.
 buffer_ports
-set partition_outputs [partition_output_nets]
-set_dont_touch $partition_outputs
-repair_design
-repair_timing -setup
-unset_dont_touch $partition_outputs
+repair_setup [partition_output_nets]
 
 detailed_placement
-check_placement -verbose
-global_connect
-check_supplies
-
-estimate_parasitics -placement
-report_stage resize
-save_stage resize
+check_cells
+close_stage resize placement

@@ -2,10 +2,7 @@
 
 set corners {slow fast}
 source flow/combiner/setup.tcl
-load_stage cts
-set ::clock_tree_built 1
-read_constraints $sdc
-set_propagated_clock [all_clocks]
+load_stage_with_tree cts
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
@@ -46,12 +43,9 @@ check_adc_routes $partition
 # Repair setup and hold on the routed wires
 estimate_parasitics -global_routing
 report_stage route_before_repair
-set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] -filter "name == A_CLK"]
 global_route -start_incremental
 repair_timing -setup
-set_clock_uncertainty -hold 0.15 $sram_clocks
-repair_timing -hold -hold_margin 0.05
-unset_clock_uncertainty -hold $sram_clocks
+repair_hold
 
 # Put a diode beside each input of every partition and beside each gate
 # that a partition drives. The partition's abstract carries no antenna
@@ -93,10 +87,5 @@ check_adc_routes $partition
 
 # Protect the other long wires with diodes while the global routes stand
 repair_antennas sg13g2_antennanp -ratio_margin 30
-check_placement -verbose
-global_connect
-check_supplies
-
-estimate_parasitics -global_routing
-report_stage route
-save_stage route
+check_cells
+close_stage route global_routing

@@ -35,6 +35,7 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/pdn.tcl
 source flow/common/checks.tcl
+source flow/common/steps.tcl
 
 # Return the instances of one master, in name order
 proc instances_of {master_name} {

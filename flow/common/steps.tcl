@@ -1,0 +1,86 @@
+# Repair, fill, route and extraction steps of both levels
+
+# Read the constraints again once the clock tree is built, so that the port
+# budgets count from the mean clock arrival at the registers
+proc constrain_with_tree {} {
+    global sdc
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Read a stage after the clock tree, with its constraints
+proc load_stage_with_tree {name} {
+    load_stage $name
+    constrain_with_tree
+}
+
+# Repair slew, load and fanout, then setup, leaving the given nets as they
+# are
+proc repair_setup {{kept {}}} {
+    if {[llength $kept] > 0} {
+        set_dont_touch $kept
+    }
+    repair_design
+    repair_timing -setup
+    if {[llength $kept] > 0} {
+        unset_dont_touch $kept
+    }
+}
+
+# Repair hold at every loaded corner. The SRAM inputs get 0.1 ns more hold
+# uncertainty meanwhile, because their hold time of about 1 ns at the slow
+# corner moves most with the wires still to come.
+proc repair_hold {} {
+    global sram
+    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] -filter "name == A_CLK"]
+    set_clock_uncertainty -hold 0.15 $sram_clocks
+    repair_timing -hold -hold_margin 0.05
+    unset_clock_uncertainty -hold $sram_clocks
+}
+
+# Check the placement and connect the supplies of the cells that a step
+# added
+proc check_cells {} {
+    check_placement -verbose
+    global_connect
+    check_supplies
+}
+
+# Estimate the wires of a finished stage from the placement or the global
+# routes, then report and save it
+proc close_stage {name wires} {
+    estimate_parasitics -$wires
+    report_stage $name
+    save_stage $name
+}
+
+# Fill the rows, route in detail, save the stage with its netlist, then
+# extract and time every corner
+proc finish_layout {} {
+    global build platform corners
+
+    # Fill with fill cells alone: the decap cells break the Metal1 spacing
+    # rule M1.b
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_supplies
+
+    detailed_route -output_drc $build/final.drc.rpt -verbose 1
+    check_antennas -verbose
+    check_placement -verbose
+
+    # Save before extraction, which drops the router's patches
+    save_stage final
+    write_verilog $build/final.v
+
+    # Extract once and read the result into each corner: the rules hold one
+    # model, and extraction alone annotates the corners unevenly in a
+    # session that holds two
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/final.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/final.spef
+    }
+    report_stage final
+}
