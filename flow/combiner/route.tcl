@@ -16,11 +16,14 @@ set block [ord::get_db_block]
 # lowest gcells, where every pin of the lower SRAMs rises into the band.
 # Elsewhere the top level is channels and the space over macros, with few
 # pins, and the links of the partitions need nearly all of the channels'
-# upright tracks.
+# upright tracks. TopMetal2 keeps a tenth back, because with all of it
+# offered the global route filled it over channel 1 and the detailed router
+# left five shorts there; the spare links then take the gaps above the
+# partitions and above the notch.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
-set_global_routing_layer_adjustment TopMetal2 0.0
+set_global_routing_layer_adjustment TopMetal2 0.1
 set band_low Inf
 set band_high -Inf
 set band_right -Inf
