@@ -45,9 +45,10 @@ foreach inst [$block getInsts] {
     }
 }
 set die [$block getDieArea]
+set open [open_rows]
 set rows_low [$die yMax]
 set rows_high [$die yMin]
-foreach row [$block getRows] {
+foreach row $open {
     if {[string match channel_* [$row getName]]} {
         continue
     }
@@ -161,15 +162,16 @@ proc open_length {box} {
     return [expr {[$box dx] - $covered}]
 }
 
-# Utilization of the rows outside the macros and their halos: the partition
-# starts at 53%, the top level's band at 55 to 60%, and neither exceeds 70%
-# after placement. The top level's channel rows are left out, because they
-# hold only buffers and diodes and would dilute the band's figure. The
-# pins' edges span the band, the rows that no halo reaches into.
+# Utilization of the rows outside the macros, their halos and the placement
+# blockages: the partition starts at 53%, the top level's band at 55 to 60%,
+# and neither exceeds 70% after placement. The top level's channel rows are
+# left out, because they hold only buffers and diodes and would dilute the
+# band's figure. The pins' edges span the band, the rows that no halo
+# reaches into.
 set row_area 0.0
 set band_low [$die yMax]
 set band_high [$die yMin]
-foreach row [$block getRows] {
+foreach row $open {
     if {[string match channel_* [$row getName]]} {
         continue
     }
@@ -262,7 +264,7 @@ if {$level eq "combiner"} {
 # or the die's top or bottom edge. Every edge with pins faces a channel of
 # at least 10 um or the notch, so that its wires have a way out (R9).
 proc facing_gap {inst side} {
-    global block die srams partitions notch_x notch_y
+    global block die srams partitions notch_x notch_y open
     set box [$inst getBBox]
     set obstacles {}
     foreach other [concat $srams $partitions] {
@@ -271,7 +273,7 @@ proc facing_gap {inst side} {
             lappend obstacles [list macro [$next xMin] [$next yMin] [$next xMax] [$next yMax]]
         }
     }
-    foreach row [$block getRows] {
+    foreach row $open {
         set next [$row getBBox]
         lappend obstacles [list rows [$next xMin] [$next yMin] [$next xMax] [$next yMax]]
     }

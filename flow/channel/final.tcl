@@ -6,5 +6,6 @@ load_stage_with_tree route
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
-# Fill, route in detail and extract
+# Run rows under the SRAMs, then fill, route in detail and extract
+fill_core_with_rows
 finish_layout

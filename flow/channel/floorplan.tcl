@@ -74,8 +74,8 @@ foreach inst $srams index {0 1 2 3} {
     odb::dbBox_create $inst $side $band $side $band
 }
 
-# Keep rows in the band only while the grid is built; the power grid stage
-# fills the rest of the core with rows once the rails are laid
+# Keep rows in the band only until fill, where the rest of the core gets
+# rows under the SRAMs' placement blockages
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[ord::dbu_to_microns [$box yMin]] < $band_low - 1e-3 || [ord::dbu_to_microns [$box yMax]] > $band_high + 1e-3} {
@@ -83,7 +83,7 @@ foreach row [$block getRows] {
     }
 }
 
-# Block placement over each SRAM and its halo, where rows will run too
+# Block placement over each SRAM and its halo
 set core [$block getCoreArea]
 foreach inst $srams {
     set box [$inst getBBox]

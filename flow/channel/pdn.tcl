@@ -30,27 +30,4 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_supplies
 
-# Run rows across the rest of the core, under the SRAMs' placement
-# blockages, so that the rows span the partition's core. They come after
-# the grid, which would otherwise lay rails along them that no stripe can
-# reach under the SRAMs.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set site [$first_row getSite]
-set row_pitch [[$first_row getBBox] dy]
-set first_index [expr {([[$first_row getBBox] yMin] - [$core yMin]) / $row_pitch}]
-set band_count [llength [open_rows]]
-set orients [list [$first_row getOrient] [expr {[$first_row getOrient] eq "R0" ? "MX" : "R0"}]]
-set added 0
-for {set index 0} {$index < [$core dy] / $row_pitch} {incr index} {
-    if {$index >= $first_index && $index < $first_index + $band_count} {
-        continue
-    }
-    odb::dbRow_create $block sram_row_$index $site [$core xMin] [expr {[$core yMin] + $index * $row_pitch}] \
-        [lindex $orients [expr {($index - $first_index) % 2}]] HORIZONTAL [expr {[$core dx] / [$site getWidth]}] \
-        [$site getWidth]
-    incr added
-}
-puts "added $added rows under the SRAMs' placement blockages"
-
 save_stage pdn

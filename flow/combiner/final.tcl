@@ -7,7 +7,18 @@ unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 
-# Fill, route in detail and extract
+# Run rows over the die outside the notch, then fill, route in detail and
+# extract
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+        set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+fill_core_with_rows $notch
 finish_layout
 
 # Report the clock arrival at the registers of both levels at each corner,

@@ -55,6 +55,65 @@ proc close_stage {name wires} {
     save_stage $name
 }
 
+# Run rows over every part of the core that has none, outside a box given
+# in database units, each gap under a placement blockage, so that the rows
+# span the core and its utilization counts the macros. They come once
+# placement and repair are done: the grid would lay rails along them that
+# no stripe reaches, and the repair takes a blocked row beside an SRAM's
+# pins for a full one and stops giving the pins their own tie cells. The
+# rows of a gap share one blockage while the gap keeps its width.
+proc fill_core_with_rows {{excluded {}}} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_pitch [$site getHeight]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend taken([expr {([$box yMin] - [$core yMin]) / $row_pitch}]) [list [$box xMin] [$box xMax]]
+    }
+    set row_count [expr {[$core dy] / $row_pitch}]
+    set open_gaps [dict create]
+    set added 0
+    for {set index 0} {$index <= $row_count} {incr index} {
+        set gaps {}
+        set y [expr {[$core yMin] + $index * $row_pitch}]
+        if {$index < $row_count} {
+            set spans [expr {[info exists taken($index)] ? $taken($index) : {}}]
+            if {[llength $excluded] == 4 && $y < [lindex $excluded 3] && $y + $row_pitch > [lindex $excluded 1]} {
+                lappend spans [list [lindex $excluded 0] [lindex $excluded 2]]
+            }
+            set x [$core xMin]
+            foreach span [lsort -integer -index 0 $spans] {
+                if {[lindex $span 0] > $x} {
+                    lappend gaps [list $x [lindex $span 0]]
+                }
+                set x [expr {max($x, [lindex $span 1])}]
+            }
+            if {$x < [$core xMax]} {
+                lappend gaps [list $x [$core xMax]]
+            }
+        }
+        foreach gap $gaps {
+            lassign $gap start end
+            set orient [expr {(($y - [$core yMin]) / $row_pitch) % 2 ? "MX" : "R0"}]
+            odb::dbRow_create $block blocked_row_$added $site $start $y $orient HORIZONTAL \
+                [expr {($end - $start) / [$site getWidth]}] [$site getWidth]
+            incr added
+        }
+        set next [dict create]
+        foreach gap $gaps {
+            dict set next $gap [expr {[dict exists $open_gaps $gap] ? [dict get $open_gaps $gap] : $y}]
+        }
+        dict for {gap first} $open_gaps {
+            if {![dict exists $next $gap]} {
+                odb::dbBlockage_create $block [lindex $gap 0] $first [lindex $gap 1] $y
+            }
+        }
+        set open_gaps $next
+    }
+    puts "added $added rows under placement blockages"
+}
+
 # Fill the rows, route in detail, save the stage with its netlist, then
 # extract and time every corner
 proc finish_layout {} {
