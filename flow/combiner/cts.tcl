@@ -23,10 +23,10 @@ estimate_parasitics -placement
 # pass from partition to partition where the two levels' trees meet
 unset_case_analysis [get_ports scan_en]
 
-# Repair setup, then hold at both corners. The nets that the partitions
+# Repair setup, then hold at both corners. The links that the partitions
 # drive stay out of the setup repair, as after placement.
-repair_setup [partition_output_nets]
-repair_hold
+repair_setup [partition_link_nets]
+repair_hold [dict create $partition clk]
 detailed_placement
 check_cells
 close_stage cts placement

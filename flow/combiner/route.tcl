@@ -38,22 +38,11 @@ set band_region [list 0 $band_low $band_right $band_high]
 set_global_routing_region_adjustment $band_region -layer Metal2 -adjustment 0.5
 set_global_routing_region_adjustment $band_region -layer Metal3 -adjustment 0.4
 
-global_route -congestion_report_file $build/route.congestion.rpt -verbose
-
-# Check that every ADC bus is connected (R9)
-check_adc_routes $partition
-
-# Repair setup and hold on the routed wires
-estimate_parasitics -global_routing
-report_stage route_before_repair
-global_route -start_incremental
-repair_timing -setup
-repair_hold
-
 # Put a diode beside each input of every partition and beside each gate
 # that a partition drives. The partition's abstract carries no antenna
 # figures, so the router cannot see what a long wire does to the gates
-# behind those pins.
+# behind those pins. The diodes go in before the global route, so that the
+# route counts them from the start.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [instances_of $partition] {
@@ -84,6 +73,23 @@ foreach inst [instances_of $partition] {
 }
 puts "placed $diodes diodes at the partitions' pins and the gates they drive"
 global_connect
+detailed_placement
+
+global_route -congestion_report_file $build/route.congestion.rpt -verbose
+
+# Check that every ADC bus is connected (R9)
+check_adc_routes $partition
+
+# Repair slew, load and setup, then hold, on the routed wires. The links
+# that the placement repairs left alone are priced here on their own
+# layers, and the longest of channel 3 need repeaters (800 fF on a driver
+# of 600 fF without them). Slew and load keep 10% in hand, because a link
+# that the global routes put at 600 fF was 607 fF once extracted.
+estimate_parasitics -global_routing
+report_stage route_before_repair
+global_route -start_incremental
+repair_setup {} 10
+repair_hold [dict create $partition clk]
 detailed_placement
 global_route -end_incremental
 check_adc_routes $partition

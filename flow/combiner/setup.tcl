@@ -54,14 +54,16 @@ proc master_size {master_name} {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Return the nets that the partitions' outputs drive: the links, the status
-# flags and the scan chains between partitions
-proc partition_output_nets {} {
+# Return the nets of the links and status flags that the partitions drive,
+# each from a line driver sized for 400 fF. The scan outputs are left out,
+# because their drivers are sized for the next partition's pin alone.
+proc partition_link_nets {} {
     set nets {}
     foreach inst [instances_of $::partition] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "SIGNAL"
+                && ![string match scan_out* [[$iterm getMTerm] getName]]} {
                 lappend nets [$net getName]
             }
         }

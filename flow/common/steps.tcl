@@ -15,28 +15,34 @@ proc load_stage_with_tree {name} {
     constrain_with_tree
 }
 
-# Repair slew, load and fanout, then setup, leaving the given nets as they
-# are
-proc repair_setup {{kept {}}} {
+# Repair slew, load and fanout, with a margin in percent of each limit, then
+# setup, leaving the given nets as they are
+proc repair_setup {{kept {}} {margin 0}} {
     if {[llength $kept] > 0} {
         set_dont_touch $kept
     }
-    repair_design
+    repair_design -slew_margin $margin -cap_margin $margin
     repair_timing -setup
     if {[llength $kept] > 0} {
         unset_dont_touch $kept
     }
 }
 
-# Repair hold at every loaded corner. The SRAM inputs get 0.1 ns more hold
-# uncertainty meanwhile, because their hold time of about 1 ns at the slow
-# corner moves most with the wires still to come.
-proc repair_hold {} {
+# Repair hold at every loaded corner. The inputs of the blocks given by
+# master and clock pin (the SRAMs and, at the top level, the partitions) get
+# 0.1 ns more hold uncertainty meanwhile, because their hold times (about
+# 1 ns at an SRAM at the slow corner) move most with the wires still to
+# come.
+proc repair_hold {{blocks {}}} {
     global sram
-    set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] -filter "name == A_CLK"]
-    set_clock_uncertainty -hold 0.15 $sram_clocks
+    set clock_pins {}
+    dict for {master pin} [dict merge [dict create $sram A_CLK] $blocks] {
+        lappend clock_pins {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] \
+            -filter "name == $pin"]
+    }
+    set_clock_uncertainty -hold 0.15 $clock_pins
     repair_timing -hold -hold_margin 0.05
-    unset_clock_uncertainty -hold $sram_clocks
+    unset_clock_uncertainty -hold $clock_pins
 }
 
 # Check the placement and connect the supplies of the cells that a step
