@@ -62,18 +62,30 @@ proc port_net {name} {
     return $net
 }
 
-# True for a synchronizer's first stage: a flop whose data input is a constant
+# True for a synchronizer's first stage: a flop whose data input is a
+# constant, from a tie cell directly or through buffers
 proc is_first_sync_stage {inst} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match *tie* $master]} {
             return 1
         }
+        if {![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    return 0
+    return 1
 }
 
 # Remove a net that nothing reads, with the tie cells, buffers and inverters
@@ -224,16 +236,23 @@ proc stitch_scan_chains {count in_port out_port domains path} {
             }
         }
 
-        # Move the last flop that is no synchronizer's first stage to the end
-        # of its domain's run
-        for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
-            if {![is_first_sync_stage [lindex $chain $last]]} {
-                break
+        # End every domain's run on a flop that is no synchronizer's first
+        # stage, because the run's last flop drives a lockup latch or the
+        # scan output, which scan_en does not hold off as it does a scan input
+        set start 0
+        for {set end 0} {$end < [llength $chain]} {incr end} {
+            if {$end + 1 < [llength $chain] && [lindex $domain_of [expr {$end + 1}]] eq [lindex $domain_of $end]} {
+                continue
             }
-        }
-        set end [expr {[llength $chain] - 1}]
-        if {[lindex $domain_of $last] eq [lindex $domain_of $end]} {
-            set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+            for {set last $end} {$last > $start} {incr last -1} {
+                if {![is_first_sync_stage [lindex $chain $last]]} {
+                    break
+                }
+            }
+            if {$last < $end} {
+                set chain [linsert [lreplace $chain $last $last] $end [lindex $chain $last]]
+            }
+            set start [expr {$end + 1}]
         }
 
         set net [port_net "$in_port\[$k\]"]
