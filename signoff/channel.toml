@@ -49,16 +49,17 @@ name = "rst_n"
 input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 
-# 10 ns less 3.0 ns kept here for the register and the line driver; 400 fF of TopMetal2
+# 10 ns less 3.0 ns kept here for the register and the line driver; 800 fF for
+# up to 3.4 mm of TopMetal2 and the channels' lower metal, without repeaters
 [[timing.port]]
 name = "link_*"
 output_ns = [0.0, 7.0]
-load_ff = 400
+load_ff = 800
 
 [[timing.port]]
 name = "status_*"
 output_ns = [0.0, 7.0]
-load_ff = 400
+load_ff = 800
 
 # scan chains join neighbouring partitions over the same routes
 [[timing.port]]

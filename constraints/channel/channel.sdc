@@ -21,7 +21,9 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.010 [get_ports scan_out]
-set_load 0.400 [get_ports {link_valid link_first link_gauge link_re link_im status_*}]
+# The links and status flags run up to 3.4 mm to the top level's logic,
+# mostly on TopMetal2, with no repeater, and read up to 800 fF extracted
+set_load 0.800 [get_ports {link_valid link_first link_gauge link_re link_im status_*}]
 
 set outside [at_mean_arrival core_clk]
 

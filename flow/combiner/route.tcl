@@ -80,15 +80,15 @@ global_route -congestion_report_file $build/route.congestion.rpt -verbose
 # Check that every ADC bus is connected (R9)
 check_adc_routes $partition
 
-# Repair slew, load and setup, then hold, on the routed wires. The links
-# that the placement repairs left alone are priced here on their own
-# layers, and the longest of channel 3 need repeaters (800 fF on a driver
-# of 600 fF without them). Slew and load keep 10% in hand, because a link
-# that the global routes put at 600 fF was 607 fF once extracted.
+# Repair slew, load and setup, then hold, on the routed wires, with the
+# links still left to the partitions' line drivers. Slew and load keep 30%
+# in hand, because the extraction of the routed top read one in ten of the
+# nets that cross a partition on TopMetal2 at 1.38 times the global routes'
+# estimate or more (the median at 0.97).
 estimate_parasitics -global_routing
 report_stage route_before_repair
 global_route -start_incremental
-repair_setup {} 10
+repair_setup [partition_link_nets] 30
 repair_hold [dict create $partition clk]
 detailed_placement
 global_route -end_incremental

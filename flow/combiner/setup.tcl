@@ -55,7 +55,7 @@ proc master_size {master_name} {
 }
 
 # Return the nets of the links and status flags that the partitions drive,
-# each from a line driver sized for 400 fF. The scan outputs are left out,
+# each from a line driver sized for 800 fF. The scan outputs are left out,
 # because their drivers are sized for the next partition's pin alone.
 proc partition_link_nets {} {
     set nets {}
