@@ -63,7 +63,9 @@ proc port_net {name} {
 }
 
 # True for a synchronizer's first stage: a flop whose data input is a
-# constant, from a tie cell directly or through buffers
+# constant, from a tie cell directly or through buffers, and whose output
+# reaches another flop's data input, directly or through buffers. A flop
+# that holds a constant for logic (a register bit read as 0) is none.
 proc is_first_sync_stage {inst} {
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL"} {
@@ -74,18 +76,39 @@ proc is_first_sync_stage {inst} {
             }
         }
         if {$driver eq ""} {
-            return 0
+            break
         }
         set master [[$driver getMaster] getName]
         if {[string match *tie* $master]} {
-            return 1
+            break
         }
         if {![string match sg13g2_buf_* $master]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
     }
-    return 1
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "D" && [$load findITerm CLK] ne "NULL"} {
+                return 1
+            }
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+    }
+    return 0
 }
 
 # Remove a net that nothing reads, with the tie cells, buffers and inverters
