@@ -81,14 +81,15 @@ global_route -congestion_report_file $build/route.congestion.rpt -verbose
 check_adc_routes $partition
 
 # Repair slew, load and setup, then hold, on the routed wires, with the
-# links still left to the partitions' line drivers. Slew and load keep 30%
-# in hand, because the extraction of the routed top read one in ten of the
-# nets that cross a partition on TopMetal2 at 1.38 times the global routes'
-# estimate or more (the median at 0.97).
+# links still left to the partitions' line drivers. Slew and load keep half
+# in hand, because sign-off read some nets at twice the global routes'
+# estimate: one in ten of those that cross a partition at 1.38 times or
+# more, and a band net on Metal5 at 334 fF for 152 fF. With 30% in hand one
+# such net still broke its limit.
 estimate_parasitics -global_routing
 report_stage route_before_repair
 global_route -start_incremental
-repair_setup [partition_link_nets] 30
+repair_setup [partition_link_nets] 50
 repair_hold [dict create $partition clk]
 detailed_placement
 global_route -end_incremental
