@@ -82,10 +82,10 @@ check_adc_routes $partition
 
 # Repair slew, load and setup, then hold, on the routed wires, with the
 # links still left to the partitions' line drivers. Slew and load keep half
-# in hand, because sign-off read some nets at twice the global routes'
-# estimate: one in ten of those that cross a partition at 1.38 times or
-# more, and a band net on Metal5 at 334 fF for 152 fF. With 30% in hand one
-# such net still broke its limit.
+# in hand, because the extraction read one in ten of the nets that cross a
+# partition at 1.38 times the global routes' estimate or more, and sign-off
+# read a band net on Metal5 at 334 fF for 152 fF. With 30% in hand that net
+# broke its limit.
 estimate_parasitics -global_routing
 report_stage route_before_repair
 global_route -start_incremental
