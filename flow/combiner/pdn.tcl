@@ -14,6 +14,10 @@ connect_supplies
 # channels, so that every vertical channel holds one pair and those beside
 # channel 0 join the bottom row's straps to the top row's.
 #
+# The straps are 4.8 um wide, under the 5 um above which the kit asks 5 um
+# of space to any TopMetal2 wire alongside for more than 50 um (TM2.bR),
+# which the router does not know; the top level's drop leaves room for it.
+#
 # The vias from the rails up to TopMetal1 are two cuts wide. A stack as wide
 # as the stripe would close the upright tracks under both stripes of a
 # channel's pair at every rail of its rows, a fifth of the channel, where the
@@ -31,7 +35,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $stripe_spacing \
     -pitch $stripe_pitch -offset $stripe_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 240.0 -offset 30.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.8 -pitch 240.0 -offset 30.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
