@@ -110,3 +110,33 @@ the record says otherwise.
      - n/a
      - 13 (TM2.bR)
      - 337,140
+   * - :doc:`6-top-global-route`
+     - d0c1b81
+     - combiner
+     - detailed route, GDS, views
+     - 0.954
+     - 0.000
+     - 0.066
+     - 0 (0 after repair)
+     - 0 (router)
+     - n/a
+   * - :doc:`7-handoff-rows-signoff`
+     - 8c74efb
+     - channel
+     - layout groups of sign-off (PASS)
+     - 0.910
+     - 0.000
+     - 0.048
+     - 7 (4 after repair)
+     - 0 (router)
+     - 212,176
+   * - :doc:`7-handoff-rows-signoff`
+     - 8c74efb
+     - combiner
+     - layout groups of sign-off (PASS), ir, drc
+     - 1.086
+     - 0.000
+     - 0.075
+     - 0 (0 after repair)
+     - 0 (router)
+     - 338,725
