@@ -111,7 +111,7 @@ the record says otherwise.
      - 13 (TM2.bR)
      - 337,140
    * - :doc:`6-top-global-route`
-     - d0c1b81
+     - f17580c
      - combiner
      - detailed route, GDS, views
      - 0.954
@@ -121,7 +121,7 @@ the record says otherwise.
      - 0 (router)
      - n/a
    * - :doc:`7-handoff-rows-signoff`
-     - 8c74efb
+     - e4fefd0
      - channel
      - layout groups of sign-off (PASS)
      - 0.910
@@ -131,7 +131,7 @@ the record says otherwise.
      - 0 (router)
      - 212,176
    * - :doc:`7-handoff-rows-signoff`
-     - 8c74efb
+     - e4fefd0
      - combiner
      - layout groups of sign-off (PASS), ir, drc
      - 1.086
