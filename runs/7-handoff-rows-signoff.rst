@@ -119,9 +119,10 @@ which left its layout unchanged.
 ``make flow-faults`` stops at each of its four checks, after two of its
 fault patches were brought up to date with the partition's scripts.
 
-Not run or not finished: the top's DRC (started on the build with the
-4.8 um straps, before the last change of the chains' order, and still
-running when this record was written), so the TM2.bR row stays in the
+Not run or not finished: the top's DRC, started on the build with the
+4.8 um straps (before the last change of the chains' order) and stopped
+after 50 minutes, with four decks still running and the deck that holds
+the TopMetal2 rules not yet started, so the TM2.bR row stays in the
 pending list; the partition's DRC and LVS after its changes (rows and
 blockages in the DEF, larger link drivers); gatesim, coverage, mutants,
 power, LVS of the top and the whole run of either level.
