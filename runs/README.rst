@@ -140,3 +140,13 @@ the record says otherwise.
      - 0 (0 after repair)
      - 0 (router)
      - 338,725
+   * - :doc:`10-channel-signoff-pass`
+     - 9fda378
+     - channel
+     - whole sign-off, PASS
+     - 0.910
+     - 0.000
+     - 0.048
+     - 7 (4 after repair)
+     - 0
+     - 212,176
