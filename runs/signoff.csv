@@ -13,3 +13,18 @@ channel,setup_slack_ns,0.90958
 channel,synth_cells,12048
 channel,timed_endpoints,6276
 channel,wire_length_um,788148
+combiner,bench_latency_cycles,27
+combiner,bench_words_per_shot,4096
+combiner,cell_area_um2,338699
+combiner,core_area_um2,1.33845e+07
+combiner,die_area_um2,1.33845e+07
+combiner,excepted_endpoints,218
+combiner,exceptions,4
+combiner,hold_slack_ns,0.077208
+combiner,max_delays_ns,50
+combiner,period_ns,10
+combiner,power_mw,88.481
+combiner,setup_slack_ns,1.08787
+combiner,synth_cells,15706
+combiner,timed_endpoints,11528
+combiner,wire_length_um,2.06572e+06
