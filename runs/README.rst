@@ -150,3 +150,13 @@ the record says otherwise.
      - 7 (4 after repair)
      - 0
      - 212,176
+   * - :doc:`11-top-signoff`
+     - 9fda378
+     - combiner
+     - whole sign-off, FAIL on a stale pending row only
+     - 1.088
+     - 0.000
+     - 0.077
+     - 0
+     - 0
+     - 338,700
