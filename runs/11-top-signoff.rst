@@ -29,3 +29,9 @@ The straps of 4.8 um from run 7 cleared TM2.bR. The figures went into
 runs/signoff.csv, the row was removed, and a confirming run was started.
 DRC ran the main rules without density, and LVS took the partitions and
 SRAMs as black boxes checked at their own level.
+
+The confirming run, without the row, ended in SIGNOFF PASS::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS combiner: 31 passed; not applicable: frozen, rebuilt, faults

@@ -153,7 +153,7 @@ the record says otherwise.
    * - :doc:`11-top-signoff`
      - 9fda378
      - combiner
-     - whole sign-off, FAIL on a stale pending row only
+     - whole sign-off, PASS on the second run
      - 1.088
      - 0.000
      - 0.077
