@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline at RTL freeze: 1,649.28 x 922.32 um, from 53% utilization of the
+# logic band between the four SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 1521200

@@ -67,3 +67,9 @@ min = 4096
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# outline at RTL freeze: the bounding box of the L, 6,796.32 x 1,969.38 um,
+# from partitions at 53% utilization and channels of at most 40 um
+[[goal]]
+figure = "die_area_um2"
+max = 13384500
