@@ -162,3 +162,4 @@ equivalence-channel: $(CHANNEL)/detail.v
 include tools/combiner.mk
 
 -include tools/checks.mk
+include eco.mk
