@@ -161,5 +161,8 @@ equivalence-channel: $(CHANNEL)/detail.v
 # Top-level layout and the partition abstract
 include tools/combiner.mk
 
+# Hand-off views of every level
+include views.mk
+
 -include tools/checks.mk
 include eco.mk
