@@ -20,7 +20,8 @@ PARTITION_SPEF_FAST ?= $(CHANNEL)/final.spef
 TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD)/signoff/combiner/report.json
 
 .PHONY: checks checks-faults scan-shift-channel scan-shift-combiner scan-shift-fault xcheck xcheck-fault \
-	flat-timing flat-timing-fault targets targets-fault
+	flat-timing flat-timing-fault targets targets-fault checks-eco scan-shift-channel-eco scan-shift-combiner-eco \
+	xcheck-eco flat-timing-eco targets-eco
 
 checks: scan-shift-channel scan-shift-combiner xcheck flat-timing targets
 checks-faults: scan-shift-fault xcheck-fault flat-timing-fault targets-fault
@@ -93,13 +94,15 @@ xcheck-fault:
 
 # Flat timing of the top with the routed partitions, in functional mode
 FLAT_PATTERN := ^FAIL|^FLAT|^note|^every|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  |^clock arrival
+
+# $(call flat_timing,PARTITION_NETLIST,PARTITION_SPEF_SLOW,PARTITION_SPEF_FAST,TOP_NETLIST,TOP_SPEF,FOLDER)
+flat_timing = mkdir -p $(6) && echo "flat timing of $(4) with $(1)" && \
+	FLAT_PARTITION_NETLIST=$(1) FLAT_PARTITION_SPEF_SLOW=$(2) FLAT_PARTITION_SPEF_FAST=$(3) \
+	FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF="$(5)" FLAT_REPORT=$(6)/timing.rpt \
+	$(call check_layout,scripts/flat_timing.tcl,$(6)/timing.log,$(FLAT_PATTERN))
+
 flat-timing: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(COMBINER_NETLIST)
-	@mkdir -p $(CHECKS)/flat
-	@echo "flat timing of $(COMBINER_NETLIST) with $(CHANNEL)/final.v"
-	@FLAT_PARTITION_NETLIST=$(CHANNEL)/final.v FLAT_PARTITION_SPEF_SLOW=$(PARTITION_SPEF_SLOW) \
-		FLAT_PARTITION_SPEF_FAST=$(PARTITION_SPEF_FAST) \
-		FLAT_TOP_NETLIST=$(COMBINER_NETLIST) FLAT_TOP_SPEF="$(COMBINER_SPEF)" FLAT_REPORT=$(CHECKS)/flat/timing.rpt \
-		$(call check_layout,scripts/flat_timing.tcl,$(CHECKS)/flat/timing.log,$(FLAT_PATTERN))
+	@$(call flat_timing,$(CHANNEL)/final.v,$(PARTITION_SPEF_SLOW),$(PARTITION_SPEF_FAST),$(COMBINER_NETLIST),$(COMBINER_SPEF),$(CHECKS)/flat)
 
 # The same run must fail when the partition's parasitics are missing, and
 # the clock arrival must fail when the top's parasitics are left out, since
@@ -145,3 +148,36 @@ targets-fault:
 		tclsh scripts/check_targets.tcl > $(CHECKS)/targets/fault_ir.log; then \
 		echo "the targets passed a partition IR drop of 3.2%"; exit 1; fi
 	@grep "^FAIL IR drop of both levels" $(CHECKS)/targets/fault_ir.log
+
+# Kit-update ECO: the same checks on the netlists and parasitics of its
+# views, which make views-eco writes from the ECO's routed DEF. Flat timing
+# reads the nominal extraction of both levels with the updated rules, as the
+# frozen check reads the flow's nominal extraction.
+ECO_CHANNEL_NETLIST := $(VIEWS)/channel_eco/channel.v
+ECO_COMBINER_NETLIST := $(VIEWS)/combiner_eco/combiner.v
+ECO_CHANNEL_SPEF := $(VIEWS)/channel_eco/channel_nom.spef
+ECO_COMBINER_SPEF := $(VIEWS)/combiner_eco/combiner_nom.spef
+TARGETS_SIGNOFF_ECO := channel:$(BUILD)/signoff/channel_eco/report.json combiner:$(BUILD)/signoff/combiner_eco/report.json
+
+checks-eco: scan-shift-channel-eco scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco
+
+scan-shift-channel-eco: $(ECO_CHANNEL_NETLIST)
+	@$(call trace_chains,channel,$<,$(CHECKS)/channel_eco)
+	@$(call shift_chains,,$<,$(CHECKS)/channel_eco)
+
+scan-shift-combiner-eco: $(ECO_CHANNEL_NETLIST) $(ECO_COMBINER_NETLIST)
+	@$(call trace_chains,combiner,$^,$(CHECKS)/combiner_eco)
+	@$(call shift_chains,-DCOMBINER,$^,$(CHECKS)/combiner_eco)
+
+# No unknown control output after reset, on the routed ECO netlists
+xcheck-eco: $(ECO_CHANNEL_NETLIST) $(ECO_COMBINER_NETLIST)
+	@mkdir -p $(CHECKS)/xcheck_eco
+	@$(call four_state,-DNETLIST,$^,$(CHECKS)/xcheck_eco/netlist.log)
+
+flat-timing-eco: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF) $(ECO_COMBINER_NETLIST) $(ECO_COMBINER_SPEF)
+	@$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF),$(ECO_CHANNEL_SPEF),$(ECO_COMBINER_NETLIST),$(ECO_COMBINER_SPEF),$(CHECKS)/flat_eco)
+
+# Floorplan targets of the frozen databases, which the ECO holds in place,
+# and the IR drop of the ECO's sign-off runs
+targets-eco:
+	@$(MAKE) --no-print-directory targets TARGETS_SIGNOFF="$(TARGETS_SIGNOFF_ECO)"
