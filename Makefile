@@ -164,5 +164,11 @@ include tools/combiner.mk
 # Hand-off views of every level
 include views.mk
 
+# Whole sign-off of every level from its layout, outside CI. Pass the
+# driver's options in SIGNOFF_OPTIONS, for example --dry-run.
+.PHONY: signoff
+signoff:
+	scripts/make_signoff.sh $(SIGNOFF_OPTIONS)
+
 -include tools/checks.mk
 include eco.mk

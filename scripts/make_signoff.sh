@@ -1,0 +1,161 @@
+#!/usr/bin/env bash
+# Whole sign-off of every level
+
+set -u
+cd "$(dirname "$0")/.."
+
+levels="channel combiner channel_eco combiner_eco"
+only=""
+dry_run=0
+while [ $# -gt 0 ]; do
+    case $1 in
+        -n|--dry-run) dry_run=1 ;;
+        --only) only=$2; shift ;;
+        --levels) levels=$2; shift ;;
+        *) echo "usage: $0 [--dry-run] [--only GROUPS] [--levels 'NAME ...']"; exit 2 ;;
+    esac
+    shift
+done
+
+logs=build/make_signoff
+mkdir -p $logs
+summary=()
+failures=0
+
+# Files that each level's sign-off reads, built by make
+level_files() {
+    case $1 in
+        channel) echo "build/channel/final.def build/channel/channel.gds abstract-channel" ;;
+        combiner) echo "build/combiner/final.def build/combiner/combiner.gds" ;;
+        channel_eco) echo "build/channel_eco/final.def build/channel_eco/channel.gds signoff/channel_eco.toml" ;;
+        combiner_eco) echo "build/combiner_eco/final.def build/combiner_eco/combiner.gds signoff/combiner_eco.toml" ;;
+        *) return 1 ;;
+    esac
+}
+
+# Own checks that each level adds, as make targets. The checks of both
+# levels come with the top level.
+level_checks() {
+    case $1 in
+        channel) echo "scan-shift-channel" ;;
+        combiner) echo "scan-shift-combiner xcheck flat-timing targets" ;;
+        channel_eco) echo "scan-shift-channel-eco" ;;
+        combiner_eco) echo "scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco banned" ;;
+    esac
+}
+
+# Record one result line: name, verdict, key figure, seconds
+record() {
+    local line
+    line=$(printf '%-26s %-5s %7s s  %s' "$1" "$2" "$3" "$4")
+    summary+=("$line")
+    echo "$line"
+    if [ "$2" != PASS ]; then
+        failures=$((failures + 1))
+    fi
+}
+
+# Print the key figure of a step from its log, on one line
+figure_of() {
+    local name=$1 log=$2 folder
+    case $name in
+        build-*)
+            folder=build/${name#build-}
+            if [ -f $folder/final.summary.txt ]; then
+                awk '$1 == "setup_wns_ns" || $1 == "hold_wns_ns" {printf "%s %s  ", $1, $2}' $folder/final.summary.txt
+            fi ;;
+        signoff-*)
+            grep -h '^SIGNOFF ' "$log" | tail -1 | cut -d: -f1
+            grep -o 'setup_slack_ns=[^ ]*\|hold_slack_ns=[^ ]*' "$log"
+            grep '^FAIL ' "$log" | awk '{print $2}' | sed '1s/^/failed:/' ;;
+        scan-shift-*)
+            grep -h '^scan chain trace' "$log" | sed 's/^scan chain trace: //; s/, written to.*//' ;;
+        xcheck*)
+            grep -h '^XCHECK' "$log" | tail -1 ;;
+        flat-timing*)
+            grep -h '^\(setup\|hold\) at the [a-z]* corner: worst' "$log" | sed 's/ at the [a-z]* corner: worst slack/ WNS/; s/, total.*//' ;;
+        targets*)
+            grep -h '^TARGETS' "$log" | tail -1 ;;
+        banned)
+            grep -h 'banned cells' "$log" | sed 's/ banned cells:/:/' ;;
+    esac | tr '\n' ' ' | sed 's/  */ /g; s/ $//'
+}
+
+# Run one step into its own log, then record its verdict and figure
+run_step() {
+    local name=$1 log=$logs/$1.log start seconds status figure
+    shift
+    echo "$name: $*"
+    if [ $dry_run = 1 ]; then
+        record "$name" DRY - "not run"
+        return 0
+    fi
+    start=$(date +%s)
+    "$@" > "$log" 2>&1
+    status=$?
+    seconds=$(( $(date +%s) - start ))
+    figure=$(figure_of $name $log)
+    if [ $status = 0 ]; then
+        record "$name" PASS $seconds "$figure"
+    else
+        record "$name" FAIL $seconds "${figure:-$(tail -1 $log | cut -c1-100)} (exit $status, $log)"
+    fi
+    return $status
+}
+
+# Judge a sign-off run by its verdict line and its report. With --only, the
+# run is partial and a PARTIAL verdict is the most that it can give.
+signoff_level() {
+    local name=$1 out=build/signoff/$1 verdict
+    signoff run signoff/$name.toml --out $out ${only:+--only $only} || return $?
+    verdict=$(grep '^SIGNOFF ' "$logs/signoff-$name.log" | tail -1 | awk '{print $2}')
+    if [ ! -s $out/report.json ]; then
+        echo "FAIL report: $out/report.json is missing"
+        return 1
+    fi
+    if [ "$verdict" = PASS ] || { [ -n "$only" ] && [ "$verdict" = PARTIAL ]; }; then
+        return 0
+    fi
+    echo "FAIL verdict: SIGNOFF ${verdict:-missing}"
+    return 1
+}
+
+# Build every level to GDS, the partition first
+declare -A built
+for level in $levels; do
+    files=$(level_files $level) || { record "build-$level" FAIL 0 "unknown level"; continue; }
+    if run_step build-$level make $files; then
+        built[$level]=1
+    fi
+done
+
+# Sign off each level in order, one run at a time, and none on a level whose
+# build failed, since its files would be those of an earlier build
+for level in $levels; do
+    if [ -z "${built[$level]:-}" ] && [ $dry_run = 0 ]; then
+        record "signoff-$level" FAIL 0 "not run: the build of $level failed"
+        continue
+    fi
+    echo "signoff run signoff/$level.toml --out build/signoff/$level ${only:+--only $only}"
+    run_step signoff-$level signoff_level $level
+done
+
+# Own checks of each level
+for level in $levels; do
+    for check in $(level_checks $level); do
+        run_step $check make $check
+    done
+done
+
+echo
+echo "Summary"
+printf '%s\n' "${summary[@]}"
+if [ $dry_run = 1 ]; then
+    echo "dry run: nothing was run"
+    exit 0
+fi
+if [ $failures -gt 0 ]; then
+    echo "MAKE SIGNOFF FAIL: $failures of ${#summary[@]} steps failed or did not run"
+    exit 1
+fi
+echo "MAKE SIGNOFF PASS: ${#summary[@]} steps${only:+, sign-off partial (--only $only)}"
