@@ -4,9 +4,11 @@
 # levels, whose variables and sum_inputs it uses.
 
 ECO_KIT := $(BUILD)/kit
+CHANNEL_ECO := $(BUILD)/channel_eco
+ECO_FLOW := flow/eco/steps.tcl
 BANNED_CHECK := scripts/count_banned.sh $(ECO_KIT)/banned.txt
 
-.PHONY: kit kit-proof kit-proof-fault banned-fault
+.PHONY: kit kit-proof kit-proof-fault eco-channel abstract-channel-eco banned-fault
 
 # Kit update: the banned masters, the layer RC and the extraction rules of
 # each RC corner, derived from the installed kit
@@ -18,6 +20,42 @@ $(ECO_KIT)/kit.sum: scripts/kit_update.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.
 	$(sum_inputs)
 $(KIT_UPDATE) &: $(ECO_KIT)/kit.sum
 	tclsh scripts/kit_update.tcl $(ECO_KIT)
+
+# Partition ECO on the frozen routed partition
+$(CHANNEL_ECO)/final.sum: $(CHANNEL)/final.odb $(KIT_UPDATE) flow/channel/eco.tcl $(ECO_FLOW) $(CHANNEL_FLOW) \
+	$(CHANNEL_SDC) FORCE
+	$(sum_inputs)
+$(CHANNEL_ECO)/final.odb: $(CHANNEL_ECO)/final.sum
+	$(call lay_out,flow/channel/eco.tcl,$(CHANNEL_ECO)/eco.log)
+	grep -h "^split\|^swapped\|^destroyed\|^timed" $(CHANNEL_ECO)/eco.log
+$(CHANNEL_ECO)/final.def $(CHANNEL_ECO)/final.v $(CHANNEL_ECO)/final.spef: $(CHANNEL_ECO)/final.odb
+
+$(CHANNEL_ECO)/channel.gds: $(CHANNEL_ECO)/final.odb flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def_file=$(CHANNEL_ECO)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
+		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
+		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds" > $(CHANNEL_ECO)/gds.log 2>&1 \
+		|| { tail -5 $(CHANNEL_ECO)/gds.log; exit 1; }
+	tail -1 $(CHANNEL_ECO)/gds.log
+
+# Abstract and timing views of the partition after the ECO, one session a
+# corner, each corner timed with its own extraction rules
+abstract-channel-eco: $(CHANNEL_ECO)/channel.lef $(CHANNEL_ECO)/channel_slow.lib $(CHANNEL_ECO)/channel_typ.lib \
+	$(CHANNEL_ECO)/channel_fast.lib
+ECO_RULES_slow := max
+ECO_RULES_typ := nom
+ECO_RULES_fast := min
+
+$(CHANNEL_ECO)/abstract.sum: $(CHANNEL_ECO)/final.odb $(KIT_UPDATE) flow/channel/abstract.tcl flow/channel/timing_view.tcl \
+	$(CHANNEL_FLOW) $(CHANNEL_SDC) FORCE
+	$(sum_inputs)
+$(CHANNEL_ECO)/channel.lef: $(CHANNEL_ECO)/abstract.sum
+	VIEW_BUILD=$(CHANNEL_ECO) $(call lay_out,flow/channel/abstract.tcl,$(CHANNEL_ECO)/abstract.log)
+$(CHANNEL_ECO)/channel_%.lib: $(CHANNEL_ECO)/abstract.sum
+	VIEW_BUILD=$(CHANNEL_ECO) VIEW_RULES=$(ECO_KIT)/rcx.$(ECO_RULES_$*).rules VIEW_CORNER=$* \
+		$(call lay_out,flow/channel/timing_view.tcl,$(CHANNEL_ECO)/view_$*.log)
+
+eco-channel: $(CHANNEL_ECO)/channel.gds abstract-channel-eco
+	$(BANNED_CHECK) $(CHANNEL_ECO)/final.v
 
 # The count must fail on the frozen partition, which still holds the banned
 # cells

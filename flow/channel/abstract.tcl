@@ -1,6 +1,9 @@
 # Channel partition abstract
 
 source flow/channel/setup.tcl
+if {[info exists ::env(VIEW_BUILD)]} {
+    set build $::env(VIEW_BUILD)
+}
 load_stage final
 
 # Block every layer that the partition uses over its whole outline, so that
