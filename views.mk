@@ -14,13 +14,13 @@ ECO_RULES := $(BUILD)/kit
 # Extraction rules of the frozen kit: nominal as the kit gives them, and its
 # capacitance times 1.12 and 0.88 at the max and min corners, as sign-off
 # derives its slow and fast corners
-$(FROZEN_RULES)/rcx_nom.rules: $(KIT)/rcx_patterns.rules
+$(FROZEN_RULES)/rcx.nom.rules: $(KIT)/rcx_patterns.rules
 	@mkdir -p $(@D)
 	cp $< $@
-$(FROZEN_RULES)/rcx_max.rules: $(KIT)/rcx_patterns.rules flow/common/views_rules.tcl
+$(FROZEN_RULES)/rcx.max.rules: $(KIT)/rcx_patterns.rules flow/common/views_rules.tcl
 	@mkdir -p $(@D)
 	tclsh flow/common/views_rules.tcl $< 1.12 $@
-$(FROZEN_RULES)/rcx_min.rules: $(KIT)/rcx_patterns.rules flow/common/views_rules.tcl
+$(FROZEN_RULES)/rcx.min.rules: $(KIT)/rcx_patterns.rules flow/common/views_rules.tcl
 	@mkdir -p $(@D)
 	tclsh flow/common/views_rules.tcl $< 0.88 $@
 
@@ -42,7 +42,7 @@ $(VIEWS)/$(1)/$(2).v $(VIEWS)/$(1)/$(2)_pg.v &: $$($(1)_INPUTS) flow/common/view
 	@mkdir -p $$(@D)
 	$$($(1)_SESSION) $$(call lay_out,flow/common/views_netlist.tcl,$(VIEWS)/$(1)/netlist.log)
 
-$(VIEWS)/$(1)/$(2)_%.spef: $(4)/rcx_%.rules $$($(1)_INPUTS) flow/common/views_parasitics.tcl
+$(VIEWS)/$(1)/$(2)_%.spef: $(4)/rcx.%.rules $$($(1)_INPUTS) flow/common/views_parasitics.tcl
 	@mkdir -p $$(@D)
 	$$($(1)_SESSION) VIEW_RULES=$$< VIEW_SPEF=$$@ \
 		$$(call lay_out,flow/common/views_parasitics.tcl,$(VIEWS)/$(1)/parasitics_$$*.log)

@@ -7,7 +7,7 @@ source flow/common/views.tcl
 if {$level eq "channel"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
     puts "wrote $out/$level.lef"
-    return
+    exit 0
 }
 
 # Leave the notch open for the ADC. Its obstructions on every layer only
