@@ -22,10 +22,29 @@ In scan shift both clocks run at 25 MHz (40 ns) on the same pins, with
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` may be asserted asynchronously. Each is
-synchronized inside the block and releases on the second rising edge of its
-own clock. Either reset can be applied alone in operation, with the effects
-given in :doc:`interface`. After power-up, assert both.
+``rst_n`` and ``cfg_rst_n`` are asserted low and may be asserted
+asynchronously. Each has its own two-flop synchronizer inside the block, on
+its own clock, and is released on the second rising edge of that clock after
+the input rises. After power-up, assert both resets while both clocks run.
+
+=============  ===========  =========================================================
+Reset          Clock        First transfer after release
+=============  ===========  =========================================================
+``rst_n``      ``clk``      a shot start sampled at ``clk`` edge 3, when ``rst_n``
+                            rose in the cycle before edge 1
+``cfg_rst_n``  ``cfg_clk``  an AXI4-Lite handshake at ``cfg_clk`` edge 3, when
+                            ``cfg_rst_n`` rose in the cycle before edge 1
+=============  ===========  =========================================================
+
+Either reset can be applied alone in operation. A core reset keeps the
+register values, and a configuration reset disables every channel at its next
+shot start, as :doc:`interface` gives in full. No port accepts a transfer
+while the logic behind it is in reset.
+
+Each reset input is timed to the synchronizer with a maximum delay of one core
+period (10 ns in functional mode, 40 ns in scan shift) and no hold check, so
+your reset tree must reach the pin within that bound. In test mode the
+synchronizers are bypassed and the resets act directly.
 
 ADC streams
 -----------
@@ -43,22 +62,97 @@ Phase output
 its setup time. The receiver must accept a word in any cycle, because there
 is no back-pressure.
 
+Pins
+----
+
+The pins stand on the edges that the specification's floorplan gives them,
+each facing the block that it connects to. The positions below are pin
+centres in um from the lower left corner of the bounding box, and the ECO
+keeps them.
+
+=======================  ===============================  ==========  ===========================
+Edge                     Pins                             Layer       Position
+=======================  ===============================  ==========  ===========================
+Notch, vertical edge     ``adc0_data``, ``adc0_start``    Metal3      x 1,730.96, y 372 to 559
+Notch, vertical edge     ``clk``, at the inner corner     Metal3      x 1,730.96, y 920
+Notch, horizontal edge   ``adc1_data``, ``adc1_start``    Metal4      y 920.32, x 3,383 to 3,413
+Notch, horizontal edge   ``adc2_data``, ``adc2_start``    Metal4      y 920.32, x 5,072 to 5,102
+Notch, horizontal edge   ``adc3_data``, ``adc3_start``    Metal4      y 920.32, x 6,761 to 6,792
+Top edge                 ``phase_valid``, ``phase_data``  TopMetal1   y 1,969.38, x 44 to 1,645
+Left edge                ``axi_*``, ``cfg_clk``,          Metal3      x 0, y 1,308 to 1,622
+                         ``cfg_rst_n``, ``rst_n``,
+                         ``scan_en``, ``test_mode``,
+                         ``scan_out``
+Left edge                ``scan_in``                      Metal3      x 0, y 353 to 568
+=======================  ===============================  ==========  ===========================
+
+The abstract LEF gives the exact shapes. The supplies ``VDD`` and ``VSS`` are
+the TopMetal2 straps that cross the whole L.
+
 Power
 -----
 
 Supply enters on TopMetal2 straps that cross the whole L. The static IR drop
-limit of 3% per rail is shared as 1.5% inside each partition and 1.5% at the
-top level, measured from the TopMetal2 straps, so the chip's grid must bring
-the supply to those straps with its own share of drop on top. ``VDDARRAY!`` of
-every SRAM is joined to ``VDD`` inside the block.
+limit of 3% per rail is shared between the levels, because their drops add:
+1.5% inside each partition, from its TopMetal1 pins, and 1.5% at the top
+level, from the TopMetal2 straps. The chip's grid must therefore bring the
+supply to the straps with its own share of drop on top of the block's 3%.
+``VDDARRAY!`` of every SRAM is joined to ``VDD`` inside the block.
 
 Hand-off views
 --------------
 
-``make`` builds the views of each partition and of the top level under
-build/: GDS, abstract LEF, Liberty at the slow, typical and fast corners, the
-routed netlist, SPEF at each corner and the SDC of each mode. The sign-off
-state of each level is given in the README.
+``make views`` writes the views of the frozen design, and ``make views-eco``
+those of its kit-update ECO, each from the routed layout of its level. They go
+to build/views/NAME, where NAME is ``channel``, ``combiner``, ``channel_eco``
+or ``combiner_eco``, and each file begins with the level's name.
+
+=======================================  ======================================================
+File                                     Use
+=======================================  ======================================================
+``LEVEL.gds``                            Chip assembly. The top level's GDS holds the
+                                         partitions, the SRAMs and the cells.
+``LEVEL.lef``                            Floorplan and routing of the chip around the block.
+``LEVEL_slow.lib``, ``_typ``, ``_fast``  Chip timing with the block as one cell, at 1.08 V and
+                                         125 C, 1.2 V and 25 C, and 1.32 V and -40 C.
+``LEVEL.v``                              Gate-level simulation and flat timing.
+``LEVEL_pg.v``                           Netlist with the supply ports and the cells' supply
+                                         connections, for power analysis.
+``LEVEL_max.spef``, ``_nom``, ``_min``   Flat timing with ``LEVEL.v``: max with the slow
+                                         corner, nom with the typical and min with the fast.
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``  The block's constraints in each mode, as the routed
+                                         block is timed.
+=======================================  ======================================================
+
+For chip timing you can use either the Liberty views or the netlists with
+their SPEF. The Liberty view of each corner is written in a session with only
+that corner loaded, from the extraction of the matching corner, and its clock
+pins are given a zero drive, so the arcs hold no clock driver of the
+constraints. The arcs count the block's own clock tree, so the chip's tree
+must balance the block's clock pins as a sink with that latency. For flat
+timing, read the top level's SPEF at the top and a partition's SPEF under
+each of ``u_channel0`` to ``u_channel3`` (``read_spef -path``). The SDC views
+give the port budgets against the mean clock arrival at the block's
+registers, by reference pin, so read them with propagated clocks.
+
+The SPEF of each corner is extracted with the kit's rules at nominal, and
+with its capacitance times 1.12 (max) and 0.88 (min), as sign-off derives its
+slow and fast corners. The ECO's views are extracted with the kit update's
+rules at the same three corners. Sign-off extracts the layout again on its
+own, so its wire capacitance differs slightly from these files.
+
+The top level's LEF gives the L on the OVERLAP layer and leaves the notch
+free of obstructions for the ADC. Its obstructions are the block's own shapes
+grown until they merge. A partition's LEF blocks every layer up to TopMetal1
+over its whole outline. The frozen partition's LEF and Liberty are the files
+with which the top level was built and signed off. Its Liberty was written
+from the nominal extraction at each corner.
+
+The netlist with supplies leaves out the SRAMs' supply pins, whose names
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``) are not legal Verilog. Inside the block
+``VDD!`` and ``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``.
+
+The sign-off state of each level is given in the README.
 
 Kit update
 ----------
@@ -66,4 +160,12 @@ Kit update
 The kit update bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
 ``sg13g2_dlygate4sd3_1`` and ``sg13g2_a221oi_1``, and raises the unit
 capacitance of Metal1 to Metal4 by 12%. It is applied by script to the frozen
-design, with partitions, SRAMs and pins held in place.
+design, at every level, with partitions, SRAMs and pins held in place. The
+ECO's views therefore keep the outline, the pins and the ports of the frozen
+views, and you can exchange them without changing the chip's floorplan. The
+ECO replaces every banned cell, which ``make banned`` checks in the netlists of
+both levels. The ECO's SPEF and Liberty carry the higher capacitance, so a
+path in the chip that ends at the block can lose slack.
+
+The ECO's sign-off figures at each level are entered here once its whole
+sign-off has run.
