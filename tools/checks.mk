@@ -21,7 +21,7 @@ TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD
 
 .PHONY: checks checks-faults scan-shift-channel scan-shift-combiner scan-shift-fault xcheck xcheck-fault \
 	flat-timing flat-timing-fault targets targets-fault checks-eco scan-shift-channel-eco scan-shift-combiner-eco \
-	xcheck-eco flat-timing-eco targets-eco
+	xcheck-eco flat-timing-eco targets-eco clock-arrival clock-arrival-fault
 
 checks: scan-shift-channel scan-shift-combiner xcheck flat-timing targets
 checks-faults: scan-shift-fault xcheck-fault flat-timing-fault targets-fault
@@ -181,3 +181,27 @@ flat-timing-eco: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF) $(ECO_COMBINER_NETLI
 # and the IR drop of the ECO's sign-off runs
 targets-eco:
 	@$(MAKE) --no-print-directory targets TARGETS_SIGNOFF="$(TARGETS_SIGNOFF_ECO)"
+
+# Clock arrival at the routed top's registers, SRAMs and partitions, and the
+# paths between the two clocks with their hold buffers, one corner a session,
+# on the flow's extraction or on a sign-off run's parasitics of each corner
+CLOCK_SPEF_SLOW ?= $(COMBINER)/final.spef
+CLOCK_SPEF_FAST ?= $(COMBINER)/final.spef
+CLOCK_PATTERN := ^FAIL|^FLOW CHECK|^CLOCK|^every|^arrival|^offset|^hold|^crossing|^  worst
+clock_arrival = echo "clock arrival of $(COMBINER)/final.odb at the $(1) corner with $(2)" && \
+	CLOCK_CORNER=$(1) CLOCK_DB=$(COMBINER)/final.odb CLOCK_SPEF=$(2) CLOCK_REPORT=$(CHECKS)/clock/$(1).txt \
+	$(call check_layout,scripts/clock_arrival.tcl,$(CHECKS)/clock/$(1).log,$(CLOCK_PATTERN))
+
+clock-arrival: $(COMBINER)/final.odb $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST) $(COMBINER_VIEWS)
+	@mkdir -p $(CHECKS)/clock
+	@$(call clock_arrival,slow,$(CLOCK_SPEF_SLOW))
+	@$(call clock_arrival,fast,$(CLOCK_SPEF_FAST))
+
+# The same run must fail when the top's parasitics are missing
+clock-arrival-fault: $(COMBINER)/final.odb $(COMBINER_VIEWS)
+	@mkdir -p $(CHECKS)/fault_clock
+	@if CLOCK_CORNER=slow CLOCK_DB=$(COMBINER)/final.odb CLOCK_SPEF=$(CHECKS)/fault_clock/missing.spef \
+		CLOCK_REPORT=$(CHECKS)/fault_clock/slow.txt \
+		$(call check_layout,scripts/clock_arrival.tcl,$(CHECKS)/fault_clock/slow.log,^CLOCK); then \
+		echo "clock arrival passed without the top's parasitics"; exit 1; fi
+	@grep -q "^CLOCK ARRIVAL FAIL: .*missing.spef is missing" $(CHECKS)/fault_clock/slow.log
