@@ -62,7 +62,8 @@ figure_of() {
         build-*)
             folder=build/${name#build-}
             if [ -f $folder/final.summary.txt ]; then
-                awk '$1 == "setup_wns_ns" || $1 == "hold_wns_ns" {printf "%s %s  ", $1, $2}' $folder/final.summary.txt
+                awk '$1 ~ /^(setup_wns|setup_func_slow_wns|hold_wns|hold_func_fast_wns)_ns$/ {printf "%s %s  ", $1, $2}' \
+                    $folder/final.summary.txt
             fi ;;
         signoff-*)
             grep -h '^SIGNOFF ' "$log" | tail -1 | cut -d: -f1
