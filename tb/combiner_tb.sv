@@ -6,8 +6,10 @@ module combiner_tb;
     import combiner_model_pkg::*;
 
     localparam int MISSING_LIMIT = 200;
-    localparam int CONTENDED_LIMIT = 38;
     localparam int LATENCY_LIMIT = 32;
+    localparam int OTHER_LINKS_WAIT = 6;
+    localparam int GRANT_SPACING = 4;
+    localparam int BANK_GAUGES = GAUGES / 4;
     localparam int QUIET = 32;
     localparam int CONFIG_GUARD = 8;
     localparam int MAX_ERRORS = 20;
@@ -59,6 +61,7 @@ module combiner_tb;
     typedef struct {
         phase_word_t word;
         longint      ready_edge;
+        bit          overdue;
     } expected_word_t;
 
     typedef struct {
@@ -167,6 +170,9 @@ module combiner_tb;
     expected_word_t expected[CHANNELS][$];
     longint         words_seen;
     longint         last_valid_edge;
+    longint         last_word_edge[CHANNELS];
+    int             wait_limit;
+    int             bank_end_words;
     int             worst_latency;
     longint         window_from;
     longint         window_to;
@@ -452,21 +458,41 @@ module combiner_tb;
         end
 
         channel = int'(phase_data[47:46]);
+
+        // Reads of one prior SRAM must be four cycles apart, and each word follows its read at a fixed distance
+        if (edge_number - last_word_edge[channel] < GRANT_SPACING)
+            fail($sformatf("channel %0d: phase words %0d cycles apart, under the %0d cycles between reads of its prior SRAM",
+                           channel, edge_number - last_word_edge[channel], GRANT_SPACING));
+        last_word_edge[channel] = edge_number;
+
         if (expected[channel].size() == 0) begin
             fail($sformatf("unexpected phase word: channel %0d gauge %0d phase %h",
                            channel, phase_data[45:36], phase_data[35:0]));
             return;
         end
         head = expected[channel].pop_front();
+
+        // The last gauge of an estimate bank takes its estimates from that bank's own output register
+        if (head.word.gauge % BANK_GAUGES == BANK_GAUGES - 1 && phase_data[45:36] == head.word.gauge[9:0]
+            && phase_data[35:0] != head.word.phase) begin
+            fail($sformatf("channel %0d gauge %0d, the last of estimate bank %0d: seen phase %h, expected %h",
+                           channel, head.word.gauge, head.word.gauge / BANK_GAUGES, phase_data[35:0], head.word.phase));
+            return;
+        end
         if (phase_data[45:36] != head.word.gauge[9:0] || phase_data[35:0] != head.word.phase) begin
             fail($sformatf("channel %0d: seen gauge %0d phase %h, expected gauge %0d phase %h",
                            channel, phase_data[45:36], phase_data[35:0], head.word.gauge, head.word.phase));
             return;
         end
+        if (head.word.gauge % BANK_GAUGES == BANK_GAUGES - 1)
+            bank_end_words++;
 
         latency = int'(edge_number - head.ready_edge);
         if (latency > worst_latency)
             worst_latency = latency;
+        if (latency > wait_limit && !head.overdue)
+            fail($sformatf("channel %0d gauge %0d: latency %0d cycles, over the %0d that three other links allow",
+                           channel, head.word.gauge, latency, wait_limit));
 
         // Special-vector runs also bound the phase step and hold zero angles
         if (step_limit[channel] > 0 && last_phase_valid[channel][head.word.gauge]) begin
@@ -484,6 +510,16 @@ module combiner_tb;
     endtask
 
     task automatic check_deadlines();
+        // A link holds no vector longer than three other links take, or a third push could find it full
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (expected[channel].size() > 0 && !expected[channel][0].overdue
+                && edge_number - expected[channel][0].ready_edge > wait_limit) begin
+                fail($sformatf("channel %0d gauge %0d: no phase word %0d cycles after its last bin, over the %0d that three other links allow",
+                               channel, expected[channel][0].word.gauge, edge_number - expected[channel][0].ready_edge,
+                               wait_limit));
+                expected[channel][0].overdue = 1;
+            end
+
         for (int channel = 0; channel < CHANNELS; channel++)
             if (expected[channel].size() > 0 && edge_number - expected[channel][0].ready_edge > MISSING_LIMIT) begin
                 fail($sformatf("missing phase word: channel %0d gauge %0d phase %h, due since edge %0d",
@@ -519,6 +555,7 @@ module combiner_tb;
             expected_word_t entry;
             entry.word = model.words.pop_front();
             entry.ready_edge = sample_edge;
+            entry.overdue = 0;
             expected[entry.word.channel].push_back(entry);
         end
     endtask
@@ -851,6 +888,10 @@ module combiner_tb;
         data_edge = -10;
         words_seen = 0;
         last_valid_edge = -10;
+        wait_limit = MISSING_LIMIT;
+        bank_end_words = 0;
+        foreach (last_word_edge[channel])
+            last_word_edge[channel] = -10;
         worst_latency = 0;
         window_from = 0;
         window_to = 0;
@@ -910,17 +951,22 @@ module combiner_tb;
         end
         model = new(iterations);
         model_ready = 1;
+
+        // Uncontended latency with the wait for the even slot, then a slot for each other link
+        wait_limit = 18 + (iterations + 1) / 2 + OTHER_LINKS_WAIT;
         progress($sformatf("CORDIC_ITERATIONS = %0d, model built", iterations));
 
         case (test_name)
-            "workload":    run_workload();
-            "latency":     run_latency();
-            "resets":      run_resets();
-            "short_shots": run_short_shots();
-            "registers":   run_registers();
-            "special":     run_special();
-            "arbitration": run_arbitration();
-            default:       scenario_error($sformatf("unknown test %s", test_name));
+            "workload":     run_workload();
+            "latency":      run_latency();
+            "resets":       run_resets();
+            "short_shots":  run_short_shots();
+            "registers":    run_registers();
+            "special":      run_special();
+            "arbitration":  run_arbitration();
+            "link_load":    run_link_load();
+            "reset_starts": run_reset_starts();
+            default:        scenario_error($sformatf("unknown test %s", test_name));
         endcase
 
         // Every flag must read as the model has it
@@ -969,10 +1015,13 @@ module combiner_tb;
         progress("running shots");
         drain(base + 4 * BINS - 1);
         note($sformatf("worst latency with four aligned channels: %0d cycles", worst_latency));
-        if (worst_latency > CONTENDED_LIMIT)
-            fail($sformatf("latency %0d cycles with contention, limit %0d", worst_latency, CONTENDED_LIMIT));
         if (window_words != BINS / 2)
             fail($sformatf("%0d phase words in one shot period, expected %0d", window_words, BINS / 2));
+
+        // Two running shots, each ending four estimate banks in every channel
+        if (bank_end_words != 2 * CHANNELS * 4)
+            fail($sformatf("%0d words of the last gauge of an estimate bank checked, expected %0d",
+                           bank_end_words, 2 * CHANNELS * 4));
         note($sformatf("FIGURE words_per_shot %0d", window_words));
     endtask
 
@@ -1272,6 +1321,90 @@ module combiner_tb;
         progress("channel 0 aligned and served last");
         drain(behind + 2048);
         note($sformatf("worst latency: %0d cycles", worst_latency));
+    endtask
+
+    // Shots of 1 to 48 bins in running, cut in mid-window at random, then shots of 129 to 132 bins
+    // so that the four links meet in every phase against the grant slots. Channel 2 is disabled in
+    // mid-window at the end. A link that ever held three vectors would set its overflow flag.
+    task automatic run_link_load();
+        longint base;
+        longint start[CHANNELS];
+        longint sweep;
+        longint stop;
+        int     shot;
+        base = 100;
+        axi_write(ADDRESS_AVERAGE, 5);
+        axi_write(ADDRESS_ENABLE, 32'hF);
+        sweep = base + 2 * BINS + 3000;
+        stop = sweep + 3000;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            plan_shot(channel, base + channel, PATTERN_RANDOM, 700 + channel);
+            plan_shot(channel, base + channel + BINS, PATTERN_RANDOM, 710 + channel);
+            start[channel] = base + channel + 2 * BINS;
+            shot = 0;
+            while (start[channel] < sweep) begin
+                plan_shot(channel, start[channel], PATTERN_RANDOM, 720 + shot);
+                start[channel] += 1 + mix(channel, 32'h4C49_4E4B, shot) % 48;
+                shot++;
+            end
+            while (start[channel] < stop) begin
+                plan_shot(channel, start[channel], PATTERN_RANDOM, 720 + shot);
+                start[channel] += 129 + channel;
+                shot++;
+            end
+        end
+        progress("priming and first shots");
+        wait_edge(base + 2 * BINS);
+        progress("running shots of 1 to 48 bins, cut in mid-window");
+        wait_edge(sweep);
+        progress("running shots of 129 to 132 bins, every phase between the links");
+        wait_edge(stop - 1000);
+        axi_write(ADDRESS_ENABLE, 32'hB);
+        progress("channel 2 disabled in mid-window");
+        drain(stop + 200);
+        note($sformatf("worst latency: %0d cycles", worst_latency));
+    endtask
+
+    // A core reset of one edge during the priming shots, with a shot start at that edge and at
+    // each of the two edges after it that the core still ignores, then starts that count
+    task automatic run_reset_starts();
+        longint      base;
+        longint      restart;
+        logic [31:0] data;
+        base = 100;
+        axi_write(ADDRESS_AVERAGE, 3);
+        axi_write(ADDRESS_ENABLE, 32'hF);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            plan_shot(channel, base + channel, PATTERN_RANDOM, 800 + channel);
+        progress("priming shots, channels one edge apart");
+        wait_edge(base + 1500);
+
+        // Schedule rst_n low at one sample edge; the core ignores that edge and the next two
+        core_reset_from = edge_number + 20;
+        core_reset_to = core_reset_from + 1;
+        for (int channel = 0; channel < CHANNELS; channel++)
+            plan_shot(channel, core_reset_from + ((channel < 3) ? channel : 2), PATTERN_RANDOM, 810 + channel);
+
+        // Restart each channel from the first edge that counts
+        restart = core_reset_to + 2;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            plan_shot(channel, restart + channel, PATTERN_RANDOM, 820 + channel);
+            plan_shot(channel, restart + channel + BINS, PATTERN_RANDOM, 830 + channel);
+            plan_shot(channel, restart + channel + 2 * BINS, PATTERN_RANDOM, 840 + channel);
+            plan_shot(channel, restart + channel + 2 * BINS + 1024, PATTERN_RANDOM, 850 + channel);
+        end
+        wait_edge(restart + 24);
+        progress($sformatf("core reset at edge %0d, starts at edges %0d to %0d ignored", core_reset_from,
+                           core_reset_from, core_reset_to + 1));
+
+        // A start that the core took would have been cut by the next one and flagged
+        axi_read(ADDRESS_STATUS, data, 0);
+        if (data !== expected_register(ADDRESS_STATUS, read_handshake_edge))
+            fail($sformatf("STATUS %h after the restart: a start at an edge that the core ignores was taken", data));
+        progress($sformatf("STATUS %h after the restart", data));
+        wait_edge(restart + 2 * BINS);
+        progress("running after the restart");
+        drain(restart + 2 * BINS + 2048);
     endtask
 
     // Register map, requests that meet, and the sticky flags edge by edge
