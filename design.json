@@ -66,7 +66,9 @@
       "+test=short_shots",
       "+test=registers",
       "+test=special",
-      "+test=arbitration"
+      "+test=arbitration",
+      "+test=link_load",
+      "+test=reset_starts"
     ]
   },
   "spec": "doc/specification.rst",
