@@ -16,14 +16,16 @@ BENCH_KIT := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_SOURCES := model/combiner_model_pkg.sv tb/combiner_tb.sv
-BENCH_TESTS := workload latency resets short_shots registers special arbitration
+BENCH_TESTS := workload latency resets short_shots registers special arbitration link_load reset_starts
 BENCH_PERIOD := 10
 BENCH_BINARY := $(SIM_BUILD)/bench/obj/Vcombiner_tb
 
 # Each deliberate design fault and the run that must catch it
 BENCH_FAULTS := bench_arbiter_repeat:latency bench_write_cancel:short_shots \
 	bench_flag_clear_twice:registers bench_angle_zero:special bench_response_late:registers \
-	bench_config_late:registers bench_reset_late:resets bench_rounding_carry:special
+	bench_config_late:registers bench_reset_late:resets bench_rounding_carry:special \
+	bench_arbiter_skip:link_load bench_port_unreset:reset_starts \
+	bench_bank_select_ahead:workload
 
 .PHONY: model-test model-faults bench bench-build bench-one bench-faults bench-four-state
 
