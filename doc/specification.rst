@@ -316,6 +316,76 @@ model/ holds a bit-exact model of everything above. The testbench uses it as
 its scoreboard. Phase words of one channel leave in gauge order; the order
 between channels is set by the arbitration and is free.
 
+Mutants that cannot be killed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws single-bit mutants of the RTL and runs every testbench run on
+each. Four of those drawn at the top level (at the default seed) change no
+port in any state that the ports can reach, so no run can catch them. The
+argument for each is given below, together with the property that it rests
+on. The testbench checks each property at the ports in every run that
+reaches it, and a deliberate fault in tests/faults/ makes each check fail.
+
+Extra reads of an estimate SRAM. One SRAM's read enable is high at every
+even bin, whatever bank the bin is in (SRAM 2 of ``u_channel3``). A read
+changes only the SRAM output and, one cycle later, that SRAM's output
+register. The bank select uses a register only for a bin of its own bank,
+in the two cycles after that bin's own read loaded it, and no later read can
+reload the register before the end of the second cycle. A read that meets a
+write on one SRAM still writes the word. Only a whole shot leaves writes
+pending at the next start (bins 8,185 to 8,191, all in SRAM 3), so the
+mutant changes the SRAM activity and nothing else.
+
+Test pin of a prior SRAM's output clock gate stuck at 1. The output register
+of prior SRAM 1 is then loaded in every cycle. An SRAM output changes only
+at a read, and reads of one prior SRAM are at least four cycles apart
+because a link is never granted in the slot after its own grant. The
+register is used up to the third cycle after its read, so whenever it is
+used it holds the same word as in the design.
+
+Lost reset of the bank output enables (``read_delayed`` in ``u_channel1``).
+The register copies the estimate read enables, which stay low from a core
+reset until the partition accepts a shot start. It is therefore 0 from the
+first clock edge in reset, and the reset synchronizer gives that edge before
+the core leaves reset. Before that edge it can open one output clock gate
+once, which loads a register that no bin uses before its own read reloads
+it. In test mode every clock gate is open anyway.
+
+Link tail reloaded on a drop. In the link of ``u_channel0``, a push that
+finds both entries full replaces the waiting vector instead of being
+dropped. This differs from the design only when a vector is dropped, and no
+sequence at the ports drops one. Pushes of one channel are at least eight
+cycles apart. A pushed vector is in the top's valid register two cycles
+later and is granted after at most one cycle of slot wait and three slots of
+other links, so within nine cycles of its push. Its entry is free two
+cycles after the grant. A vector behind another is granted at most eight
+cycles after it, so every entry is free within eleven cycles, before the
+push after next arrives sixteen cycles later.
+
+=============================  ==============================  ================  ===========================
+Mutant                         Property at the ports           Checked by        Deliberate fault
+=============================  ==============================  ================  ===========================
+Extra estimate reads           a bin's estimate comes from     every run         ``bench_bank_select_ahead``
+                               its own read, seen at the last                    (workload)
+                               gauge of each bank
+Prior output gate always open  two phase words of one channel  every run         ``bench_arbiter_repeat``
+                               at least four cycles apart                        (latency)
+Lost reset of the output       shot starts at a core reset     ``reset_starts``  ``bench_port_unreset``
+enables                        and at the two edges after it                     (reset_starts)
+                               are ignored
+Link tail reloaded on a drop   every phase word within         every run         ``bench_arbiter_skip``
+                               ``24 + ceil(n / 2)`` cycles of                    (link_load)
+                               its gauge's last bin
+=============================  ==============================  ================  ===========================
+
+A phase word follows its prior SRAM read by a fixed number of cycles, so the
+spacing of one channel's words is the spacing of its reads. The latency
+bound is the uncontended latency with its slot wait and two cycles for each
+of the other three links, 33 cycles for n = 18. The arbitration and
+``link_load`` runs reach it. The workload run must compare the last gauge of
+every bank in two running shots of each channel (32 words), and the overflow
+flags must read 0 at the end of every run.
+
 Clocks, resets and modes
 ------------------------
 
