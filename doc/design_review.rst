@@ -64,7 +64,8 @@ that covers it. The state of each test is in the README.
      - high
      - A link is never granted in the slot right after its own grant.
      - Scoreboard requiring each (channel, gauge) once a shot, with one
-       channel, with arrivals 0, 0, 5, 5 cycles apart and with gaps.
+       channel, with arrivals 0, 0, 5, 5 cycles apart and with gaps. Every
+       run requires two words of one channel to be four cycles apart.
    * - R7
      - Truncating the angle biases the running phase by -0.49 LSB a shot,
        which looks like a strain ramp.
@@ -109,7 +110,10 @@ that covers it. The state of each test is in the README.
        until a link overflows, below full load.
      - medium
      - A link blocked only by the no-repeat rule is first in the next slot.
-     - Bench run with shot periods of 8,194 and 8,192 cycles.
+     - Bench runs with shot periods of 8,194 and 8,192 cycles and with
+       running shots of 1 to 48 and 129 to 132 bins (``link_load``). Every
+       word must arrive within the wait that three other links allow, and
+       the overflow flags must stay clear.
    * - S4
      - After a very short shot, the top reads a gauge's word before the
        previous update of that gauge is written.
