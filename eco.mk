@@ -5,10 +5,13 @@
 
 ECO_KIT := $(BUILD)/kit
 CHANNEL_ECO := $(BUILD)/channel_eco
+COMBINER_ECO := $(BUILD)/combiner_eco
 ECO_FLOW := flow/eco/steps.tcl
 BANNED_CHECK := scripts/count_banned.sh $(ECO_KIT)/banned.txt
 
-.PHONY: kit kit-proof kit-proof-fault eco-channel abstract-channel-eco banned-fault
+.PHONY: kit kit-proof kit-proof-fault eco eco-channel eco-combiner abstract-channel-eco banned banned-fault
+
+eco: eco-channel eco-combiner
 
 # Kit update: the banned masters, the layer RC and the extraction rules of
 # each RC corner, derived from the installed kit
@@ -57,6 +60,10 @@ $(CHANNEL_ECO)/channel_%.lib: $(CHANNEL_ECO)/abstract.sum
 eco-channel: $(CHANNEL_ECO)/channel.gds abstract-channel-eco
 	$(BANNED_CHECK) $(CHANNEL_ECO)/final.v
 
+# No banned master in the final netlist of either level after the ECO
+banned: $(ECO_KIT)/banned.txt $(CHANNEL_ECO)/final.v $(COMBINER_ECO)/final.v
+	$(BANNED_CHECK) $(CHANNEL_ECO)/final.v $(COMBINER_ECO)/final.v
+
 # The count must fail on the frozen partition, which still holds the banned
 # cells
 banned-fault: $(ECO_KIT)/banned.txt $(CHANNEL)/final.v
@@ -84,3 +91,25 @@ kit-proof-fault: $(CHANNEL)/final.odb scripts/extract_rules.tcl scripts/compare_
 	@if python3 scripts/compare_rules.py $(CHANNEL)/final.def $(KIT_PROOF)/kit.spef $(KIT_PROOF)/kit.spef \
 		> $(KIT_PROOF)/fault.log; then echo "the comparison passed unchanged rules"; exit 1; fi
 	@grep "^FAIL" $(KIT_PROOF)/fault.log
+
+# Top-level ECO on the frozen routed top, with the partition's views after
+# its ECO
+COMBINER_ECO_VIEWS := $(CHANNEL_ECO)/channel.lef $(CHANNEL_ECO)/channel_slow.lib $(CHANNEL_ECO)/channel_fast.lib
+
+$(COMBINER_ECO)/final.sum: $(COMBINER)/final.odb $(COMBINER_ECO_VIEWS) $(KIT_UPDATE) flow/combiner/eco.tcl $(ECO_FLOW) \
+	$(COMBINER_FLOW) $(COMBINER_SDC) FORCE
+	$(sum_inputs)
+$(COMBINER_ECO)/final.odb: $(COMBINER_ECO)/final.sum
+	$(call lay_out,flow/combiner/eco.tcl,$(COMBINER_ECO)/eco.log)
+	grep -h "^split\|^swapped\|^destroyed\|^timed" $(COMBINER_ECO)/eco.log
+$(COMBINER_ECO)/final.def $(COMBINER_ECO)/final.v $(COMBINER_ECO)/final.spef: $(COMBINER_ECO)/final.odb
+
+$(COMBINER_ECO)/combiner.gds: $(COMBINER_ECO)/final.odb $(CHANNEL_ECO)/channel.gds $(CHANNEL_ECO)/channel.lef flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def_file=$(COMBINER_ECO)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
+		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL_ECO))/channel.lef" \
+		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
+		> $(COMBINER_ECO)/gds.log 2>&1 || { tail -5 $(COMBINER_ECO)/gds.log; exit 1; }
+	tail -1 $(COMBINER_ECO)/gds.log
+
+eco-combiner: $(COMBINER_ECO)/combiner.gds
+	$(BANNED_CHECK) $(COMBINER_ECO)/final.v

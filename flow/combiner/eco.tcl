@@ -1,0 +1,109 @@
+# Top-level kit-update ECO
+
+set build build/combiner
+set sdc constraints/combiner/func.sdc
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+set partition channel
+set partition_views build/channel_eco
+
+# Read the kit's views and the partition's views after its ECO at both
+# corners. The partition's abstract is the frozen one's, since its ECO keeps
+# pins and outline.
+set corners {slow fast}
+set corner_libs [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+read_lef $partition_views/$partition.lef
+define_corners {*}$corners
+foreach name $corners {
+    lassign [dict get $corner_libs $name] cell_lib sram_lib
+    read_liberty -corner $name $platform/lib/$cell_lib.lib
+    read_liberty -corner $name $platform/lib/${sram}_$sram_lib.lib
+    read_liberty -corner $name $partition_views/${partition}_$name.lib
+}
+
+source flow/common/stage.tcl
+source flow/common/checks.tcl
+source flow/common/steps.tcl
+source flow/eco/steps.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+
+load_stage_with_tree final
+set build build/combiner_eco
+file mkdir $build
+
+# Apply the kit update
+bar_banned_cells
+source $kit/layer_rc.tcl
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+
+# Time the frozen layout with the new rules in both modes
+extract_corners $build/frozen
+file delete $build/frozen.summary.txt
+use_mode constraints/combiner/shift.sdc
+report_mode frozen shift
+use_mode $sdc
+report_mode frozen func
+
+# Replace the banned cells in place
+remove_fillers
+set frozen_cells [snapshot_cells]
+set frozen_nets [net_names]
+global_route -start_incremental
+split_aoi221
+swap_delay_gates
+global_connect
+
+# Repair hold with the scan shift paths timed beside the functional ones,
+# as the frozen flow does, then setup and the design rules. The partitions'
+# inputs keep the frozen flow's hold margin, and the links that they drive
+# stay out of the setup repair.
+hold_frozen_cells $frozen_cells 1
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+set link_nets {}
+foreach inst [instances_of_master $partition] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "SIGNAL"
+            && ![string match scan_out* [[$iterm getMTerm] getName]]} {
+            lappend link_nets [$net getName]
+        }
+    }
+}
+repair_hold [dict create $partition clk]
+repair_setup [get_nets $link_nets] 50
+hold_frozen_cells $frozen_cells 0
+
+# Legalize the new cells and route their nets again
+legalize_changed_cells $frozen_cells
+set rerouted [changed_nets $frozen_cells $frozen_nets]
+destroy_wires $rerouted
+global_route -end_incremental
+check_adc_routes $partition
+detailed_route -output_drc $build/final.drc.rpt -verbose 1
+check_antennas -verbose
+check_placement -verbose
+
+# Fill, connect the supplies and save the layout
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_supplies
+save_stage final
+write_verilog $build/final.v
+
+# Extract with the nominal rules for the hand-off, then time every corner
+# with its own rules in both modes
+extract_parasitics -ext_model_file $kit/rcx.nom.rules
+write_spef $build/final.spef
+extract_corners $build/final
+file delete $build/final.summary.txt
+use_mode constraints/combiner/shift.sdc
+report_mode final shift
+use_mode $sdc
+report_mode final func
+report_stage final_func
