@@ -61,7 +61,10 @@ set band_width $partition_width
 set band_rows [expr {int(ceil($cell_area / $utilization / $band_width / $row_height))}]
 set sram_rows [expr {int(ceil(($sram_height + $sram_clearance) / $row_height))}]
 set top_row_height [expr {max($partition_height, (2 * $sram_rows + $band_rows) * $row_height)}]
-set die_width [expr {4 * $partition_width + 5 * $gap_x}]
+# Take one site off the channel along the right edge. Five full channels
+# give a bounding box of 13,384,537 um2, just over the outline's limit of
+# 13,384,500 um2, and that channel carries no pins.
+set die_width [expr {4 * $partition_width + 5 * $gap_x - $site_width}]
 set top_row_y [expr {$partition_height + $gap_y}]
 set die_height [expr {$top_row_y + $top_row_height}]
 set notch_x [expr {$partition_width + 2 * $gap_x}]
