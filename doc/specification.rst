@@ -581,3 +581,126 @@ capacitance of Metal1 to Metal4. The frozen design keeps enough setup slack
 and placement room for that ECO. The SRAM inputs need hold padding (their hold
 time at the slow corner is about 1.0 ns), which the ECO rebuilds from buffers
 once the delay cells are banned.
+
+Kit-update ECO
+--------------
+
+The frozen design is closed again by an ECO at each level, partition first.
+The ECO runs as a scripted stage on the frozen routed database, so the RTL
+and the frozen flow's scripts stay as they are and ``make`` still rebuilds
+the signed-off layouts. Partitions, SRAMs, pins and the outline are held in
+place.
+
+Kit views
+~~~~~~~~~
+
+``make kit`` derives the update from the installed PDK into build/kit/.
+Nothing of it is committed.
+
+=====================  ==================================================================
+File                   Contents
+=====================  ==================================================================
+``banned.txt``         the four banned masters, which every repair of the ECO bars on
+                       top of the frozen flow's own list
+``layer_rc.tcl``       the layout tool's layer RC, with the capacitance of Metal1 to
+                       Metal4 and of the signal and clock averages times 1.12
+``rcx.max.rules``      extraction rules of the slow corner
+``rcx.nom.rules``      extraction rules of the typical corner
+``rcx.min.rules``      extraction rules of the fast corner
+=====================  ==================================================================
+
+The kit ships one set of nominal extraction rules. Sign-off extracts with it
+and scales every capacitance by 1.12 at the slow corner and by 0.88 at the
+fast corner, but it does so only for the kit's own file. Each derived set
+therefore carries that spread as well as the update. Every capacitance
+column (coupling and fringe) of a table whose wire is on Metal1 to Metal4 is
+multiplied by the first factor below, and every other table by the second.
+Resistance and the resistance tables are not changed.
+
+=========  ====================  =====================
+Corner     Metal1 to Metal4      Metal5 and above
+=========  ====================  =====================
+slow       1.12 x 1.12 = 1.2544  1.12
+typical    1.12                  1.0
+fast       0.88 x 1.12 = 0.9856  0.88
+=========  ====================  =====================
+
+A table belongs to the layer of its wire, so Metal5 over Metal4 keeps its
+values while Metal4 under Metal5 is scaled.
+
+Banned cells
+~~~~~~~~~~~~
+
+Each ``sg13g2_a221oi_1``, ``Y = !((A1 & A2) | (B1 & B2) | C1)``, is split in
+place into two cells:
+
+* ``sg13g2_a22oi_1`` with the old inputs, which keeps the old instance name
+  and place and drives a new net ``NAME_n``, so ``n = !((A1 & A2) | (B1 & B2))``;
+* ``sg13g2_nor2b_1`` named ``NAME_nor``, with ``A`` on the old ``C1`` net and
+  ``B_N`` on ``NAME_n``, which drives the old output, so ``Y = !C1 & n``.
+
+Each delay gate is swapped in place for ``sg13g2_buf_1``, which has the same
+pins and a smaller footprint. Hold is then repaired with buffers alone.
+
+ECO steps
+~~~~~~~~~
+
+``flow/channel/eco.tcl`` and ``flow/combiner/eco.tcl`` run these steps on
+the frozen ``final.odb`` of their level:
+
+1. Read the frozen database, the banned list and the new layer RC.
+2. Extract every corner with its own rules and time both modes, which gives
+   the frozen design's figures under the update.
+3. Remove the fill cells and replace the banned cells as above.
+4. Repair hold, then setup, slew, capacitance and fanout, with the cells of
+   the frozen layout held as dont-touch. Hold is repaired in scan shift and
+   in functional mode. The SRAM inputs, and at the top level the partitions'
+   inputs, keep the frozen flow's extra 0.1 ns of hold margin.
+5. Lock every cell of the frozen layout, legalize the new cells and unlock.
+6. Destroy the wires of every net whose cells are new, swapped or moved,
+   and route them again by an incremental global route and a detailed
+   route.
+7. Fill, connect the supplies, and write the DEF, netlist and SPEF.
+
+The frozen cells are held during repair because a resized cell that grows
+must move, and the frozen layout allows no move. The top level reads the
+partition's views after its ECO: the abstract is unchanged, and each
+corner's timing view is written in a session of its own from that corner's
+extraction.
+
+=============================  =========================================
+Output                         Folder
+=============================  =========================================
+Partition after the ECO        build/channel_eco/: ``final.odb``,
+                               ``final.def``, ``final.v``, ``final.spef``
+                               (nominal rules), ``channel.gds``,
+                               ``channel.lef``, ``channel_slow.lib``,
+                               ``channel_typ.lib``, ``channel_fast.lib``
+Top level after the ECO        build/combiner_eco/: ``final.odb``,
+                               ``final.def``, ``final.v``, ``final.spef``,
+                               ``combiner.gds``
+=============================  =========================================
+
+ECO targets
+~~~~~~~~~~~
+
+Every target of this specification holds after the ECO with the new
+capacitance. The ECO adds the targets below. Sign-off checks the ECO with
+``signoff/channel_eco.toml`` and ``signoff/combiner_eco.toml``, which read
+the same locked limits, extract every corner with the derived rules and
+prove the ECO netlist equal to the frozen routed netlist.
+
+=====================================  ==========================  ==============================
+Target                                 Limit                       Check
+=====================================  ==========================  ==============================
+Banned instances at each level         none                        ``make banned``
+Ports, pins, pin order, outline        unchanged                   sign-off ``frozen``
+Clock tree (cells, places, sinks)      unchanged                   sign-off ``frozen``
+Cells of the frozen layout             none moved or removed       sign-off ``frozen``
+ECO size                               recorded at each level      sign-off ``frozen`` figures
+=====================================  ==========================  ==============================
+
+The size of the ECO is given by the sign-off figures ``cells_added``,
+``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted``.
+A split AOI counts as one resized cell and one added cell, and a swapped
+delay gate as one resized cell.

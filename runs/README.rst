@@ -160,3 +160,33 @@ the record says otherwise.
      - 0
      - 0
      - 338,700
+   * - :doc:`14-kit-update`
+     - af5706d
+     - channel
+     - timing with the derived rules, frozen layout
+     - 0.757
+     - 0.000
+     - 0.049
+     - n/a
+     - n/a
+     - 212,176
+   * - :doc:`15-eco`
+     - 63fdfa2
+     - channel
+     - ECO, timing, logic and layout groups of sign-off (PASS)
+     - 0.805
+     - 0.000
+     - 0.046
+     - n/a
+     - 0 (router)
+     - 216,668
+   * - :doc:`15-eco`
+     - 84d270c
+     - combiner
+     - ECO, timing, logic and layout groups of sign-off (PASS)
+     - 1.041
+     - 0.000
+     - 0.081
+     - n/a
+     - 0 (router)
+     - 346,273
