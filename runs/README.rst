@@ -160,6 +160,26 @@ the record says otherwise.
      - 0
      - 0
      - 338,700
+   * - :doc:`13-top-clock-balance`
+     - f980150
+     - combiner
+     - detailed route, GDS, views; sign-off timing (PASS), before the balance
+     - 1.088
+     - 0.000
+     - 0.077
+     - 0
+     - 0 (router)
+     - n/a
+   * - :doc:`13-top-clock-balance`
+     - f39baa5
+     - combiner
+     - detailed route, GDS, views; sign-off timing (PASS), cfg_clk delayed to core_clk
+     - 0.912
+     - 0.000
+     - 0.050
+     - 0
+     - 0 (router)
+     - n/a
    * - :doc:`14-kit-update`
      - af5706d
      - channel
