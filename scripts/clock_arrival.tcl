@@ -36,18 +36,36 @@ set file [open $report w]
 record "clock arrival at the $corner corner in $mode mode: $database with $spef"
 
 # Fail on any driver that the parasitics leave out, since its wire would
-# count as ideal
+# count as ideal. An input port that drives nothing has no wire and is
+# passed over.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+set bare {}
+set unloaded 0
+foreach line [split $annotation \n] {
+    set driver [string trim $line]
+    if {$driver eq "" || [string match Found* $driver]} {
+        continue
+    }
+    set port [get_ports -quiet $driver]
+    if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+        incr unloaded
+        continue
+    }
+    lappend bare $driver
+}
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
     puts "FAIL parasitics: the annotation report could not be read"
     incr failures
-} elseif {$unannotated > 0} {
-    puts "FAIL parasitics: $unannotated drivers have no parasitics in $spef"
+} elseif {[llength $bare] > 0} {
+    puts "FAIL parasitics: [llength $bare] drivers have no parasitics in $spef, first [join [lrange $bare 0 3] {, }]"
     incr failures
 } else {
     puts "every driver has parasitics"
+}
+if {$unloaded > 0} {
+    puts "note: $unloaded input ports drive nothing and have no parasitics"
 }
 
 # Return the late arrival in ns of a clock's rising edge at a pin. A line
