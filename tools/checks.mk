@@ -187,7 +187,7 @@ targets-eco:
 # on the flow's extraction or on a sign-off run's parasitics of each corner
 CLOCK_SPEF_SLOW ?= $(COMBINER)/final.spef
 CLOCK_SPEF_FAST ?= $(COMBINER)/final.spef
-CLOCK_PATTERN := ^FAIL|^FLOW CHECK|^CLOCK|^every|^arrival|^offset|^hold|^crossing|^  worst
+CLOCK_PATTERN := ^FAIL|^FLOW CHECK|^CLOCK|^every|^note|^arrival|^offset|^hold|^crossing|^  worst
 clock_arrival = echo "clock arrival of $(COMBINER)/final.odb at the $(1) corner with $(2)" && \
 	CLOCK_CORNER=$(1) CLOCK_DB=$(COMBINER)/final.odb CLOCK_SPEF=$(2) CLOCK_REPORT=$(CHECKS)/clock/$(1).txt \
 	$(call check_layout,scripts/clock_arrival.tcl,$(CHECKS)/clock/$(1).log,$(CLOCK_PATTERN))
