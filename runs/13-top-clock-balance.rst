@@ -114,6 +114,29 @@ port-register windows included::
 Both modes met setup and hold at every corner, and ``make flat-timing`` on
 the same layout passed (setup 0.695 ns at slow, hold 0.051 ns at fast).
 
+The sign-off parasitics leave out the 31 AXI4-Lite inputs that the register
+map ignores, which drive nothing. The script passes over such ports and
+fails on any other driver without parasitics.
+
+After the moved floorplan
+-------------------------
+
+The top's floorplan then moved by one site (commit 0828d94), and the chain
+was sized again by the same stage at commit 1e398ca. It took 16 buffers:
+
+=================================================  ==============
+Figure                                             1e398ca
+=================================================  ==============
+Offset, slow and fast (ns)                         0.029, 0.100
+Offset, slow and fast, sign-off parasitics (ns)    0.223, 0.147
+Hold buffers on ``cfg_clk`` to ``core_clk``        79
+Hold buffers at the top                            465
+Sign-off setup WNS, slow (ns)                      0.913
+Sign-off hold WNS, fast (ns)                       0.060
+=================================================  ==============
+
+Sign-off timing passed every group again (build/signoff/clk-combiner-main).
+
 What the balance costs
 ----------------------
 
@@ -139,7 +162,7 @@ Not done
 --------
 
 The whole sign-off was not run. The offset left at the fast corner and on
-the sign-off parasitics at the slow corner (0.10 to 0.21 ns, ``cfg_clk``
+the sign-off parasitics at the slow corner (0.10 to 0.22 ns, ``cfg_clk``
 early) was not trimmed further. The chain is sized at the flow's nominal
 extraction, and one more buffer would move it by about 0.1 ns at slow.
 Hold repair still uses the delay gates that the kit update bans.

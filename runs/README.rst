@@ -180,6 +180,16 @@ the record says otherwise.
      - 0
      - 0 (router)
      - n/a
+   * - :doc:`13-top-clock-balance`
+     - 1e398ca
+     - combiner
+     - detailed route, GDS, views; sign-off timing (PASS), after the floorplan moved
+     - 0.913
+     - 0.000
+     - 0.060
+     - 0
+     - 0 (router)
+     - n/a
    * - :doc:`14-kit-update`
      - af5706d
      - channel
