@@ -20,12 +20,10 @@ Inside the block both clocks reach the top level's registers at about the
 same time, so you should bring them to their pins at the same time too. The
 ``clk`` tree is balanced to the partitions' own insertion delay, and
 ``cfg_clk`` passes a chain of buffers at its pin that matches it. The
-insertion delay from either pin to the registers is about 2.3 to 2.5 ns at
-the slow corner and 1.0 to 1.1 ns at the fast corner. In the sign-off
-run's mean clock arrival, ``cfg_clk`` still reaches its registers 0.20 ns
-before ``clk`` reaches the top level's registers at the slow corner, and
-0.11 ns before at the fast corner. The block's own timing includes that
-offset.
+insertion delay from either pin to the registers is about 2.0 to 2.3 ns at
+the slow corner and 0.9 to 1.0 ns at the fast corner. ``cfg_clk`` still
+reaches its registers up to about 0.2 ns before ``clk`` reaches the top
+level's registers, and the block's own timing includes that offset.
 
 In scan shift both clocks run at 25 MHz (40 ns) on the same pins, with
 ``scan_en`` and ``test_mode`` high. In functional operation both must be low.

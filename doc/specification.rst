@@ -409,27 +409,27 @@ registers at the same time, or every path between them loses the offset,
 setup in one direction and hold in the other. The ``core_clk`` tree is
 balanced to the partitions' insertion delay, about 1.2 ns at the slow
 corner by their timing views, so it reaches the top's registers about
-2.4 ns after the pin. The ``cfg_clk`` tree drives 52 registers and
+2.2 ns after the pin. The ``cfg_clk`` tree drives 52 registers and
 takes about 0.5 ns. The clock tree stage therefore adds ``sg13g2_buf_2``
 buffers in a chain at the ``cfg_clk`` pin until the mean arrival at its
 registers meets that of the ``core_clk`` registers at the slow corner, with
-estimates taken from the extraction rules. The routed top needs 18 of them.
-``cfg_clk`` remains early by the offsets below, in late arrival at the top's
-own registers (``make clock-arrival``).
+estimates taken from the extraction rules. At commit 1e398ca the routed top
+needed 16 of them, and ``cfg_clk`` remained early by the offsets below, in
+late arrival at the top's own registers (``make clock-arrival``).
 
 ===========  ==================  ===================
 Corner       Flow extraction     Sign-off parasitics
 ===========  ==================  ===================
-slow         0.033 ns            0.211 ns
-fast         0.101 ns            0.115 ns
+slow         0.029 ns            0.223 ns
+fast         0.100 ns            0.147 ns
 ===========  ==================  ===================
 
 The AXI4-Lite budgets count from a ``cfg_clk`` register, so the 5% derates
-now act on about 2.3 ns of clock latency at both ends of a port path, with
-no reconvergence credit between them. At sign-off this took 0.19 ns from
-the feed-through from ``axi_wvalid`` to ``axi_awready``, which is the top's
-worst setup path (0.912 ns), and the AXI4-Lite inputs hold the worst hold
-slack (0.050 ns at the fast corner).
+now act on about 2 ns of clock latency at both ends of a port path, with
+no reconvergence credit between them. At sign-off this took about 0.2 ns
+from the feed-through from the AXI4-Lite valid inputs to the ready outputs,
+which became the top's worst setup path, and the AXI4-Lite inputs now hold
+the worst hold slack.
 
 Each reset has its own synchronizer behind a wrapper. It asserts at once and
 releases on the second rising edge of its clock, and it is bypassed in test
