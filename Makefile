@@ -140,7 +140,7 @@ FLOW_FAULTS := unconstrained_status:constrained unmatched_port:sdc overlapping_s
 flow-faults:
 	@failed=0; for pair in $(FLOW_FAULTS); do \
 		fault=$${pair%%:*}; check=$${pair##*:}; copy=$(BUILD)/faults/$$fault; \
-		rm -rf $$copy; mkdir -p $$copy; cp -r Makefile tools flow constraints rtl $$copy/; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r Makefile *.mk tools flow constraints rtl scripts $$copy/; \
 		patch -s -p1 -d $$copy < tests/faults/$$fault.patch || exit 1; \
 		echo "$$fault: building the partition through global placement"; \
 		if $(MAKE) -C $$copy place-channel > $$copy/make.log 2>&1; then \
