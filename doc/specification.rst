@@ -524,8 +524,9 @@ bottom edge, so that all four face a logic band across the middle. The ADC
 pins are at the right end of the band. The link, configuration, reset and scan
 pins are at the left end. At 53% utilization of the area outside the macros
 and their halos, the band is 219 um high and the partition 1.65 by 0.92 mm
-(see the table below). Its supply pins are TopMetal1 stripes, crossed by
-Metal5 straps over the band and over the SRAM supply pins.
+(see the table below). Its supply pins are TopMetal1 stripes, which reach
+the band's rails through vias two cuts wide and cross Metal5 straps over
+the SRAM supply pins alone.
 
 The die is an L of 6.80 by 1.97 mm, with the notch for the ADC in the lower
 right, 34.9% of the bounding box. It is made as a rectangle in which

@@ -11,6 +11,9 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Remove the last report first, since a route without overflow writes none
+file delete $build/route.congestion.rpt
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
 
 # Repair setup and hold on the routed wires
