@@ -17,7 +17,7 @@ CHANNEL_SDC := $(wildcard constraints/channel/*.sdc)
 COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
 
 .PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel cts-channel route-channel final-channel gds-channel views-channel \
-	image-channel early early-channel early-combiner check-floorplan check-floorplan-fault \
+	image-channel congestion-map-channel early early-channel early-combiner check-floorplan check-floorplan-fault \
 	equivalence-channel flow-faults FORCE
 .DELETE_ON_ERROR:
 
@@ -96,6 +96,18 @@ image-channel: doc/images/channel_placed.png
 doc/images/channel_placed.png: $(CHANNEL)/detail.odb flow/channel/image.tcl
 	IMAGE_DEF=$(CHANNEL)/detail.def IMAGE_FILE=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/channel/image.tcl > $(CHANNEL)/image.log 2>&1
+
+# Map of the partition's overflowing gcell edges at its first global route,
+# before the rounds that remove overflow (CONGESTION_MAP names the picture)
+CONGESTION_MAP ?= $(CHANNEL)/congestion.png
+congestion-map-channel: $(CHANNEL)/cts.odb flow/channel/congestion.tcl flow/channel/congestion_image.tcl
+	rm -f $(CHANNEL)/congestion.rpt
+	$(call lay_out,flow/channel/congestion.tcl,$(CHANNEL)/congestion.log)
+	grep "GRT-9010" $(CHANNEL)/congestion.log
+	IMAGE_DEF=$(CHANNEL)/cts.def CONGESTION_REPORT=$(CHANNEL)/congestion.rpt IMAGE_FILE=$(CONGESTION_MAP) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/channel/congestion_image.tcl > $(CHANNEL)/congestion_image.log 2>&1 \
+		|| { tail -5 $(CHANNEL)/congestion_image.log; exit 1; }
+	tail -2 $(CHANNEL)/congestion_image.log
 
 # Constraints and taps on the placed partition and the placed top level
 early: early-channel early-combiner
