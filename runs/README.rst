@@ -220,3 +220,13 @@ the record says otherwise.
      - n/a
      - 0 (router)
      - 346,273
+   * - :doc:`12-channel-route-overflow`
+     - 30c9824
+     - channel
+     - detailed route, GDS, views; timing and layout groups of sign-off (PASS)
+     - 1.096
+     - 0.000
+     - 0.058
+     - 0 (0 after repair)
+     - 0 (router)
+     - 212,530
