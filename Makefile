@@ -103,7 +103,6 @@ CONGESTION_MAP ?= $(CHANNEL)/congestion.png
 congestion-map-channel: $(CHANNEL)/cts.odb flow/channel/congestion.tcl flow/channel/congestion_image.tcl
 	rm -f $(CHANNEL)/congestion.rpt
 	$(call lay_out,flow/channel/congestion.tcl,$(CHANNEL)/congestion.log)
-	grep "GRT-9010" $(CHANNEL)/congestion.log
 	IMAGE_DEF=$(CHANNEL)/cts.def CONGESTION_REPORT=$(CHANNEL)/congestion.rpt IMAGE_FILE=$(CONGESTION_MAP) \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/channel/congestion_image.tcl > $(CHANNEL)/congestion_image.log 2>&1 \
 		|| { tail -5 $(CHANNEL)/congestion_image.log; exit 1; }

@@ -6,10 +6,15 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_def $::env(IMAGE_DEF)
 
-# Load the overflowing gcell edges as markers
-set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION_REPORT)]
-puts "[$markers getMarkerCount] overflowing gcell edges"
-gui::select_marker_category $markers
+# Load the overflowing gcell edges as markers. The route writes no report
+# when it leaves no overflow, and make deletes the last one before it runs.
+if {[file exists $::env(CONGESTION_REPORT)]} {
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION_REPORT)]
+    puts "[$markers getMarkerCount] overflowing gcell edges"
+    gui::select_marker_category $markers
+} else {
+    puts "no overflowing gcell edge"
+}
 
 # Show the supply grid and the markers alone, without cells or signal wires
 gui::set_display_controls "Nets/Signal" visible false
