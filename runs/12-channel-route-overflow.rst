@@ -116,7 +116,7 @@ which passed all 15 groups that it ran, and from run 10 for the layout
 before.
 
 =======================================  =======================  ===============
-Figure                                   Before (f980150)         After (30c9824)
+Figure                                   Before (f980150)         After (ca32e06)
 =======================================  =======================  ===============
 Global route overflow per pass (tracks)  408, 136, 59, 26, 16, 7  35, 2, 1, 0
 Incremental reroute overflow (tracks)    9, then 4                0
@@ -141,14 +141,47 @@ The static drop rose with the two changes to the grid, whose shares were
 not measured apart. At 1.38 mV it is still far under the partition's share
 of 1.5%.
 
-``make all`` rebuilt the top level with the partition's new views. The
-top's first global route still ends without overflow and its detailed
-route is clean (setup 1.062 ns, hold 0.092 ns in the flow). Its incremental
-reroute after repair now reports an overflow of 53 tracks on one net,
-which its own passes removed (no edge was reported over capacity
-afterwards), where before it reported none. ``make
-check-floorplan``, ``make flow-faults``, ``make early-channel`` and ``make
-equivalence-channel`` pass.
+The ECO
+-------
 
-Not run: the partition's DRC, LVS and the other sign-off groups, and any
-sign-off of the top level.
+The kit-update ECO (``make eco-channel``, :doc:`15-eco`) reroutes
+incrementally on this database. On the old one its reroute of 1,843 nets
+reported an overflow of 86 tracks and left 5 gcell edges over the adjusted
+capacity. On the new one its reroute of 1,798 nets reported 9 tracks, and
+its own passes left no edge over. ``signoff run signoff/channel_eco.toml
+--only timing,logic,layout`` passed all 21 checks on the new ECO layout,
+the frozen check included.
+
+=================================  ==============  ===============
+Figure, partition ECO              Run 15          This layout
+=================================  ==============  ===============
+Incremental reroute (tracks)       86, then 5      9, then 0
+Setup WNS, sign-off (ns)           0.805           0.931
+Hold WNS, sign-off (ns)            0.046           0.062
+Placed cells                       15,676          15,700
+Static IR drop, sign-off           0.034%          0.120%
+=================================  ==============  ===============
+
+``make eco-combiner`` then ran on the new partition views, and ``signoff
+run signoff/combiner_eco.toml --only timing,layout`` passed all 15 checks
+(setup 0.883 ns, hold 0.057 ns). The top's ECO reroute reported an
+overflow of 1 track, which its passes removed.
+
+Top level
+---------
+
+``make all`` at commit 1e398ca rebuilt the top level with the partition's
+new views. With them the top's first global route ends 2 tracks over on 2
+gcell edges and its route after repair keeps those 2. With the old views
+it ends at 0, but its route after repair is left 696 tracks over, on the
+same commit. The detailed route of the top is clean in both cases. The
+top's route was not part of this change and is left open.
+
+``make check-floorplan``, ``make check-floorplan-fault``, ``make
+flow-faults``, ``make early-channel`` and ``make equivalence-channel``
+pass on the new partition. The flow faults needed their copy of the
+sources to include ``views.mk`` and ``eco.mk``, without which all four
+failed on the same commit.
+
+Not run: the partition's DRC, LVS and the other sign-off groups, the
+sign-off of the frozen top level, and the top ECO's logic, DRC and LVS.

@@ -221,7 +221,7 @@ the record says otherwise.
      - 0 (router)
      - 346,273
    * - :doc:`12-channel-route-overflow`
-     - 30c9824
+     - ca32e06
      - channel
      - detailed route, GDS, views; timing and layout groups of sign-off (PASS)
      - 1.096
@@ -230,3 +230,23 @@ the record says otherwise.
      - 0 (0 after repair)
      - 0 (router)
      - 212,530
+   * - :doc:`12-channel-route-overflow`
+     - ca32e06
+     - channel
+     - ECO, timing, logic and layout groups of sign-off (PASS)
+     - 0.931
+     - 0.000
+     - 0.062
+     - 9, then 0 (ECO reroute)
+     - 0 (router)
+     - 216,627
+   * - :doc:`12-channel-route-overflow`
+     - ca32e06
+     - combiner
+     - ECO on the new partition, timing and layout groups of sign-off (PASS)
+     - 0.883
+     - 0.000
+     - 0.057
+     - 1, then 0 (ECO reroute)
+     - 0 (router)
+     - 342,210
