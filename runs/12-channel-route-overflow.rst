@@ -116,7 +116,7 @@ which passed all 15 groups that it ran, and from run 10 for the layout
 before.
 
 =======================================  =======================  ===============
-Figure                                   Before (f980150)         After (ca32e06)
+Figure                                   Before (f980150)         After (ac71c7c)
 =======================================  =======================  ===============
 Global route overflow per pass (tracks)  408, 136, 59, 26, 16, 7  35, 2, 1, 0
 Incremental reroute overflow (tracks)    9, then 4                0
@@ -179,9 +179,7 @@ top's route was not part of this change and is left open.
 
 ``make check-floorplan``, ``make check-floorplan-fault``, ``make
 flow-faults``, ``make early-channel`` and ``make equivalence-channel``
-pass on the new partition. The flow faults needed their copy of the
-sources to include ``views.mk`` and ``eco.mk``, without which all four
-failed on the same commit.
+pass on the new partition.
 
 Not run: the partition's DRC, LVS and the other sign-off groups, the
 sign-off of the frozen top level, and the top ECO's logic, DRC and LVS.

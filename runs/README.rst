@@ -221,7 +221,7 @@ the record says otherwise.
      - 0 (router)
      - 346,273
    * - :doc:`12-channel-route-overflow`
-     - ca32e06
+     - ac71c7c
      - channel
      - detailed route, GDS, views; timing and layout groups of sign-off (PASS)
      - 1.096
@@ -231,7 +231,7 @@ the record says otherwise.
      - 0 (router)
      - 212,530
    * - :doc:`12-channel-route-overflow`
-     - ca32e06
+     - ac71c7c
      - channel
      - ECO, timing, logic and layout groups of sign-off (PASS)
      - 0.931
@@ -241,7 +241,7 @@ the record says otherwise.
      - 0 (router)
      - 216,627
    * - :doc:`12-channel-route-overflow`
-     - ca32e06
+     - ac71c7c
      - combiner
      - ECO on the new partition, timing and layout groups of sign-off (PASS)
      - 0.883
