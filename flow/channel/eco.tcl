@@ -38,14 +38,17 @@ repair_timing -hold -hold_margin 0.05
 use_mode $sdc
 repair_hold
 repair_setup
-hold_frozen_cells $frozen_cells 0
+route_changes $frozen_cells $frozen_nets $build/final.drc.rpt
 
-# Legalize the new and resized cells and route their nets again
-legalize_changed_cells $frozen_cells
-set rerouted [changed_nets $frozen_cells $frozen_nets]
-destroy_wires $rerouted
-global_route -end_incremental
-detailed_route -output_drc $build/final.drc.rpt -verbose 1
+# Repair slew and load again on the extracted wires, which can read far
+# above the global routes' estimate on long nets, and route the changes
+extract_corners $build/routed
+set routed_cells [snapshot_cells]
+set routed_nets [net_names]
+global_route -start_incremental
+repair_design
+route_changes $routed_cells $routed_nets $build/final.drc.rpt
+hold_frozen_cells $frozen_cells 0
 check_antennas -verbose
 check_placement -verbose
 

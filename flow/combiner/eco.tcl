@@ -77,15 +77,22 @@ foreach inst [instances_of_master $partition] {
 }
 repair_hold [dict create $partition clk]
 repair_setup [get_nets $link_nets] 50
-hold_frozen_cells $frozen_cells 0
-
-# Legalize the new cells and route their nets again
-legalize_changed_cells $frozen_cells
-set rerouted [changed_nets $frozen_cells $frozen_nets]
-destroy_wires $rerouted
-global_route -end_incremental
+route_changes $frozen_cells $frozen_nets $build/final.drc.rpt
 check_adc_routes $partition
-detailed_route -output_drc $build/final.drc.rpt -verbose 1
+
+# Repair slew and load again on the extracted wires, which read up to twice
+# the global routes' estimate on long nets across the die, and route the
+# changes
+extract_corners $build/routed
+set routed_cells [snapshot_cells]
+set routed_nets [net_names]
+global_route -start_incremental
+set_dont_touch [get_nets $link_nets]
+repair_design
+unset_dont_touch [get_nets $link_nets]
+route_changes $routed_cells $routed_nets $build/final.drc.rpt
+check_adc_routes $partition
+hold_frozen_cells $frozen_cells 0
 check_antennas -verbose
 check_placement -verbose
 

@@ -130,40 +130,36 @@ proc snapshot_cells {} {
     return $cells
 }
 
-# Keep the repairs from resizing or removing a cell of the frozen layout,
-# because a larger cell would have to move; they buffer instead. The
-# four-input AOIs that took the old cells' names and places count as frozen.
+# Keep the repairs from resizing, removing or moving a cell of the frozen
+# layout. A larger cell would have to move, and the repairs also move cells
+# along late paths, so they buffer instead and legalization moves only new
+# cells. The four-input AOIs that took the old cells' names and places count
+# as frozen.
 proc hold_frozen_cells {frozen held} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $frozen [$inst getName]]} {
-            $inst setDoNotTouch $held
-            incr count
+        set name [$inst getName]
+        if {![dict exists $frozen $name]} {
+            continue
         }
+        set status [lindex [dict get $frozen $name] 2]
+        if {$status ni {PLACED LOCKED}} {
+            continue
+        }
+        $inst setDoNotTouch $held
+        $inst setPlacementStatus [expr {$held ? "LOCKED" : $status}]
+        incr count
     }
     puts "[expr {$held ? "held" : "released"}] $count cells of the frozen layout"
 }
 
-# Lock the cells of the frozen layout that the ECO has not resized, so that
-# legalization moves only new and resized cells, then unlock them again
-proc legalize_changed_cells {frozen} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $frozen $name] || [$inst isFixed]} {
-            continue
-        }
-        lassign [dict get $frozen $name] master location
-        if {[[$inst getMaster] getName] eq $master || [[$inst getMaster] getWidth] <= [[[ord::get_db] findMaster $master] getWidth]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    puts "locked [llength $locked] cells of the frozen layout"
+# Legalize the new cells, destroy the wires of every net whose cells are new
+# or moved since the snapshot, and route those nets again
+proc route_changes {before before_nets drc_report} {
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    destroy_wires [changed_nets $before $before_nets]
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
 }
 
 # Return the signal nets of every cell that is new, resized or moved since
