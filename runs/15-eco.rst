@@ -1,105 +1,110 @@
 Kit-update ECO of both levels
 =============================
 
-The ECO stages (``make eco-channel``, then ``make eco-combiner``) ran on the
-frozen routed databases of commit af5706d, which match those of runs 10 and
-11. Each level was then checked with ``signoff run signoff/LEVEL_eco.toml
---only timing,logic,layout``. Drc, lvs and the function group were not run
-here. The partition landed at commit 63fdfa2 and the top level at 84d270c.
+The ECO stages (``make eco``: the partition, then the top level on the
+partition's new views) ran three times as the frozen layouts and the ECO
+scripts changed. Each result was checked with ``signoff run
+signoff/LEVEL_eco.toml --only timing,logic,layout``. The figures in the
+tables come from the last round, at commit 4727f3b, on the frozen layouts
+that ``make all`` builds there (the partition of run 12 and the top of
+run 13 rebuilt on it).
 
-Partition
----------
+First round: a resized cell moved
+---------------------------------
 
-The first ECO run of the partition failed one sign-off item::
+On the frozen partition of run 10 the first ECO failed one sign-off item::
 
    FAIL  frozen       5 of 6 items passed, 34 s
            fail placement: 1 changes: rebuffer2575 (was 1229.28 351.54 R0, is 1216.32 355.32 MX)
 
 The setup repair had upsized a buffer of the frozen layout, and the larger
 cell no longer fitted between its locked neighbours, so legalization moved
-it. Every cell of the frozen layout is now held as dont-touch while the
-repairs run, so they add buffers and size only new cells. The second run
-passed all 21 checks of the three groups::
+it. The frozen cells were then held as dont-touch during the repairs, and
+the second run passed all 21 checks (setup +0.805 ns, hold +0.046 ns,
+commit 63fdfa2). The top level passed all 21 checks on the same round
+(setup +1.041 ns, hold +0.081 ns, commit 84d270c).
 
-   PASS  frozen       6 of 6 items passed, 47 s
-   PASS  rtl          7 of 7 items passed, 177 s
+Second round: the rebuilt top
+-----------------------------
+
+After the top's floorplan moved (commit 0828d94), the same ECO failed two
+checks at the top level::
+
+   FAIL  electrical   17 of 19 items passed, 30 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer5759/Y 604.4 fF (at most 600)
+   FAIL  frozen       5 of 6 items passed, 37 s
+           fail placement: 17 changes: _14919_ (was 417.6 1553.58 MX, is 417.6 1549.8 R0), _14970_ (was 425.28 1546.02 MX, is 430.56 1546.02 MX), ... and 12 more
+
+The setup repair moves cells along late paths, and dont-touch does not stop
+that, so 17 frozen cells moved by a row or a few sites. The net behind
+``rebuffer5759`` is a scan link of 1.7 mm to a single load, which the
+global routes put at 300 fF and sign-off's extraction at 604 fF with the
+new capacitance, so the repair never saw it. Two changes followed (commit
+4727f3b): the frozen cells stay locked from the first repair to the end of
+routing, and a second round repairs slew and load on each corner's
+extraction with the new rules and routes what it changed.
+
+Last round
+----------
+
+Both levels passed all 21 checks of the three groups::
+
+   PASS  frozen       6 of 6 items passed, 28 s
    SIGNOFF PARTIAL channel_eco (not signed off): 21 passed; not run: lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
-
-In the table, "frozen" is the partition of run 10 with the kit's rules,
-"frozen, new RC" is the same layout timed by sign-off with the derived rules
-(run 14), and "ECO" is the second run above. Slack is in ns.
-
-===================================  ===========  ==============  ===========
-Figure                               Frozen       Frozen, new RC  ECO
-===================================  ===========  ==============  ===========
-Banned instances                     359          359             0
-Setup WNS, func, slow                0.910        0.757           0.805
-Setup WNS, func, fast                2.030        2.026           2.026
-Setup WNS, shift, slow               30.910       30.757          30.805
-Hold WNS, func and shift, slow       0.169        0.171           0.162
-Hold WNS, func and shift, fast       0.048        0.049           0.046
-Setup and hold TNS                   0.000        0.000           0.000
-Hold cells (``hold*``)               239          239             729
-Cells added, removed                 n/a          n/a             804, 0
-Cells resized, moved                 n/a          n/a             359, 0
-Nets rerouted                        n/a          n/a             2,312
-Placed cells                         14,872       14,872          15,676
-Router violations                    0            n/a             0
-Static IR drop                       0.034%       n/a             0.034%
-ECO stage run time                   n/a          n/a             9 s
-===================================  ===========  ==============  ===========
-
-The 359 banned instances were 227 ``sg13g2_a221oi_1`` and 132 delay gates
-(8, 21 and 103 of ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1``). The
-ECO added 227 NOR cells, 490 hold buffers (279 for scan shift, 211 for the
-functional mode, most ahead of SRAM inputs) and 87 buffers for the design
-rules. The resized cells are the 227 split AOIs and the 132 swapped delay
-gates. Equivalence of the ECO netlist with the frozen routed netlist passed
-(6 of 6 items).
-
-Top level
----------
-
-The top level's first run passed all 21 checks of the three groups::
-
-   PASS  routing      6 of 6 items passed, 180 s
-   PASS  rtl          7 of 7 items passed, 189 s
-   PASS  ir           2 of 2 items passed, 203 s
+   PASS  frozen       6 of 6 items passed, 38 s
    SIGNOFF PARTIAL combiner_eco (not signed off): 21 passed; not run: lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
 
-"Frozen" is run 11. Its per-corner figures were not kept, so only the
-worst slacks are given.
+"Frozen, new RC" is the frozen layout of the same commit timed by sign-off
+with the derived rules and no ECO (``--only timing``). With the kit's own
+rules the frozen partition had +1.096 ns of setup and +0.058 ns of hold
+(run 12). At the top level the frozen layout with the new rules already
+fails the capacitance limit once (``rebuffer2273/X`` at 301 fF for 300),
+which the ECO repairs. Slack is in ns.
 
-===================================  ===========  ===========
-Figure                               Frozen       ECO
-===================================  ===========  ===========
-Banned instances                     682          0
-Setup WNS, func, slow                1.088        1.041
-Setup WNS, func, fast                n/a          1.456
-Setup WNS, shift, slow               n/a          16.867
-Hold WNS, func and shift, slow       n/a          0.281
-Hold WNS, func and shift, fast       0.077        0.081
-Setup and hold TNS                   0.000        0.000
-Hold cells (``hold*``)               696          2,040
-Cells added, removed                 n/a          1,577, 0
-Cells resized, moved                 n/a          682, 0
-Nets rerouted                        n/a          3,666
-Router violations                    0            0
-Static IR drop                       0.388%       0.404%
-ECO stage run time                   n/a          17 s
-===================================  ===========  ===========
+===================================  ==============  ===========  ==============  ===========
+Figure                               Partition,      Partition,   Top, frozen,    Top, ECO
+                                     frozen, new RC  ECO          new RC
+===================================  ==============  ===========  ==============  ===========
+Banned instances                     370             0            468             0
+Setup WNS, func, slow                0.942           0.870        0.883           0.883
+Setup WNS, func, fast                2.059           2.059        1.370           1.370
+Setup WNS, shift, slow               30.942          30.870       18.534          18.541
+Hold WNS, func, slow                 0.235           0.237        0.231           0.230
+Hold WNS, func and shift, fast       0.062           0.062        0.057           0.057
+Setup and hold TNS                   0.000           0.000        0.000           0.000
+Capacitance limit                    met             met          1 pin over      met
+Hold cells (``hold*``)               226             693          475             1,287
+Cells added, removed                 n/a             757, 0       n/a             1,043, 0
+Cells resized, moved                 n/a             370, 0       n/a             468, 0
+Nets rerouted                        n/a             2,256        n/a             2,680
+Placed cells                         n/a             15,698       n/a             22,002
+Router violations                    n/a             0            n/a             0
+Static IR drop                       n/a             0.119%       n/a             0.311%
+ECO stage run time                   n/a             6 s          n/a             13 s
+===================================  ==============  ===========  ==============  ===========
 
-The 682 banned instances were 151 ``sg13g2_a221oi_1`` and 531 delay gates
-(22, 80 and 429). The ECO added 151 NOR cells, 1,344 hold buffers and 82
-buffers for the design rules. No partition, SRAM or other cell of the
-frozen layout moved, and the clock tree is unchanged.
+The partition's 370 banned instances were 227 ``sg13g2_a221oi_1`` and 143
+delay gates (7, 22 and 114 of ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and
+``sd3_1``). Its ECO added 227 NOR cells, 467 hold buffers (291 in scan
+shift, 176 in functional mode, most ahead of SRAM inputs) and 63 buffers
+for slew and load. The top's 468 were 150 AOIs and 318 delay gates (13, 76
+and 229). Its ECO added 150 NOR cells, 812 hold buffers and 81 buffers for
+slew and load. The resized cells are the split AOIs and the swapped delay
+gates, which keep their names and places. No partition, SRAM or other cell
+of the frozen layout moved, and the clock trees are unchanged. The run time
+is the layout stage alone, on 4 threads.
+
+``make banned`` counts no banned instance in either final netlist, and
+``make banned-fault`` sees the same count fail on the frozen partition
+(``FAIL banned cells: 370 instances``).
 
 Not checked
 -----------
 
 DRC, LVS, the bench on the ECO netlists, gate simulation, coverage,
-mutants and the levels check were not run. The top's power figure
-(13.6 mW against 88.5 mW in run 11) leaves out the partitions' own power,
-because no partition run under build/signoff/channel_eco was present. The
-project's own checks on the ECO netlists (scan shift, four-state run, flat
-timing) were not run here.
+mutants and the levels check were not run. The top's frozen column is timed
+with the frozen partition's views, which were written with the kit's rules.
+The top's power figure (13.6 mW against 88.5 mW in run 11) leaves out the
+partitions' own power, because no partition sign-off run was present under
+build/signoff/channel_eco. The project's own checks on the ECO netlists
+(scan shift, four-state run, flat timing) were not run here.

@@ -250,3 +250,23 @@ the record says otherwise.
      - 1, then 0 (ECO reroute)
      - 0 (router)
      - 342,210
+   * - :doc:`15-eco`
+     - 4727f3b
+     - channel
+     - ECO on the partition of run 12, timing, logic and layout groups of sign-off (PASS)
+     - 0.870
+     - 0.000
+     - 0.062
+     - n/a
+     - 0 (router)
+     - 216,585
+   * - :doc:`15-eco`
+     - 4727f3b
+     - combiner
+     - ECO, timing, logic and layout groups of sign-off (PASS)
+     - 0.883
+     - 0.000
+     - 0.057
+     - n/a
+     - 0 (router)
+     - 342,218
