@@ -680,18 +680,24 @@ the frozen ``final.odb`` of their level:
 2. Extract every corner with its own rules and time both modes, which gives
    the frozen design's figures under the update.
 3. Remove the fill cells and replace the banned cells as above.
-4. Repair hold, then setup, slew, capacitance and fanout, with the cells of
-   the frozen layout held as dont-touch. Hold is repaired in scan shift and
-   in functional mode. The SRAM inputs, and at the top level the partitions'
-   inputs, keep the frozen flow's extra 0.1 ns of hold margin.
-5. Lock every cell of the frozen layout, legalize the new cells and unlock.
-6. Destroy the wires of every net whose cells are new, swapped or moved,
-   and route them again by an incremental global route and a detailed
-   route.
-7. Fill, connect the supplies, and write the DEF, netlist and SPEF.
+4. Hold every cell of the frozen layout, as dont-touch and locked in place,
+   until routing ends.
+5. Repair hold, then setup, slew, capacitance and fanout. Hold is repaired
+   in scan shift and in functional mode. The SRAM inputs, and at the top
+   level the partitions' inputs, keep the frozen flow's extra 0.1 ns of
+   hold margin.
+6. Legalize the new cells, destroy the wires of every net whose cells are
+   new, swapped or moved, and route them again by an incremental global
+   route and a detailed route.
+7. Extract every corner with its own rules, repair slew and capacitance
+   again on the extracted wires, and route what changed as in step 6.
+8. Release the frozen cells, fill, connect the supplies, and write the DEF,
+   netlist and SPEF.
 
-The frozen cells are held during repair because a resized cell that grows
-must move, and the frozen layout allows no move. The top level reads the
+The frozen cells are held because a resized cell that grows must move, and
+the repairs also move cells along late paths, while the frozen layout
+allows no move. The second repair is needed because a long net can read
+twice the global route's estimate once extracted. The top level reads the
 partition's views after its ECO: the abstract is unchanged, and each
 corner's timing view is written in a session of its own from that corner's
 extraction.
