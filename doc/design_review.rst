@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan added cases S1 to S5. Every finding below was accepted,
+reading of the plan added cases S1 to S5. The kit-update ECO's plan was
+reviewed the same way, by a reader who had only the specification and the
+plan, and added cases E1 to E9. Every finding below was accepted,
 and the specification carries its fix. The last column names the test or run
 that covers it. The state of each test is in the README.
 
@@ -128,3 +130,80 @@ that covers it. The state of each test is in the README.
      - The zero-angle rule above also covers an unchanged vector.
      - Model test ``drift_test``: a constant vector for 1,000 shots at 12,
        13, 14 and 16 iterations.
+   * - E1
+     - The plan derived the ECO's rules from the PDK's three magic-derived
+       rule sets, which hold 3.3 to 4.4 times the coupling of the nominal
+       rules that sign-off extracts the frozen design with. A Metal2 wire at
+       0.21 um spacing would read 0.627 fF/um in place of 0.157 fF/um.
+     - high
+     - Derive every corner's rules from the nominal rules that sign-off
+       uses, with sign-off's own spread of 1.12 and 0.88 carried in each
+       file.
+     - Run 14: a Metal2 to Metal4 net reads exactly 1.12 times its frozen
+       capacitance, a Metal5 net 1.005 times; ``make kit-proof-fault``.
+   * - E2
+     - A frozen buffer that setup repair upsizes is moved by the legalizer,
+       so the frozen placement check fails although only the ECO's own
+       cells should move.
+     - high
+     - Frozen cells stay locked and untouched by repair from the first
+       repair to the end of routing; repair may add cells and resize in
+       place only.
+     - Run 15: the frozen check passes at both levels with 0 cells moved.
+   * - E3
+     - A frozen start given as the layout tool's database cannot be read by
+       the sign-off tool, so the frozen check cannot run.
+     - high
+     - The frozen start is the frozen level's DEF.
+     - ECO sign-off configurations of both levels, run 15.
+   * - E4
+     - SRAM data and mask inputs need 1.05 ns of hold at the slow corner
+       against 0.41 ns at the fast one, and delay gates swapped for
+       ``sg13g2_buf_1`` on scan paths are not seen with ``scan_en`` held
+       at 0. Eight buffers that meet the fast corner miss the slow one by
+       57 ps.
+     - medium
+     - Repair hold with the slow and fast corners loaded together, in scan
+       shift first and then in functional mode with the SRAM inputs'
+       margin.
+     - Sign-off slack of both ECO levels, both modes at both corners, run
+       15.
+   * - E5
+     - Setup and design-rule repair after hold repair can speed up padded
+       paths, and nothing times hold again.
+     - medium
+     - Time every mode at every corner with the new rules on the routed
+       ECO, and repair slew and load a second time on extracted wires.
+     - Run 15, and the ECO's sign-off.
+   * - E6
+     - One ``sg13g2_dlygate4sd3_1`` equals about six ``sg13g2_buf_1`` at
+       the fast corner, so the rebuilt hold padding may not fit beside the
+       SRAM pins.
+     - medium
+     - Count the delay gates and the added buffers, and check placement
+       after the ECO.
+     - Run 15: 467 buffers added in the partition and 812 at the top for
+       143 and 318 delay gates; placement legal.
+   * - E7
+     - The plan judged IR drop only as a sum within 3%, which a partition
+       at 1.7% and a top at 1.0% would pass.
+     - medium
+     - Hold each level to its share of 1.5% as well.
+     - Sign-off ir of both ECO levels, and the targets script.
+   * - E8
+     - The layout tool's placeholder capacitance on Metal1 does not scale,
+       and the signal and clock averages used before routing were left at
+       the old values.
+     - low
+     - Scale the averages too, and repair on extracted parasitics.
+     - ``make kit``, run 14.
+   * - E9
+     - A clock net pushed over its slew or capacitance limit by the new
+       capacitance has no way to be repaired, because the frozen check
+       holds the clock tree.
+     - low
+     - Time the frozen clock trees with the new rules before the ECO; a
+       clock cell that must be resized is listed under the frozen check's
+       exceptions with its reason.
+     - Run 15: the frozen layouts with the new rules meet every clock limit,
+       so no clock cell is changed.
