@@ -205,5 +205,5 @@ that covers it. The state of each test is in the README.
      - Time the frozen clock trees with the new rules before the ECO; a
        clock cell that must be resized is listed under the frozen check's
        exceptions with its reason.
-     - Run 15: the frozen layouts with the new rules meet every clock limit,
-       so no clock cell is changed.
+     - Run 15: the clocks and electrical checks pass on both ECO levels
+       with the frozen clock trees unchanged, so no clock cell is listed.
