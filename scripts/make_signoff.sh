@@ -6,13 +6,15 @@ cd "$(dirname "$0")/.."
 
 levels="channel combiner channel_eco combiner_eco"
 only=""
+record_option=""
 dry_run=0
 while [ $# -gt 0 ]; do
     case $1 in
         -n|--dry-run) dry_run=1 ;;
         --only) only=$2; shift ;;
         --levels) levels=$2; shift ;;
-        *) echo "usage: $0 [--dry-run] [--only GROUPS] [--levels 'NAME ...']"; exit 2 ;;
+        --record) record_option=--record ;;
+        *) echo "usage: $0 [--dry-run] [--record] [--only GROUPS] [--levels 'NAME ...']"; exit 2 ;;
     esac
     shift
 done
@@ -108,7 +110,7 @@ run_step() {
 # run is partial and a PARTIAL verdict is the most that it can give.
 signoff_level() {
     local name=$1 out=build/signoff/$1 verdict
-    signoff run signoff/$name.toml --out $out ${only:+--only $only} || return $?
+    signoff run signoff/$name.toml --out $out ${only:+--only $only} $record_option || return $?
     verdict=$(grep '^SIGNOFF ' "$logs/signoff-$name.log" | tail -1 | awk '{print $2}')
     if [ ! -s $out/report.json ]; then
         echo "FAIL report: $out/report.json is missing"
@@ -137,7 +139,7 @@ for level in $levels; do
         record "signoff-$level" FAIL 0 "not run: the build of $level failed"
         continue
     fi
-    echo "signoff run signoff/$level.toml --out build/signoff/$level ${only:+--only $only}"
+    echo "signoff run signoff/$level.toml --out build/signoff/$level ${only:+--only $only} $record_option"
     run_step signoff-$level signoff_level $level
 done
 
