@@ -17,7 +17,7 @@ CHANNEL_SDC := $(wildcard constraints/channel/*.sdc)
 COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
 
 .PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel cts-channel route-channel final-channel gds-channel views-channel \
-	image-channel congestion-map-channel early early-channel early-combiner check-floorplan check-floorplan-fault \
+	image-channel congestion-map-channel congestion-map-combiner early early-channel early-combiner check-floorplan check-floorplan-fault \
 	equivalence-channel flow-faults FORCE
 .DELETE_ON_ERROR:
 
@@ -107,6 +107,17 @@ congestion-map-channel: $(CHANNEL)/cts.odb flow/channel/congestion.tcl flow/chan
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/channel/congestion_image.tcl > $(CHANNEL)/congestion_image.log 2>&1 \
 		|| { tail -5 $(CHANNEL)/congestion_image.log; exit 1; }
 	tail -2 $(CHANNEL)/congestion_image.log
+
+# The same map of the top level, on the whole die
+congestion-map-combiner: CONGESTION_MAP = $(COMBINER)/congestion.png
+congestion-map-combiner: $(COMBINER)/cts.odb flow/combiner/route.tcl flow/combiner/congestion.tcl \
+	flow/combiner/congestion_image.tcl
+	rm -f $(COMBINER)/congestion.rpt
+	$(call lay_out,flow/combiner/congestion.tcl,$(COMBINER)/congestion.log)
+	IMAGE_DEF=$(COMBINER)/cts.def CONGESTION_REPORT=$(COMBINER)/congestion.rpt IMAGE_FILE=$(CONGESTION_MAP) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/combiner/congestion_image.tcl > $(COMBINER)/congestion_image.log 2>&1 \
+		|| { tail -5 $(COMBINER)/congestion_image.log; exit 1; }
+	tail -2 $(COMBINER)/congestion_image.log
 
 # Constraints and taps on the placed partition and the placed top level
 early: early-channel early-combiner

@@ -75,6 +75,14 @@ puts "placed $diodes diodes at the partitions' pins and the gates they drive"
 global_connect
 detailed_placement
 
+# Route once without rip-up for the congestion map, and stop there
+if {[info exists first_route_only]} {
+    global_route -congestion_iterations 0 -allow_congestion -verbose -congestion_report_file $build/congestion.rpt
+    return
+}
+
+# Delete the last report, because a route without overflow writes none
+file delete $build/route.congestion.rpt
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
 
 # Check that every ADC bus is connected (R9)
