@@ -11,19 +11,15 @@ set block [ord::get_db_block]
 
 # Leave Metal2 and Metal3 room for the cells' pins and the detailed router
 # in the band, a little less than in the partition because the SRAM pins on
-# both edges of the band need the upright tracks. Metal4 and above keep the
+# both edges of the band need the upright tracks. Metal4 and Metal5 keep the
 # setting of the rest of the die, because a cut there overflowed the band's
 # lowest gcells, where every pin of the lower SRAMs rises into the band.
 # Elsewhere the top level is channels and the space over macros, with few
 # pins, and the links of the partitions need nearly all of the channels'
-# upright tracks. TopMetal2 keeps a tenth back, because with all of it
-# offered the global route filled it over channel 1 and the detailed router
-# left five shorts there; the spare links then take the gaps above the
-# partitions and above the notch.
+# upright tracks.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
-set_global_routing_layer_adjustment TopMetal2 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set band_low Inf
 set band_high -Inf
 set band_right -Inf
@@ -37,6 +33,27 @@ foreach row [$block getRows] {
 set band_region [list 0 $band_low $band_right $band_high]
 set_global_routing_region_adjustment $band_region -layer Metal2 -adjustment 0.5
 set_global_routing_region_adjustment $band_region -layer Metal3 -adjustment 0.4
+
+# Keep every tenth TopMetal2 track back from the global route, because with
+# all of the layer offered the global route filled it over channel 1 and
+# the detailed router left five shorts there. The tracks are blocked one by
+# one, because a layer adjustment is rounded down on each gcell edge, which
+# holds one or two TopMetal2 tracks or three or four of TopMetal1: any cut
+# from 5% to 50% took 42% of either layer. TopMetal1 is therefore not cut.
+# The third track of every ten is taken, which no strap covers. The
+# blockages come off once the global routes are final, so that the detailed
+# router has every track.
+set reserve_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set die [$block getDieArea]
+set reserve_width [ord::microns_to_dbu 1.0]
+set reserve_grid [[$block findTrackGrid $reserve_layer] getGridY]
+set reserved_tracks {}
+for {set index 2} {$index < [llength $reserve_grid]} {incr index 10} {
+    set track [lindex $reserve_grid $index]
+    lappend reserved_tracks [odb::dbObstruction_create $block $reserve_layer [$die xMin] \
+        [expr {$track - $reserve_width / 2}] [$die xMax] [expr {$track + $reserve_width / 2}]]
+}
+puts "kept [llength $reserved_tracks] TopMetal2 tracks back from the global route"
 
 # Put a diode beside each input of every partition and beside each gate
 # that a partition drives. The partition's abstract carries no antenna
@@ -105,5 +122,8 @@ check_adc_routes $partition
 
 # Protect the other long wires with diodes while the global routes stand
 repair_antennas sg13g2_antennanp -ratio_margin 30
+foreach obstruction $reserved_tracks {
+    odb::dbObstruction_destroy $obstruction
+}
 check_cells
 close_stage route global_routing
