@@ -89,9 +89,9 @@ that covers it. The state of each test is in the README.
        ADC bus has no route up the right edge.
      - high
      - A 40 um channel along the right die edge.
-     - Global route of the top with every ADC bus connected; the floorplan
-       check requires every pin edge of a partition to face a channel or
-       the notch.
+     - Global route of the top with every ADC bus connected and no
+       overflow (run 16); the floorplan check requires every pin edge of a
+       partition to face a channel or the notch.
    * - S1
      - A zero gauge vector (a weak gauge past the fiber's end) makes every
        CORDIC iteration turn one way, so the phase ramps by about 0.28 turn

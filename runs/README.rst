@@ -270,3 +270,23 @@ the record says otherwise.
      - n/a
      - 0 (router)
      - 342,218
+   * - :doc:`16-top-route-overflow`
+     - 4727f3b
+     - combiner
+     - detailed route, GDS, views, before the change
+     - 0.668 (flow)
+     - 0.000
+     - 0.062 (flow)
+     - 2 (2 after repair)
+     - 0 (router)
+     - n/a
+   * - :doc:`16-top-route-overflow`
+     - 9b031a8
+     - combiner
+     - detailed route, GDS, views; timing and layout groups of sign-off (PASS)
+     - 0.895
+     - 0.000
+     - 0.056
+     - 0 (0 after repair)
+     - 0 (router)
+     - 337,836
