@@ -81,6 +81,8 @@ $(CHANNEL)/detail.v: $(CHANNEL)/detail.odb
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 gds-channel: $(CHANNEL)/channel.gds
+$(CHANNEL)/final.def $(CHANNEL)/final.v $(CHANNEL)/final.spef: $(CHANNEL)/final.odb
+
 $(CHANNEL)/channel.gds: $(CHANNEL)/final.odb flow/common/gds.py
 	klayout -zz -r flow/common/gds.py -rd def_file=$(CHANNEL)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
 		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \

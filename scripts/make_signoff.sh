@@ -132,6 +132,11 @@ for level in $levels; do
     fi
 done
 
+# Build the hand-off views of every level
+if [ "$levels" = "channel combiner channel_eco combiner_eco" ]; then
+    run_step build-views make views views-eco
+fi
+
 # Sign off each level in order, one run at a time, and none on a level whose
 # build failed, since its files would be those of an earlier build
 for level in $levels; do
