@@ -22,8 +22,9 @@ same time, so you should bring them to their pins at the same time too. The
 ``cfg_clk`` passes a chain of buffers at its pin that matches it. The
 insertion delay from either pin to the registers is about 2.0 to 2.3 ns at
 the slow corner and 0.9 to 1.0 ns at the fast corner. ``cfg_clk`` still
-reaches its registers up to about 0.2 ns before ``clk`` reaches the top
-level's registers, and the block's own timing includes that offset.
+reaches its registers up to about 0.3 ns before ``clk`` reaches the top
+level's registers (0.30 ns at the slow corner and 0.17 ns at the fast
+corner, on sign-off's parasitics of the layout of run 16), and the block's own timing includes that offset.
 
 In scan shift both clocks run at 25 MHz (40 ns) on the same pins, with
 ``scan_en`` and ``test_mode`` high. In functional operation both must be low.

@@ -413,15 +413,17 @@ corner by their timing views, so it reaches the top's registers about
 takes about 0.5 ns. The clock tree stage therefore adds ``sg13g2_buf_2``
 buffers in a chain at the ``cfg_clk`` pin until the mean arrival at its
 registers meets that of the ``core_clk`` registers at the slow corner, with
-estimates taken from the extraction rules. At commit 1e398ca the routed top
-needed 16 of them, and ``cfg_clk`` remained early by the offsets below, in
-late arrival at the top's own registers (``make clock-arrival``).
+estimates taken from the extraction rules. The routed top of commit 0d48274
+(run 16) needs 19 of them, and ``cfg_clk`` remains early by the offsets
+below, in late arrival at the top's own registers (``make clock-arrival``).
+Before the chain the offset was 2.13 ns at the slow corner and 0.94 ns at
+the fast corner (run 13).
 
 ===========  ==================  ===================
 Corner       Flow extraction     Sign-off parasitics
 ===========  ==================  ===================
-slow         0.029 ns            0.223 ns
-fast         0.100 ns            0.147 ns
+slow         0.111 ns            0.296 ns
+fast         0.168 ns            0.172 ns
 ===========  ==================  ===================
 
 The AXI4-Lite budgets count from a ``cfg_clk`` register, so the 5% derates
