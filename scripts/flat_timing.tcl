@@ -5,7 +5,17 @@ set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set partition_netlist $::env(FLAT_PARTITION_NETLIST)
 set partition_spef [dict create slow $::env(FLAT_PARTITION_SPEF_SLOW) fast $::env(FLAT_PARTITION_SPEF_FAST)]
 set top_netlist $::env(FLAT_TOP_NETLIST)
-set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
+set top_spef [dict create]
+foreach corner {slow fast} {
+    set name FLAT_TOP_SPEF_[string toupper $corner]
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        dict set top_spef $corner $::env($name)
+    }
+}
+if {[dict size $top_spef] == 1} {
+    puts "FLAT TIMING FAIL: the top's parasitics are given for one corner only"
+    exit 1
+}
 set report $::env(FLAT_REPORT)
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 set path_count 3
@@ -19,7 +29,7 @@ read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
-foreach input [concat $partition_netlist [dict values $partition_spef] $top_netlist $top_spef] {
+foreach input [concat $partition_netlist [dict values $partition_spef] $top_netlist [dict values $top_spef]] {
     if {![file exists $input]} {
         puts "FLAT TIMING FAIL: $input is missing"
         exit 1
@@ -38,19 +48,19 @@ foreach corner {slow fast} {
         puts "reading [dict get $partition_spef $corner] under $instance at the $corner corner"
         read_spef -corner $corner -path $instance [dict get $partition_spef $corner]
     }
-    if {$top_spef ne ""} {
-        puts "reading $top_spef at the $corner corner"
-        read_spef -corner $corner $top_spef
+    if {[dict size $top_spef] > 0} {
+        puts "reading [dict get $top_spef $corner] at the $corner corner"
+        read_spef -corner $corner [dict get $top_spef $corner]
     }
 }
 
 # Time the functional mode with the top's constraints. Only a routed top has
 # a clock tree, so the clocks stay ideal before that.
-if {$top_spef ne ""} {
+if {[dict size $top_spef] > 0} {
     set ::clock_tree_built 1
 }
 read_sdc constraints/combiner/func.sdc
-if {$top_spef ne ""} {
+if {[dict size $top_spef] > 0} {
     set_propagated_clock [all_clocks]
     puts "clocks propagated through the trees of both levels"
 } else {
@@ -61,7 +71,7 @@ if {$top_spef ne ""} {
 # that, every net that leaves a partition lacks the top's part, so the
 # annotation is not judged.
 set failures 0
-if {$top_spef ne ""} {
+if {[dict size $top_spef] > 0} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]

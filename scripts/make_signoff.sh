@@ -29,7 +29,7 @@ level_files() {
     case $1 in
         channel) echo "build/channel/final.def build/channel/channel.gds abstract-channel" ;;
         combiner) echo "build/combiner/final.def build/combiner/combiner.gds" ;;
-        channel_eco) echo "build/channel_eco/final.def build/channel_eco/channel.gds signoff/channel_eco.toml" ;;
+        channel_eco) echo "build/channel_eco/final.def build/channel_eco/channel.gds abstract-channel-eco signoff/channel_eco.toml" ;;
         combiner_eco) echo "build/combiner_eco/final.def build/combiner_eco/combiner.gds signoff/combiner_eco.toml" ;;
         *) return 1 ;;
     esac
