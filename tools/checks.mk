@@ -9,12 +9,14 @@ CHECK_SIM := poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 
 # The routed top level once the flow writes it, else its placed netlist
 COMBINER_NETLIST = $(if $(wildcard $(COMBINER)/final.v),$(COMBINER)/final.v,$(CHECKS)/combiner/place.v)
-COMBINER_SPEF = $(if $(wildcard $(COMBINER)/final.v),$(COMBINER)/final.spef)
+COMBINER_SPEF_SLOW = $(if $(wildcard $(COMBINER)/final.v),$(VIEWS)/combiner/combiner_max.spef)
+COMBINER_SPEF_FAST = $(if $(wildcard $(COMBINER)/final.v),$(VIEWS)/combiner/combiner_min.spef)
 
-# The partition's parasitics for flat timing: the flow's extraction, or a
-# sign-off run's parasitics of each corner
-PARTITION_SPEF_SLOW ?= $(CHANNEL)/final.spef
-PARTITION_SPEF_FAST ?= $(CHANNEL)/final.spef
+# The partition's parasitics for flat timing: the hand-off views' extraction
+# at maximum RC for the slow corner and minimum RC for the fast corner, as
+# sign-off times them, or a sign-off run's parasitics of each corner
+PARTITION_SPEF_SLOW ?= $(VIEWS)/channel/channel_max.spef
+PARTITION_SPEF_FAST ?= $(VIEWS)/channel/channel_min.spef
 
 # Sign-off runs whose IR drop figures the targets read
 TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD)/signoff/combiner/report.json
@@ -95,14 +97,14 @@ xcheck-fault:
 # Flat timing of the top with the routed partitions, in functional mode
 FLAT_PATTERN := ^FAIL|^FLAT|^note|^every|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  |^clock arrival
 
-# $(call flat_timing,PARTITION_NETLIST,PARTITION_SPEF_SLOW,PARTITION_SPEF_FAST,TOP_NETLIST,TOP_SPEF,FOLDER)
-flat_timing = mkdir -p $(6) && echo "flat timing of $(4) with $(1)" && \
+# $(call flat_timing,PARTITION_NETLIST,PARTITION_SPEF_SLOW,PARTITION_SPEF_FAST,TOP_NETLIST,TOP_SPEF_SLOW,TOP_SPEF_FAST,FOLDER)
+flat_timing = mkdir -p $(7) && echo "flat timing of $(4) with $(1)" && \
 	FLAT_PARTITION_NETLIST=$(1) FLAT_PARTITION_SPEF_SLOW=$(2) FLAT_PARTITION_SPEF_FAST=$(3) \
-	FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF="$(5)" FLAT_REPORT=$(6)/timing.rpt \
-	$(call check_layout,scripts/flat_timing.tcl,$(6)/timing.log,$(FLAT_PATTERN))
+	FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF_SLOW="$(5)" FLAT_TOP_SPEF_FAST="$(6)" FLAT_REPORT=$(7)/timing.rpt \
+	$(call check_layout,scripts/flat_timing.tcl,$(7)/timing.log,$(FLAT_PATTERN))
 
-flat-timing: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(COMBINER_NETLIST)
-	@$(call flat_timing,$(CHANNEL)/final.v,$(PARTITION_SPEF_SLOW),$(PARTITION_SPEF_FAST),$(COMBINER_NETLIST),$(COMBINER_SPEF),$(CHECKS)/flat)
+flat-timing: $(CHANNEL)/final.v $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(COMBINER_NETLIST) $(COMBINER_SPEF_SLOW) $(COMBINER_SPEF_FAST)
+	@$(call flat_timing,$(CHANNEL)/final.v,$(PARTITION_SPEF_SLOW),$(PARTITION_SPEF_FAST),$(COMBINER_NETLIST),$(COMBINER_SPEF_SLOW),$(COMBINER_SPEF_FAST),$(CHECKS)/flat)
 
 # The same run must fail when the partition's parasitics are missing, and
 # the clock arrival must fail when the top's parasitics are left out, since
@@ -155,8 +157,10 @@ targets-fault:
 # frozen check reads the flow's nominal extraction.
 ECO_CHANNEL_NETLIST := $(VIEWS)/channel_eco/channel.v
 ECO_COMBINER_NETLIST := $(VIEWS)/combiner_eco/combiner.v
-ECO_CHANNEL_SPEF := $(VIEWS)/channel_eco/channel_nom.spef
-ECO_COMBINER_SPEF := $(VIEWS)/combiner_eco/combiner_nom.spef
+ECO_CHANNEL_SPEF_SLOW := $(VIEWS)/channel_eco/channel_max.spef
+ECO_CHANNEL_SPEF_FAST := $(VIEWS)/channel_eco/channel_min.spef
+ECO_COMBINER_SPEF_SLOW := $(VIEWS)/combiner_eco/combiner_max.spef
+ECO_COMBINER_SPEF_FAST := $(VIEWS)/combiner_eco/combiner_min.spef
 TARGETS_SIGNOFF_ECO := channel:$(BUILD)/signoff/channel_eco/report.json combiner:$(BUILD)/signoff/combiner_eco/report.json
 
 checks-eco: scan-shift-channel-eco scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco
@@ -174,8 +178,9 @@ xcheck-eco: $(ECO_CHANNEL_NETLIST) $(ECO_COMBINER_NETLIST)
 	@mkdir -p $(CHECKS)/xcheck_eco
 	@$(call four_state,-DNETLIST,$^,$(CHECKS)/xcheck_eco/netlist.log)
 
-flat-timing-eco: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF) $(ECO_COMBINER_NETLIST) $(ECO_COMBINER_SPEF)
-	@$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF),$(ECO_CHANNEL_SPEF),$(ECO_COMBINER_NETLIST),$(ECO_COMBINER_SPEF),$(CHECKS)/flat_eco)
+flat-timing-eco: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHANNEL_SPEF_FAST) $(ECO_COMBINER_NETLIST) \
+		$(ECO_COMBINER_SPEF_SLOW) $(ECO_COMBINER_SPEF_FAST)
+	@$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(ECO_COMBINER_NETLIST),$(ECO_COMBINER_SPEF_SLOW),$(ECO_COMBINER_SPEF_FAST),$(CHECKS)/flat_eco)
 
 # Floorplan targets of the frozen databases, which the ECO holds in place,
 # and the IR drop of the ECO's sign-off runs
