@@ -559,11 +559,35 @@ The first synthesis, at 16 iterations, gave 12,047 cells for a partition and
 13,393 for the top level, about 61,600 in all against the planned 84,000.
 The iteration count was then set to 18, the most the specification accepts,
 which brings the total nearest the plan without adding or cutting function.
-At 18 iterations the top synthesizes to 15,714 cells. After placement,
-repair and the clock tree a partition holds about 14,900 cells and the top
-level about 20,900, so the block holds about 80,500 placed cells. The
-partition and the top level both stay well under their ceilings (34,000 and
-32,000 cells).
+The table gives the placed cells of each level in the whole sign-off of
+run 17 (commit 501d03e), fill cells not counted.
+
+==========================  =========  ============  ===============  ===============
+Level                       Planned    Synthesized   Placed, frozen   Placed, ECO
+==========================  =========  ============  ===============  ===============
+Partition ``channel``       17,000     12,048        14,941           15,698
+Top level ``combiner``      16,000     15,706        20,981           22,077
+Block (four partitions      84,000     63,898        80,745           84,869
+and the top level)
+==========================  =========  ============  ===============  ===============
+
+The plan's 17,000 cells for a partition were an estimate with no
+breakdown. The partition's function, as this specification fixes it,
+synthesizes to 12,048 cells, 1,333 of them flops, so the estimate was about
+40% high. Layout then adds 24% to the partition: each tied pin gets a tie
+cell of its own where synthesis gave one for all (831 more), repair and the
+clock tree add 1,439 buffers and about 500 inverters, and hold repair adds
+143 delay cells. The top level synthesizes close to its plan, at 18
+iterations where the plan assumed 16, and layout adds a third to it: 2,371
+buffers (the links' repeaters across the L, port buffers, the clock trees
+and the ``cfg_clk`` chain), about 1,100 inverters, 591 antenna diodes at the
+partitions' pins, 839 tie cells, 324 hold delay cells and 8 lockup latches.
+The ECO adds cells at both levels, mostly the buffers that replace the hold
+delay cells and the second cell of each split five-input AOI (757 cells in
+a partition and 1,096 at the top, run 17). The
+block therefore holds 80,745 placed cells frozen and 84,869 after the ECO,
+against the planned 84,000. The partition and the top level both stay well
+under their ceilings (34,000 and 32,000 cells).
 
 The floorplan scripts derive every size from the synthesized netlist, with
 each flop counted as its scan twin.
@@ -580,15 +604,21 @@ Partition height    the band, two SRAM rows with a 10 um halo,     922.32 um
 Top row height      two SRAM rows and a band that takes the top    1,009.26 um
                     logic (292,864 um2) at 57%
 Channels            40 um at most, in whole sites or rows          39.84 um across,
-                                                                   37.80 um up
-Die width           four partitions and five channels              6,796.32 um
+                                                                   37.80 um up,
+                                                                   39.36 um at the
+                                                                   right edge
+Die width           four partitions and five channels, the last    6,795.84 um
+                    one site narrower
 Die height          the top row, a channel and a partition         1,969.38 um
 Notch               right of the second channel, below the top     34.9% of the
                     row's channel                                  bounding box
 ==================  =============================================  ===================
 
-The bounding box of the L is therefore 6,796.32 by 1,969.38 um, or
-13.38 mm2, of which the notch takes 34.9%. The die is wider than the plan's
+The bounding box of the L is therefore 6,795.84 by 1,969.38 um, or
+13,383,591 um2, of which the notch takes 34.9%. The outline's limit of
+13,384,500 um2 lies 37 um2 under five full channels, so the channel along
+the right die edge, which carries no pins, is one site narrower than the
+others. The die is wider than the plan's
 6.76 mm because channel 0 needs a channel on each side: its link pins face
 the left die edge channel and its ADC pins face the channel before the
 notch. It is lower than the plan's 2.3 mm because the partition holds about
