@@ -177,5 +177,19 @@ ECO replaces every banned cell, which ``make banned`` checks in the netlists of
 both levels. The ECO's SPEF and Liberty carry the higher capacitance, so a
 path in the chip that ends at the block can lose slack.
 
-The ECO's sign-off figures at each level are entered here once its whole
-sign-off has run.
+In run 17 (commit 501d03e) both ECO levels pass their whole sign-off with
+the new capacitance:
+
+================================  ===========  ===========  ===========  ===========
+Figure                            Partition    Partition    Top level    Top level
+                                  frozen       ECO          frozen       ECO
+================================  ===========  ===========  ===========  ===========
+Setup slack, slow corner          1.096 ns     0.870 ns     0.895 ns     0.885 ns
+Hold slack, fast corner           0.058 ns     0.062 ns     0.056 ns     0.056 ns
+Static IR drop                    0.115%       0.119%       0.299%       0.312%
+Placed cells                      14,941       15,698       20,981       22,077
+================================  ===========  ===========  ===========  ===========
+
+Flat timing across both levels gives setup and hold slack of 0.651 ns and
+0.058 ns for the frozen design, and 0.639 ns and 0.030 ns for the ECO. The
+ECO's ports, pins, outline and clock trees are those of the frozen design, so the clock insertion and offsets given under Clocks hold for both.
