@@ -290,3 +290,13 @@ the record says otherwise.
      - 0 (0 after repair)
      - 0 (router)
      - 337,836
+   * - :doc:`17-make-signoff-release`
+     - 501d03e
+     - channel, combiner, channel_eco, combiner_eco (figures in that order)
+     - make signoff from a fresh clone, then --release: SIGNOFF PASS at every level
+     - 1.096, 0.895, 0.870, 0.885
+     - 0.000
+     - 0.058, 0.056, 0.062, 0.056
+     - 0
+     - 0 (DRC deck and router)
+     - 212,530, 337,836, 216,585, 343,116

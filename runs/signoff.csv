@@ -1,30 +1,59 @@
 name,figure,value
 channel,bench_latency_cycles,27
 channel,bench_words_per_shot,4096
-channel,cell_area_um2,212176
+channel,cell_area_um2,212530
 channel,core_area_um2,1.5043e+06
 channel,die_area_um2,1.52116e+06
 channel,excepted_endpoints,0
 channel,exceptions,2
-channel,hold_slack_ns,0.048202
+channel,hold_slack_ns,0.057536
 channel,period_ns,10
-channel,power_mw,18.7946
-channel,setup_slack_ns,0.90958
+channel,power_mw,18.5062
+channel,setup_slack_ns,1.09578
 channel,synth_cells,12048
 channel,timed_endpoints,6276
-channel,wire_length_um,788148
+channel,wire_length_um,803887
+channel_eco,bench_latency_cycles,27
+channel_eco,bench_words_per_shot,4096
+channel_eco,cell_area_um2,216585
+channel_eco,core_area_um2,1.5043e+06
+channel_eco,die_area_um2,1.52116e+06
+channel_eco,excepted_endpoints,0
+channel_eco,exceptions,2
+channel_eco,hold_slack_ns,0.062161
+channel_eco,period_ns,10
+channel_eco,power_mw,18.9462
+channel_eco,setup_slack_ns,0.86971
+channel_eco,synth_cells,14941
+channel_eco,timed_endpoints,6276
+channel_eco,wire_length_um,814070
 combiner,bench_latency_cycles,27
 combiner,bench_words_per_shot,4096
-combiner,cell_area_um2,338699
-combiner,core_area_um2,1.33845e+07
-combiner,die_area_um2,1.33845e+07
+combiner,cell_area_um2,337836
+combiner,core_area_um2,1.33836e+07
+combiner,die_area_um2,1.33836e+07
 combiner,excepted_endpoints,218
 combiner,exceptions,4
-combiner,hold_slack_ns,0.077208
+combiner,hold_slack_ns,0.056017
 combiner,max_delays_ns,50
 combiner,period_ns,10
-combiner,power_mw,88.481
-combiner,setup_slack_ns,1.08787
+combiner,power_mw,87.3685
+combiner,setup_slack_ns,0.895222
 combiner,synth_cells,15706
 combiner,timed_endpoints,11528
-combiner,wire_length_um,2.06572e+06
+combiner,wire_length_um,2.09411e+06
+combiner_eco,bench_latency_cycles,27
+combiner_eco,bench_words_per_shot,4096
+combiner_eco,cell_area_um2,343116
+combiner_eco,core_area_um2,1.33836e+07
+combiner_eco,die_area_um2,1.33836e+07
+combiner_eco,excepted_endpoints,218
+combiner_eco,exceptions,4
+combiner_eco,hold_slack_ns,0.055975
+combiner_eco,max_delays_ns,50
+combiner_eco,period_ns,10
+combiner_eco,power_mw,89.3922
+combiner_eco,setup_slack_ns,0.885481
+combiner_eco,synth_cells,20390
+combiner_eco,timed_endpoints,11528
+combiner_eco,wire_length_um,2.11097e+06
