@@ -196,3 +196,6 @@ signoff:
 
 -include tools/checks.mk
 include eco.mk
+
+# Release 1.1 sources with the phase_data reset
+include phase_reset.mk
