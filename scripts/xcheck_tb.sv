@@ -53,6 +53,15 @@ module xcheck_tb;
     int                  high_count[CONTROLS];
     bit                  checking;
     longint              cycle;
+`ifdef PHASE_DATA_RESET
+    bit                  phase_clocked;
+    bit                  phase_word_seen;
+    longint              phase_word_cycle;
+    int                  phase_zero_count;
+    int                  phase_nonzero_count;
+    int                  phase_unknown_count;
+    bit                  phase_failed;
+`endif
 
     combiner dut (
         .*,
@@ -127,6 +136,37 @@ module xcheck_tb;
             $display("cycle %0d", cycle);
         end
     end
+
+`ifdef PHASE_DATA_RESET
+    // Judge phase_data at each falling edge after the first rising edge: 0
+    // until the first word, and known in every cycle. The clock's start at
+    // time 0 counts as a falling edge, before any reset has acted.
+    always @(posedge clk) begin
+        phase_clocked = 1'b1;
+    end
+
+    always @(negedge clk) begin
+        if (phase_clocked) begin
+            if (phase_valid === 1'b1 && !phase_word_seen) begin
+                phase_word_seen = 1'b1;
+                phase_word_cycle = cycle;
+            end
+            if ($isunknown(phase_data)) begin
+                phase_unknown_count++;
+                if (phase_unknown_count <= 3) begin
+                    $display("ERROR cycle %0d: phase_data is %h", cycle, phase_data);
+                end
+            end else if (!phase_word_seen && phase_data != 48'd0) begin
+                phase_nonzero_count++;
+                if (phase_nonzero_count <= 3) begin
+                    $display("ERROR cycle %0d: phase_data is %h before the first word", cycle, phase_data);
+                end
+            end else if (!phase_word_seen) begin
+                phase_zero_count++;
+            end
+        end
+    end
+`endif
 
     // Wait for the write or read ready output at a cfg_clk edge, 32 cycles at most
     task automatic wait_ready(bit read);
@@ -245,9 +285,22 @@ module xcheck_tb;
                 failed++;
             end
         end
+`ifdef PHASE_DATA_RESET
+        $display("phase_data: 0 in %0d cycles before the first word at cycle %0d, not 0 in %0d, unknown in %0d",
+            phase_zero_count, phase_word_cycle, phase_nonzero_count, phase_unknown_count);
+        phase_failed = phase_nonzero_count > 0 || phase_unknown_count > 0 || phase_zero_count == 0;
+        if (!phase_word_seen) begin
+            $display("ERROR phase_valid was never high, so the run did not reach the first word");
+            phase_failed = 1'b1;
+        end
+`endif
         if (failed > 0) begin
             $display("XCHECK FAIL: %0d of %0d control outputs unknown after reset or never exercised", failed,
                 CONTROLS);
+`ifdef PHASE_DATA_RESET
+        end else if (phase_failed) begin
+            $display("XCHECK FAIL: phase_data not 0 from reset to the first word, or unknown after it");
+`endif
         end else begin
             $display("XCHECK PASS: %0d control outputs known in all %0d cycles after reset", CONTROLS,
                 cycle - RESET_CYCLES);
