@@ -23,7 +23,7 @@ TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD
 
 .PHONY: checks checks-faults scan-shift-channel scan-shift-combiner scan-shift-fault xcheck xcheck-fault \
 	flat-timing flat-timing-fault targets targets-fault checks-eco scan-shift-channel-eco scan-shift-combiner-eco \
-	xcheck-eco flat-timing-eco targets-eco clock-arrival clock-arrival-fault
+	xcheck-eco flat-timing-eco targets-eco clock-arrival clock-arrival-fault xcheck-phase-reset xcheck-phase-reset-fault
 
 checks: scan-shift-channel scan-shift-combiner xcheck flat-timing targets
 checks-faults: scan-shift-fault xcheck-fault flat-timing-fault targets-fault
@@ -93,6 +93,22 @@ xcheck-fault:
 	@if ( $(call four_state,,$(addprefix $(CHECKS)/fault_xcheck/,$(BENCH_RTL)),$(CHECKS)/fault_xcheck/rtl.log) ) \
 		> /dev/null; then echo "the four-state run passed without the reset, so it misses the fault"; exit 1; fi
 	@grep -E "^ERROR|^XCHECK FAIL" $(CHECKS)/fault_xcheck/rtl.log
+
+# Release 1.1: phase_data must also read 0 from reset to the first word and
+# be known after it, on the patched RTL. Add -DNETLIST for a netlist.
+xcheck-phase-reset: phase-reset-src
+	@mkdir -p $(CHECKS)/xcheck_phase_reset
+	@$(call four_state,-DPHASE_DATA_RESET,$(PHASE_RESET_RTL),$(CHECKS)/xcheck_phase_reset/rtl.log)
+
+# The same run must fail on the release 1.0 RTL, on phase_data alone
+xcheck-phase-reset-fault:
+	@mkdir -p $(CHECKS)/fault_xcheck_phase_reset
+	@if ( $(call four_state,-DPHASE_DATA_RESET,$(BENCH_RTL),$(CHECKS)/fault_xcheck_phase_reset/rtl.log) ) \
+		> /dev/null; then echo "the four-state run passed the release 1.0 RTL, so it misses the fault"; exit 1; fi
+	@if grep "^ERROR" $(CHECKS)/fault_xcheck_phase_reset/rtl.log | grep -v "phase_data"; then \
+		echo "the four-state run failed on more than phase_data"; exit 1; fi
+	@grep -E "^ERROR|^XCHECK FAIL" $(CHECKS)/fault_xcheck_phase_reset/rtl.log
+	@grep -q "^XCHECK FAIL: phase_data" $(CHECKS)/fault_xcheck_phase_reset/rtl.log
 
 # Flat timing of the top with the routed partitions, in functional mode
 FLAT_PATTERN := ^FAIL|^FLAT|^note|^every|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  |^clock arrival

@@ -27,7 +27,8 @@ BENCH_FAULTS := bench_arbiter_repeat:latency bench_write_cancel:short_shots \
 	bench_arbiter_skip:link_load bench_port_unreset:reset_starts \
 	bench_bank_select_ahead:workload
 
-.PHONY: model-test model-faults bench bench-build bench-one bench-faults bench-four-state
+.PHONY: model-test model-faults bench bench-build bench-one bench-faults bench-four-state bench-phase-reset \
+	bench-phase-reset-four-state phase-reset-fault
 
 # Run every model test; each prints its own verdict last
 model-test:
@@ -55,40 +56,46 @@ model-faults:
 	done; \
 	test $$failed -eq 0
 
-# $(call bench_compile,FOLDER,RTL): build the testbench as the sign-off runs it
+# $(call bench_compile,FOLDER,RTL,OPTIONS,BENCH): build the testbench as the
+# sign-off runs it, from BENCH_SOURCES unless BENCH names other files
 bench_compile = mkdir -p $(1) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style $(3) \
-	-DFUNCTIONAL --top-module combiner_tb -Mdir $(1)/obj $(BENCH_KIT) $(2) $(BENCH_SOURCES) \
+	-DFUNCTIONAL --top-module combiner_tb -Mdir $(1)/obj $(BENCH_KIT) $(2) $(or $(4),$(BENCH_SOURCES)) \
 	> $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 
-bench-build:
-	@$(call bench_compile,$(SIM_BUILD)/bench,$(BENCH_RTL))
-
-# Run every test from the project's root, the period last, and print each verdict
-bench: bench-build
-	@failed=0; for test in $(BENCH_TESTS); do \
+# $(call bench_runs,FOLDER): run every test of the binary built in FOLDER
+# from the project's root, the period last, and print each verdict
+bench_runs = failed=0; for test in $(BENCH_TESTS); do \
 		start=$$(date +%s.%N); \
-		$(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/bench/$$test.log 2>&1; \
+		$(1)/obj/Vcombiner_tb +test=$$test +period_ns=$(BENCH_PERIOD) > $(1)/$$test.log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		verdict=$$(grep -v "^- " $(SIM_BUILD)/bench/$$test.log | tail -1); \
+		verdict=$$(grep -v "^- " $(1)/$$test.log | tail -1); \
 		test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
 		printf '%-12s %-12s %6.1f s  %s\n' $$test "$$verdict" $$seconds \
-			"$$(grep -h '^FIGURE' $(SIM_BUILD)/bench/$$test.log | tr '\n' ' ')"; \
+			"$$(grep -h '^FIGURE' $(1)/$$test.log | tr '\n' ' ')"; \
 	done; \
 	echo "$$(( $(words $(BENCH_TESTS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Run every test again in four states, so that an unknown output fails
-bench-four-state:
-	@mkdir -p $(SIM_BUILD)/four-state
-	@failed=0; for test in $(BENCH_TESTS); do \
-		poppy sim -DFUNCTIONAL $(BENCH_KIT) $(BENCH_RTL) $(BENCH_SOURCES) --top combiner_tb \
-			+test=$$test +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/four-state/$$test.log 2>&1; \
-		verdict=$$(grep -v "^- " $(SIM_BUILD)/four-state/$$test.log | tail -1); \
+# $(call four_state_runs,FOLDER,SOURCES): the same runs in four states, so
+# that an unknown output fails
+four_state_runs = mkdir -p $(1) && failed=0; for test in $(BENCH_TESTS); do \
+		poppy sim -DFUNCTIONAL $(BENCH_KIT) $(2) --top combiner_tb \
+			+test=$$test +period_ns=$(BENCH_PERIOD) > $(1)/$$test.log 2>&1; \
+		verdict=$$(grep -v "^- " $(1)/$$test.log | tail -1); \
 		test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
 		printf '%-12s %s\n' $$test "$$verdict"; \
 	done; \
 	echo "$$(( $(words $(BENCH_TESTS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+bench-build:
+	@$(call bench_compile,$(SIM_BUILD)/bench,$(BENCH_RTL))
+
+bench: bench-build
+	@$(call bench_runs,$(SIM_BUILD)/bench)
+
+bench-four-state:
+	@$(call four_state_runs,$(SIM_BUILD)/four-state,$(BENCH_RTL) $(BENCH_SOURCES))
 
 bench-one: bench-build
 	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD) | tee $(SIM_BUILD)/bench/$(TEST).log | grep -v '^- '
@@ -108,3 +115,39 @@ bench-faults:
 		fi; \
 	done; \
 	test $$failed -eq 0
+
+# Release 1.1: the patched testbench on the patched RTL, in both modes
+PHASE_RESET_BENCH = $(PHASE_RESET_SRC)/model/combiner_model_pkg.sv $(PHASE_RESET_SRC)/tb/combiner_tb.sv
+
+bench-phase-reset: phase-reset-src
+	@$(call bench_compile,$(SIM_BUILD)/phase_reset,$(PHASE_RESET_RTL),,$(PHASE_RESET_BENCH))
+	@$(call bench_runs,$(SIM_BUILD)/phase_reset)
+
+bench-phase-reset-four-state: phase-reset-src
+	@$(call four_state_runs,$(SIM_BUILD)/phase_reset_four_state,$(PHASE_RESET_RTL) $(PHASE_RESET_BENCH))
+
+# The patched testbench on the release 1.0 RTL, whose output register keeps
+# its word through a core reset: these runs must fail on the clear check
+# alone, and the others may pass
+PHASE_RESET_FAULT_TESTS := resets reset_starts
+PHASE_RESET_MESSAGE := expected 0 from the core reset at edge
+
+phase-reset-fault: phase-reset-src
+	@$(call bench_compile,$(SIM_BUILD)/phase_reset_fault,$(BENCH_RTL),,$(PHASE_RESET_BENCH))
+	@folder=$(SIM_BUILD)/phase_reset_fault; missed=0; for test in $(BENCH_TESTS); do \
+		$$folder/obj/Vcombiner_tb +test=$$test +period_ns=$(BENCH_PERIOD) > $$folder/$$test.log 2>&1; \
+		verdict=$$(grep -v "^- " $$folder/$$test.log | tail -1); \
+		caught=$$(grep -m1 "^ERROR .*$(PHASE_RESET_MESSAGE)" $$folder/$$test.log); \
+		other=$$(grep "^ERROR" $$folder/$$test.log | grep -v "$(PHASE_RESET_MESSAGE)" | head -1); \
+		required=$$(echo " $(PHASE_RESET_FAULT_TESTS) " | grep -c " $$test "); \
+		if [ "$$verdict" = "BENCH PASS" ] && [ $$required -eq 0 ]; then \
+			echo "$$test: passed"; \
+		elif [ "$$verdict" = "BENCH PASS" ]; then \
+			echo "$$test: passed, so it misses the fault"; missed=$$((missed + 1)); \
+		elif [ "$$verdict" = "BENCH FAIL" ] && [ -n "$$caught" ] && [ -z "$$other" ]; then \
+			echo "$$test: caught it: $$caught"; \
+		else \
+			echo "$$test: $$verdict, not on the clear check: $${other:-no clear check message}"; missed=$$((missed + 1)); \
+		fi; \
+	done; \
+	test $$missed -eq 0
