@@ -446,6 +446,66 @@ defaults, so every channel is disabled and stops at its next shot start. It
 also clears the sticky flags. :doc:`interface` gives the first cycle in which
 each port accepts a transfer after each reset.
 
+Phase word after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the core reset also clears the output register, so
+``phase_data`` reads 0 from the assertion of ``rst_n`` until the first phase
+word after it. The frozen RTL and testbench stay as they are. ``make
+phase-reset-src`` copies them to build/phase_reset/src/ and applies the
+patches in eco/, and eco/design.json names that copy as the design.
+
+The testbench opens a window at the first rising edge that samples ``rst_n``
+low and closes it at the first edge with ``phase_valid`` high after the
+release. ``phase_data`` must be 0 at every edge of the window, including
+edges in reset, and the word that closes the window must be the one that
+the reference model predicts. A window that another core reset cuts, or
+that the run ends, is checked up to that point. Every run has the power-up
+reset. Two runs also reset the core while the register holds a word:
+
+* ``resets``, with a core reset of six edges in mid-traffic.
+* ``reset_starts``, which after its restart adds a core reset of one edge
+  on a phase word and then shots up to the first word after it.
+
+Each run prints the edges that it checked as ``FIGURE reset_zero_cycles``
+and the first words that it compared as ``FIGURE reset_first_words``. A run
+that checks no edge fails.
+
+The four-state run after reset (``scripts/xcheck_tb.sv``) takes the define
+``PHASE_DATA_RESET``. It then also requires ``phase_data`` to be 0 at every
+falling edge from the first clock edge in reset to the first word, and
+known in every cycle after it. The define works on the RTL and, together
+with ``NETLIST``, on a netlist.
+
+======================================  ===============================  ========================================
+Command                                 Runs                             Expected result
+======================================  ===============================  ========================================
+``make bench-phase-reset``              every test, release 1.1 RTL      every test passes
+``make bench-phase-reset-four-state``   the same in four states          every test passes
+``make phase-reset-fault``              every test, release 1.0 RTL      ``resets`` and ``reset_starts`` fail on
+                                                                         the clear check alone
+``make xcheck-phase-reset``             four-state run, release 1.1 RTL  ``XCHECK PASS``
+``make xcheck-phase-reset-fault``       four-state run, release 1.0 RTL  ``XCHECK FAIL`` on ``phase_data`` alone
+======================================  ===============================  ========================================
+
+A failing window is reported once, at its first edge that is not 0, and its
+progress line gives how many of its edges read 0. On the release 1.0 RTL
+the ``resets`` run gives::
+
+    ERROR [edge 21487] phase_data 573ffffffca6, expected 0 from the core reset at edge 21487 until the first word
+    [edge 39912] resets: phase_data 0 in 0 of 18425 cycles from the core reset at edge 21487 to the first word
+
+A word after the reset that the model does not predict, for example one
+left in the pipeline by a reset that asserts late, also gives::
+
+    ERROR [edge 21493] the first phase word after the core reset at edge 21487 is not the model's
+
+The four-state run reports the first three unknown cycles, and the first
+three that are not 0, before its verdict::
+
+    ERROR cycle 2: phase_data is xxxxxxxxxxxx
+    XCHECK FAIL: phase_data not 0 from reset to the first word, or unknown after it
+
 Latency and throughput
 ----------------------
 
