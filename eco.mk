@@ -96,7 +96,8 @@ kit-proof-fault: $(CHANNEL)/final.odb scripts/extract_rules.tcl scripts/compare_
 # its ECO
 COMBINER_ECO_VIEWS := $(CHANNEL_ECO)/channel.lef $(CHANNEL_ECO)/channel_slow.lib $(CHANNEL_ECO)/channel_fast.lib
 
-$(COMBINER_ECO)/final.sum: $(COMBINER)/final.odb $(COMBINER_ECO_VIEWS) $(KIT_UPDATE) flow/combiner/eco.tcl $(ECO_FLOW) \
+$(COMBINER_ECO)/final.sum: $(COMBINER)/final.odb $(COMBINER_ECO_VIEWS) $(KIT_UPDATE) flow/combiner/eco.tcl flow/combiner/eco_setup.tcl \
+	$(ECO_FLOW) \
 	$(COMBINER_FLOW) $(COMBINER_SDC) FORCE
 	$(sum_inputs)
 $(COMBINER_ECO)/final.odb: $(COMBINER_ECO)/final.sum
