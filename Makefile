@@ -199,3 +199,6 @@ include eco.mk
 
 # Release 1.1 sources with the phase_data reset
 include phase_reset.mk
+
+# Release 1.1 metal-only ECO of the top level
+include metal_eco.mk
