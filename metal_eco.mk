@@ -50,3 +50,24 @@ $(COMBINER_METAL_ECO)/combiner.gds: $(COMBINER_METAL_ECO)/final.odb $(CHANNEL_EC
 		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
 		> $(COMBINER_METAL_ECO)/gds.log 2>&1 || { tail -5 $(COMBINER_METAL_ECO)/gds.log; exit 1; }
 	tail -1 $(COMBINER_METAL_ECO)/gds.log
+
+# The upper-layer check must stop a copy of the ECO that routes the nets
+# with upper metal whole on Metal2 to Metal4 instead of joining branches
+METAL_ECO_FAULT := $(BUILD)/faults/metal_eco_upper
+.PHONY: metal-eco-fault
+metal-eco-fault: $(COMBINER_ECO)/final.odb $(COMBINER_ECO_VIEWS) $(KIT_UPDATE)
+	rm -rf $(METAL_ECO_FAULT)
+	mkdir -p $(METAL_ECO_FAULT)/src
+	cp -r flow $(METAL_ECO_FAULT)/src/
+	patch -s -p1 -d $(METAL_ECO_FAULT)/src < tests/faults/metal_eco_upper_metal.patch
+	@if ( $(call lay_out,$(METAL_ECO_FAULT)/src/flow/combiner/metal_eco.tcl,$(METAL_ECO_FAULT)/eco.log) ) > /dev/null; then \
+		echo "the metal ECO passed with its upper metal rerouted, so the check misses it"; exit 1; fi
+	@grep "^FLOW CHECK FAIL upper_layers" $(METAL_ECO_FAULT)/eco.log
+
+# Masks that differ from the released top: every layer of both merged
+# layouts, compared by an exclusive OR
+.PHONY: masks-metal-eco
+masks-metal-eco: $(COMBINER_ECO)/combiner.gds $(COMBINER_METAL_ECO)/combiner.gds scripts/compare_masks.py
+	klayout -zz -r scripts/compare_masks.py -rd before=$(COMBINER_ECO)/combiner.gds \
+		-rd after=$(COMBINER_METAL_ECO)/combiner.gds -rd map_file=$(KIT)/sg13g2.map | tee $(COMBINER_METAL_ECO)/masks.txt
+	@grep -q "^masks changed: " $(COMBINER_METAL_ECO)/masks.txt
