@@ -38,7 +38,7 @@ $(COMBINER_METAL_ECO)/final.odb: $(COMBINER_METAL_ECO)/final.sum
 	cd $(COMBINER_METAL_ECO) && python3 $(CURDIR)/flow/eco/splice_wiring.py trimmed.def branches.def branches.txt \
 		joined.def > splice.log
 	$(call lay_out,flow/combiner/metal_eco_final.tcl,$(COMBINER_METAL_ECO)/final.log)
-	grep -h "^took over\|^moved the\|^trimmed\|^joined\|^flow check base\|^flow check upper\|^rerouted\|^left\|^timed\|recovery at\|removal at" \
+	grep -h "^took over\|^moved the\|^trimmed\|^joined\|^flow check base\|^flow check upper\|^rerouted\|^left\|^timed\|recovery at\|removal at\|reset at" \
 		$(COMBINER_METAL_ECO)/eco.log $(COMBINER_METAL_ECO)/trim.log $(COMBINER_METAL_ECO)/splice.log \
 		$(COMBINER_METAL_ECO)/final.log
 $(COMBINER_METAL_ECO)/final.def $(COMBINER_METAL_ECO)/final.v $(COMBINER_METAL_ECO)/final.spef: $(COMBINER_METAL_ECO)/final.odb

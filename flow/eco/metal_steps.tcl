@@ -257,24 +257,52 @@ proc worst_check_slack {pins delay corner} {
     return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
+# Return the partitions' reset pins that the given nets reach through
+# buffers and inverters
+proc partition_reset_pins {nets} {
+    set found {}
+    set queue $nets
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq $::partition} {
+                lappend found [$iterm getName]
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 # Write the reset's timing: recovery and removal at the phase_data flops and
 # at every other load of the core reset nets, each corner, the reset's
-# arrival at the partitions, and the slew, load and fanout of each net
+# arrival at the partitions against the synchronizer's clock with its setup
+# slack, and the slew, load and fanout of each net
 proc report_reset {name flops nets} {
     global build corners
     set report [open $build/$name.reset.rpt w]
     set flop_pins [get_pins [lmap flop $flops {string cat [$flop getName] /RESET_B}]]
     set other_pins {}
-    set partition_pins {}
     foreach net $nets {
         foreach iterm [net_loads $net] {
             set inst [$iterm getInst]
             if {[$iterm getInst] in $flops || [is_buffer $inst]} {
                 continue
             }
-            if {[[$inst getMaster] getName] eq $::partition} {
-                lappend partition_pins [$iterm getName]
-            } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            if {[[$iterm getMTerm] getName] eq "RESET_B"} {
                 lappend other_pins [$iterm getName]
             }
         }
@@ -288,8 +316,12 @@ proc report_reset {name flops nets} {
             puts "$name $check at $corner: phase_data $flop_slack ns, other core reset loads $other_slack ns"
         }
     }
-    foreach pin [lsort $partition_pins] {
-        puts $report [format "arrival_%s_ns %.3f" $pin [get_property [get_pins $pin] arrival_max]]
+    set clock_arrival [get_property [get_pins {u_core_reset.stage2_n*/CLK}] arrival_max_rise]
+    foreach pin [lsort [partition_reset_pins $nets]] {
+        set arrival [expr {[get_property [get_pins $pin] arrival_max_rise] - $clock_arrival}]
+        set slack [get_property [get_pins $pin] slack_max]
+        puts $report [format "reset_input_%s_ns %.3f slack %.3f" $pin $arrival $slack]
+        puts [format "$name reset at %s: %.3f ns after the synchronizer's clock, setup slack %.3f ns" $pin $arrival $slack]
     }
     puts $report "net driver fanout capacitance_pf worst_slew_ns"
     foreach net $nets {
