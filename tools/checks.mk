@@ -23,7 +23,8 @@ TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD
 
 .PHONY: checks checks-faults scan-shift-channel scan-shift-combiner scan-shift-fault xcheck xcheck-fault \
 	flat-timing flat-timing-fault targets targets-fault checks-eco scan-shift-channel-eco scan-shift-combiner-eco \
-	xcheck-eco flat-timing-eco targets-eco clock-arrival clock-arrival-fault xcheck-phase-reset xcheck-phase-reset-fault
+	xcheck-eco flat-timing-eco targets-eco clock-arrival clock-arrival-fault xcheck-phase-reset xcheck-phase-reset-fault \
+	axi-paths axi-paths-fault
 
 checks: scan-shift-channel scan-shift-combiner xcheck flat-timing targets
 checks-faults: scan-shift-fault xcheck-fault flat-timing-fault targets-fault
@@ -226,3 +227,27 @@ clock-arrival-fault: $(COMBINER)/final.odb $(COMBINER_VIEWS)
 		$(call check_layout,scripts/clock_arrival.tcl,$(CHECKS)/fault_clock/slow.log,^CLOCK); then \
 		echo "clock arrival passed without the top's parasitics"; exit 1; fi
 	@grep -q "^CLOCK ARRIVAL FAIL: .*missing.spef is missing" $(CHECKS)/fault_clock/slow.log
+
+# AXI4-Lite feed-through from the valid inputs to the ready outputs at the
+# slow corner, on the routed top, the release 1.0 top and the release 1.1
+# top, each on its flow's extraction at that corner
+AXI_PATTERN := ^FAIL|^AXI|^timing|^every|^path|^worst
+axi_paths = echo "AXI4-Lite feed-through of $(1) with $(2)" && \
+	AXI_DB=$(1) AXI_SPEF=$(2) AXI_PARTITION_VIEWS=$(3) AXI_REPORT=$(4).txt \
+	$(call check_layout,scripts/axi_paths.tcl,$(4).log,$(AXI_PATTERN))
+
+axi-paths: $(COMBINER)/final.odb $(COMBINER)/final.spef $(COMBINER_VIEWS) $(BUILD)/combiner_eco/final.odb \
+		$(BUILD)/combiner_metal_eco/final.odb $(BUILD)/channel_eco/channel.lef $(BUILD)/channel_eco/channel_slow.lib
+	@mkdir -p $(CHECKS)/axi
+	@$(call axi_paths,$(COMBINER)/final.odb,$(COMBINER)/final.spef,$(CHANNEL),$(CHECKS)/axi/combiner)
+	@$(call axi_paths,$(COMBINER_ECO)/final.odb,$(COMBINER_ECO)/final_slow.spef,$(CHANNEL_ECO),$(CHECKS)/axi/combiner_eco)
+	@$(call axi_paths,$(COMBINER_METAL_ECO)/final.odb,$(COMBINER_METAL_ECO)/final_slow.spef,$(CHANNEL_ECO),$(CHECKS)/axi/combiner_metal_eco)
+
+# The same run must fail on the release 1.0 top read with the routed top's
+# parasitics, which leave out the drivers that the kit-update ECO added
+axi-paths-fault: $(COMBINER)/final.spef $(BUILD)/combiner_eco/final.odb $(BUILD)/channel_eco/channel.lef \
+		$(BUILD)/channel_eco/channel_slow.lib
+	@mkdir -p $(CHECKS)/fault_axi
+	@if ( $(call axi_paths,$(COMBINER_ECO)/final.odb,$(COMBINER)/final.spef,$(CHANNEL_ECO),$(CHECKS)/fault_axi/combiner_eco) ) \
+		> /dev/null; then echo "the feed-through timing passed with another layout's parasitics"; exit 1; fi
+	@grep "^FAIL parasitics: .* drivers have no parasitics" $(CHECKS)/fault_axi/combiner_eco.log
