@@ -55,11 +55,23 @@ Phase output
 
 ``phase_valid`` is high for one cycle with each phase word, at most once every
 two cycles. There is no back-pressure. ``phase_data`` holds the last word
-while ``phase_valid`` is low, and has no defined value after a core reset
-until the first word. The phase is in units of ``2^-16``
-turn, two's complement, and wraps modulo ``2^36``. Words of one channel come
-in gauge order within a shot. The order between channels is set by the
-arbitration.
+while ``phase_valid`` is low. The phase is in units of ``2^-16`` turn, two's
+complement, and wraps modulo ``2^36``. Words of one channel come in gauge
+order within a shot. The order between channels is set by the arbitration.
+
+A core reset clears the output register, so ``phase_data`` reads 0 from the
+assertion of ``rst_n`` until the first phase word after the reset. The clear
+is asynchronous. It passes through the core reset synchronizer
+``u_core_reset``, which asserts at once without a ``clk`` edge and releases
+on the second ``clk`` edge after ``rst_n`` rises. The register then stays 0
+until it takes the first word.
+
+.. note::
+
+   Release 1.1 adds this clear. In release 1.0 (commit 6229585)
+   ``phase_data`` has no defined value from a core reset until the first
+   word. ``phase_valid``, the words, their order and their latency are the
+   same in both releases.
 
 ADC streams
 ~~~~~~~~~~~
@@ -148,12 +160,14 @@ Resets
 ========================  =============================================================
 Event                     Effect
 ========================  =============================================================
-``rst_n`` low             Partitions, top pipeline and sticky flags are cleared at once.
-                          Every channel goes to off. ``phase_valid`` is low. Shot
-                          starts are ignored. Registers keep their values.
+``rst_n`` low             Partitions, top pipeline, sticky flags and the phase output
+                          register are cleared at once. Every channel goes to off.
+                          ``phase_valid`` is low and ``phase_data`` is 0. Shot starts
+                          are ignored. The configuration registers keep their values.
 ``rst_n`` rises           If it rises in the cycle before ``clk`` edge 1, the core
                           leaves reset after edge 2. A shot start sampled at edge 3 is
-                          the first that is accepted.
+                          the first that is accepted. ``phase_data`` stays 0 until the
+                          first phase word.
 ``cfg_rst_n`` low         Registers go to their reset values. The sticky flags are
                           cleared at the next core edge and no set is kept while the
                           configuration logic is in reset. All AXI ready and valid outputs are low. Channels
@@ -167,7 +181,10 @@ A write or a read that is in progress when ``cfg_rst_n`` falls is lost. A shot
 start sampled at the first core edge after ``cfg_rst_n`` falls, or later,
 sees its channel disabled. In test mode both synchronizers are bypassed, so
 the resets act directly, and the first AXI handshake can complete at the
-first ``cfg_clk`` edge after ``cfg_rst_n`` rises.
+first ``cfg_clk`` edge after ``cfg_rst_n`` rises. ``rst_n`` then clears the
+phase output register directly, as it clears every other register on the
+core reset. The tester must hold both resets high during scan shift and
+capture.
 
 Partition ports
 ---------------
