@@ -72,6 +72,104 @@ Phase output
 its setup time. The receiver must accept a word in any cycle, because there
 is no back-pressure.
 
+After a core reset the receiver sees ``phase_valid`` low until the first
+word. In release 1.1 ``phase_data`` reads 0 in that time, from the assertion
+of ``rst_n`` on, so your egress logic and a four-state gate-level simulation
+see a known value on every bit once the reset is asserted. In release 1.0
+the output register has no reset. ``phase_data`` is then unknown after
+power-up (X in a four-state gate-level simulation) and holds an old word
+after a core reset, until the first word in both cases. Take a word only
+while ``phase_valid`` is high, in either release.
+
+AXI4-Lite port
+--------------
+
+The AXI4-Lite slave runs on ``cfg_clk``, and its pins are on the left edge.
+The constraints leave 9 ns of the 20 ns period outside the block on each
+side. An input may arrive up to 9 ns after the ``cfg_clk`` edge, and an
+output is valid 9 ns before the next edge. Both times count from the mean
+``cfg_clk`` arrival at the block's registers, as described under Clocks.
+
+Paths from valid to ready
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``axi_awready`` and ``axi_wready`` are the only AXI4-Lite outputs that
+depend on an input in the same cycle. ``u_registers`` forms them without a
+register, as one signal::
+
+    axi_awready = axi_wready = axi_awvalid & axi_wvalid & !bvalid & config_reset_n
+
+``bvalid`` is the write response register ``u_registers.bvalid``, which
+drives ``axi_bvalid``, and ``config_reset_n`` is the output of the
+configuration reset synchronizer ``u_config_reset``. Every other output
+depends on registers alone (``axi_arready``, for example, is ``!rvalid &
+config_reset_n``). Each of the two valid inputs therefore reaches both ready
+outputs in the same cycle, which makes four paths from port to port. In the
+routed netlist each path passes four cells: an input buffer, the four-input
+AND gate (``sg13g2_and4_2``) that also takes ``!bvalid`` and the reset, and
+two buffers towards the output, one of them a hold buffer on
+``axi_awready``. In test mode ``cfg_rst_n`` also reaches ``axi_awready``,
+``axi_wready`` and ``axi_arready`` through the synchronizer's bypass, within
+the reset's bound of one core period.
+
+The round trip through your master must therefore fit one ``cfg_clk``
+cycle. It is made of the master's clock-to-output time on the valid signals,
+the route to the block, the block's own delay, the route back and the
+master's setup time on the ready signals. The constraints give the master
+and the interconnect 18 ns of the cycle, 9 ns on each side. If they need
+more, put a register slice on the write address and write data channels in
+front of the block.
+
+The AXI protocol requires a master to raise both valid signals without
+waiting for either ready. A master or bridge that breaks this rule either
+closes a combinational loop through the block, if a valid follows a ready
+in the same cycle, or never completes a write, if it waits for one ready
+before it raises the other valid, because neither ready rises before both
+valid signals are high.
+
+The table gives the worst of the four paths, which runs from ``axi_wvalid``
+to ``axi_awready`` in every layout, at the slow corner with 5% OCV and the
+specification's uncertainty. Each layout is read with its own extraction at
+that corner. ``make axi-paths`` measured the paths on the layouts that
+``make all eco metal-eco`` builds at commit d2715d9. The time left outside
+is the two port budgets plus the slack.
+
+=====================================  ====================  ============  ========  ============
+Layout                                 Extraction            In the block  Slack     Left outside
+=====================================  ====================  ============  ========  ============
+Routed top, build/combiner             kit's rules, nominal  0.780 ns      0.668 ns  18.668 ns
+Release 1.0, build/combiner_eco        kit update, slow      0.800 ns      0.641 ns  18.641 ns
+Release 1.1, build/combiner_metal_eco  kit update, slow      0.800 ns      0.641 ns  18.641 ns
+=====================================  ====================  ============  ========  ============
+
+In release 1.0 the 20 ns period is shared out as below. Both port budgets
+count from a ``cfg_clk`` register's clock pin, so the 5% derates act on
+about 2.4 ns of clock latency at each end. The launch clock arrives
+2.537 ns after the edge (late, with the input's drive) and the capture
+clock 2.278 ns after it (early).
+
+=========================================  =========
+Share                                      Time
+=========================================  =========
+Input delay                                9.000 ns
+Output delay                               9.000 ns
+Setup uncertainty                          0.300 ns
+Launch clock less capture clock            0.259 ns
+Block, ``axi_wvalid`` to ``axi_awready``   0.800 ns
+Slack                                      0.641 ns
+=========================================  =========
+
+In the routed top and in release 1.0 this is the top level's worst setup
+path in the flow, and the flow's own reports give the same +0.668 ns and
++0.641 ns. The worst path that is not a feed-through has 1.424 ns in
+the routed top (an SRAM read into ``u_prior``) and 1.059 ns in release 1.0
+(between two CORDIC stages). In release 1.1 the feed-through keeps its
+slack but is no longer the worst path. The core reset from ``u_core_reset``
+to the partition ``u_channel3``, whose tree the ECO extended to the phase
+output register, arrives 1.8 ns later than in release 1.0 and has
+0.572 ns. Sign-off extracts each layout again, so its slack differs from
+these figures.
+
 Pins
 ----
 
@@ -112,10 +210,30 @@ supply to the straps with its own share of drop on top of the block's 3%.
 Hand-off views
 --------------
 
-``make views`` writes the views of the frozen design, and ``make views-eco``
-those of its kit-update ECO, each from the routed layout of its level. They go
-to build/views/NAME, where NAME is ``channel``, ``combiner``, ``channel_eco``
-or ``combiner_eco``, and each file begins with the level's name.
+``make views`` writes the views of the frozen design, ``make views-eco``
+those of its kit-update ECO and ``make views-metal-eco`` those of the
+metal-only ECO of the top level, each from the routed layout of its level.
+They go to build/views/NAME, where NAME is ``channel``, ``combiner``,
+``channel_eco``, ``combiner_eco`` or ``combiner_metal_eco``, and each file
+begins with the level's name.
+
+Each release is one set of these views. The partition's views are the
+kit-update ECO's in both releases, because the metal-only ECO changes the
+top level alone.
+
+=======  ======================================  ==============================  =======================
+Release  Layout                                  Top level                       Partition
+=======  ======================================  ==============================  =======================
+1.0      kit-update ECO of the frozen design     build/views/combiner_eco        build/views/channel_eco
+         (commit 6229585)
+1.1      metal-only ECO of release 1.0's top     build/views/combiner_metal_eco  build/views/channel_eco
+=======  ======================================  ==============================  =======================
+
+Release 1.1 keeps every cell of release 1.0 in its place and every wire
+above Metal4, so its outline, pins and ports are those of release 1.0 and
+you can exchange the views without changing the chip's floorplan. Its only
+change at the ports is the value of ``phase_data`` after a core reset,
+given under Phase output.
 
 =======================================  ======================================================
 File                                     Use
