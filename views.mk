@@ -1,4 +1,5 @@
-# Hand-off views of both levels, frozen and after the kit update
+# Hand-off views of every level: frozen, after the kit update and after the
+# release 1.1 metal ECO of the top
 #
 # Included by the Makefile after the layout rules, whose variables it uses.
 # Each level's views go to build/views/NAME, written from the routed DEF,
@@ -9,7 +10,7 @@ VIEW_FLOW := flow/common/views.tcl flow/common/checks.tcl $(TOOL_HOOKS)
 FROZEN_RULES := $(VIEWS)/rules
 ECO_RULES := $(BUILD)/kit
 
-.PHONY: views views-eco
+.PHONY: views views-eco views-metal-eco
 
 # Extraction rules of the frozen kit: nominal as the kit gives them, and its
 # capacitance times 1.12 and 0.88 at the max and min corners, as sign-off
@@ -87,7 +88,14 @@ $(eval $(call generated_abstract,channel_eco,channel,))
 $(eval $(call level_views,combiner_eco,combiner,$(BUILD)/combiner_eco,$(ECO_RULES),$(VIEWS)/channel_eco))
 $(eval $(call generated_abstract,combiner_eco,combiner,$(VIEWS)/channel_eco))
 
+# Release 1.1 metal ECO of the top. The partition is unchanged, so the top
+# reads the partition ECO's views.
+$(eval $(call level_views,combiner_metal_eco,combiner,$(BUILD)/combiner_metal_eco,$(ECO_RULES),$(VIEWS)/channel_eco))
+$(eval $(call generated_abstract,combiner_metal_eco,combiner,$(VIEWS)/channel_eco))
+
 views: $(channel_FILES) $(combiner_FILES)
 	@ls -l $^
 views-eco: $(channel_eco_FILES) $(combiner_eco_FILES)
+	@ls -l $^
+views-metal-eco: $(combiner_metal_eco_FILES)
 	@ls -l $^
