@@ -176,6 +176,85 @@ foreach {check corner} {max slow min fast} {
         puts $file [sta::redirect_string_end]
     }
 }
+
+# Return the worst slack over the given pins and how many of them are timed
+proc worst_at {pins check corner} {
+    set worst ""
+    set timed [dict create]
+    foreach path [find_timing_paths -to $pins -path_delay $check -corner $corner -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+        set slack [expr {[$path slack] * 1e9}]
+        dict set timed [get_full_name [$path pin]] 1
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [list $worst [dict size $timed]]
+}
+
+# With FLAT_PHASE_DATA_RESET set, report recovery at the slow corner and
+# removal at the fast corner at the resets of the 48 phase_data flops, and
+# at every other RESET_B pin that the core reset reaches through both levels
+if {[info exists ::env(FLAT_PHASE_DATA_RESET)] && $::env(FLAT_PHASE_DATA_RESET) ne ""} {
+    set phase_pins [dict create]
+    foreach pin [get_pins -quiet u_unwrap.phase_data*/RESET_B] {
+        dict set phase_pins [get_full_name $pin] $pin
+    }
+    set masters [lsort -unique [lmap pin [dict values $phase_pins] {
+        get_property [get_cells -of_objects $pin] ref_name
+    }]]
+    set synchronizer [get_pins -quiet u_core_reset.stage2_n*/Q]
+    set reset_pins [dict create]
+    if {[llength $synchronizer] == 1} {
+        foreach pin [get_fanout -from $synchronizer -flat -endpoints_only] {
+            if {[get_property $pin lib_pin_name] eq "RESET_B"} {
+                dict set reset_pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    set other_pins {}
+    set phase_on_reset 0
+    dict for {name pin} $reset_pins {
+        if {[dict exists $phase_pins $name]} {
+            incr phase_on_reset
+        } else {
+            lappend other_pins $pin
+        }
+    }
+    puts "core reset: [dict size $reset_pins] RESET_B pins below the synchronizer, $phase_on_reset of\
+        [dict size $phase_pins] phase_data flops among them"
+    if {[dict size $phase_pins] != 48 || $masters ne "sg13g2_sdfrbpq_1"} {
+        puts "FAIL reset: found [dict size $phase_pins] phase_data flops of [join $masters {, }],\
+            expected 48 of sg13g2_sdfrbpq_1"
+        incr failures
+    } elseif {[llength $synchronizer] != 1} {
+        puts "FAIL reset: found [llength $synchronizer] outputs of the core reset synchronizer, expected 1"
+        incr failures
+    } elseif {$phase_on_reset != 48} {
+        puts "FAIL reset: [expr {48 - $phase_on_reset}] of 48 phase_data flops are not on the core reset"
+        incr failures
+    } else {
+        foreach {kind check corner} {recovery max slow removal min fast} {
+            lassign [worst_at [dict values $phase_pins] $check $corner] phase_worst phase_timed
+            lassign [worst_at $other_pins $check $corner] other_worst other_timed
+            if {$phase_timed != 48 || $other_timed == 0} {
+                puts "FAIL $kind: $phase_timed of 48 phase_data resets and $other_timed of [llength $other_pins]\
+                    other core reset pins timed at the $corner corner"
+                incr failures
+                continue
+            }
+            puts [format "%s at the %s corner: phase_data worst slack %.3f ns, other core reset pins %.3f ns\
+                (%d and %d pins)" $kind $corner $phase_worst $other_worst $phase_timed $other_timed]
+            puts $file [format "%s %s phase_data_worst_ns %.3f pins %d other_worst_ns %.3f pins %d" $kind $corner \
+                $phase_worst $phase_timed $other_worst $other_timed]
+            if {$phase_worst < 0 || $other_worst < 0} {
+                puts "FAIL $kind: negative slack at a core reset pin at the $corner corner"
+                incr failures
+            }
+        }
+    }
+}
+
 # Return the level that owns a pin: a partition or the top
 proc owner {name} {
     global partitions
