@@ -24,7 +24,8 @@ TARGETS_SIGNOFF ?= channel:$(BUILD)/signoff/channel/report.json combiner:$(BUILD
 .PHONY: checks checks-faults scan-shift-channel scan-shift-combiner scan-shift-fault xcheck xcheck-fault \
 	flat-timing flat-timing-fault targets targets-fault checks-eco scan-shift-channel-eco scan-shift-combiner-eco \
 	xcheck-eco flat-timing-eco targets-eco clock-arrival clock-arrival-fault xcheck-phase-reset xcheck-phase-reset-fault \
-	axi-paths axi-paths-fault
+	axi-paths axi-paths-fault checks-metal-eco scan-shift-combiner-metal-eco xcheck-metal-eco xcheck-metal-eco-fault \
+	flat-timing-metal-eco flat-timing-metal-eco-fault targets-metal-eco banned-metal-eco
 
 checks: scan-shift-channel scan-shift-combiner xcheck flat-timing targets
 checks-faults: scan-shift-fault xcheck-fault flat-timing-fault targets-fault
@@ -112,7 +113,7 @@ xcheck-phase-reset-fault:
 	@grep -q "^XCHECK FAIL: phase_data" $(CHECKS)/fault_xcheck_phase_reset/rtl.log
 
 # Flat timing of the top with the routed partitions, in functional mode
-FLAT_PATTERN := ^FAIL|^FLAT|^note|^every|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  |^clock arrival
+FLAT_PATTERN := ^FAIL|^FLAT|^note|^every|^(setup|hold) at|^  [a-z]|^ +-?[0-9]+\.[0-9]+  |^clock arrival|^core reset|^(recovery|removal) at
 
 # $(call flat_timing,PARTITION_NETLIST,PARTITION_SPEF_SLOW,PARTITION_SPEF_FAST,TOP_NETLIST,TOP_SPEF_SLOW,TOP_SPEF_FAST,FOLDER)
 flat_timing = mkdir -p $(7) && echo "flat timing of $(4) with $(1)" && \
@@ -251,3 +252,59 @@ axi-paths-fault: $(COMBINER)/final.spef $(BUILD)/combiner_eco/final.odb $(BUILD)
 	@if ( $(call axi_paths,$(COMBINER_ECO)/final.odb,$(COMBINER)/final.spef,$(CHANNEL_ECO),$(CHECKS)/fault_axi/combiner_eco) ) \
 		> /dev/null; then echo "the feed-through timing passed with another layout's parasitics"; exit 1; fi
 	@grep "^FAIL parasitics: .* drivers have no parasitics" $(CHECKS)/fault_axi/combiner_eco.log
+
+# Release 1.1 metal ECO of the top: the same checks on the netlist and
+# parasitics of its views, with the partition ECO's, which it keeps
+METAL_ECO_COMBINER_NETLIST := $(VIEWS)/combiner_metal_eco/combiner.v
+METAL_ECO_COMBINER_SPEF_SLOW := $(VIEWS)/combiner_metal_eco/combiner_max.spef
+METAL_ECO_COMBINER_SPEF_FAST := $(VIEWS)/combiner_metal_eco/combiner_min.spef
+TARGETS_SIGNOFF_METAL_ECO := channel:$(BUILD)/signoff/channel_eco/report.json \
+	combiner:$(BUILD)/signoff/combiner_metal_eco/report.json
+
+checks-metal-eco: scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco
+
+scan-shift-combiner-metal-eco: $(ECO_CHANNEL_NETLIST) $(METAL_ECO_COMBINER_NETLIST)
+	@$(call trace_chains,combiner,$^,$(CHECKS)/combiner_metal_eco)
+	@$(call shift_chains,-DCOMBINER,$^,$(CHECKS)/combiner_metal_eco)
+
+# No unknown control output after reset, and phase_data 0 from reset to the
+# first word and known after it, on the routed netlists
+xcheck-metal-eco: $(ECO_CHANNEL_NETLIST) $(METAL_ECO_COMBINER_NETLIST)
+	@mkdir -p $(CHECKS)/xcheck_metal_eco
+	@$(call four_state,-DNETLIST -DPHASE_DATA_RESET,$^,$(CHECKS)/xcheck_metal_eco/netlist.log)
+
+# The same run must fail on the release 1.0 netlists, on phase_data alone
+xcheck-metal-eco-fault: $(ECO_CHANNEL_NETLIST) $(ECO_COMBINER_NETLIST)
+	@mkdir -p $(CHECKS)/fault_xcheck_metal_eco
+	@if ( $(call four_state,-DNETLIST -DPHASE_DATA_RESET,$^,$(CHECKS)/fault_xcheck_metal_eco/netlist.log) ) \
+		> /dev/null; then echo "the four-state run passed the release 1.0 netlists, so it misses the fault"; exit 1; fi
+	@if grep "^ERROR" $(CHECKS)/fault_xcheck_metal_eco/netlist.log | grep -v "phase_data"; then \
+		echo "the four-state run failed on more than phase_data"; exit 1; fi
+	@grep -E "^ERROR|^XCHECK FAIL" $(CHECKS)/fault_xcheck_metal_eco/netlist.log
+	@grep -q "^XCHECK FAIL: phase_data" $(CHECKS)/fault_xcheck_metal_eco/netlist.log
+
+# Flat timing, with recovery and removal at the phase_data resets against
+# the other loads of the core reset
+flat-timing-metal-eco: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHANNEL_SPEF_FAST) \
+		$(METAL_ECO_COMBINER_NETLIST) $(METAL_ECO_COMBINER_SPEF_SLOW) $(METAL_ECO_COMBINER_SPEF_FAST)
+	@export FLAT_PHASE_DATA_RESET=1 && \
+		$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(METAL_ECO_COMBINER_NETLIST),$(METAL_ECO_COMBINER_SPEF_SLOW),$(METAL_ECO_COMBINER_SPEF_FAST),$(CHECKS)/flat_metal_eco)
+
+# The same run must fail on the release 1.0 views, whose phase_data resets
+# are tied high
+flat-timing-metal-eco-fault: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHANNEL_SPEF_FAST) \
+		$(ECO_COMBINER_NETLIST) $(ECO_COMBINER_SPEF_SLOW) $(ECO_COMBINER_SPEF_FAST)
+	@if ( export FLAT_PHASE_DATA_RESET=1 && \
+		$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(ECO_COMBINER_NETLIST),$(ECO_COMBINER_SPEF_SLOW),$(ECO_COMBINER_SPEF_FAST),$(CHECKS)/fault_flat_metal_eco) ) \
+		> /dev/null; then echo "flat timing passed the release 1.0 views, so it misses the tied resets"; exit 1; fi
+	@grep -E "^core reset|^FAIL|^FLAT" $(CHECKS)/fault_flat_metal_eco/timing.log
+	@grep -q "^FAIL reset: 48 of 48 phase_data flops are not on the core reset" $(CHECKS)/fault_flat_metal_eco/timing.log
+
+# Floorplan targets of the frozen databases, whose cells both ECOs keep in
+# place, and the IR drop of the metal ECO's and the partition ECO's runs
+targets-metal-eco:
+	@$(MAKE) --no-print-directory targets TARGETS_SIGNOFF="$(TARGETS_SIGNOFF_METAL_ECO)"
+
+# No banned master in the metal ECO's routed netlist
+banned-metal-eco: $(BUILD)/kit/banned.txt $(BUILD)/combiner_metal_eco/final.v
+	$(BANNED_CHECK) $(BUILD)/combiner_metal_eco/final.v
