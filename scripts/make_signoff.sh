@@ -4,7 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-levels="channel combiner channel_eco combiner_eco"
+all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco"
+levels=$all_levels
 only=""
 record_option=""
 dry_run=0
@@ -31,6 +32,7 @@ level_files() {
         combiner) echo "build/combiner/final.def build/combiner/combiner.gds" ;;
         channel_eco) echo "build/channel_eco/final.def build/channel_eco/channel.gds abstract-channel-eco signoff/channel_eco.toml" ;;
         combiner_eco) echo "build/combiner_eco/final.def build/combiner_eco/combiner.gds signoff/combiner_eco.toml" ;;
+        combiner_metal_eco) echo "build/combiner_metal_eco/final.def build/combiner_metal_eco/combiner.gds build/phase_reset/synth.v phase-reset-src signoff/combiner_metal_eco.toml" ;;
         *) return 1 ;;
     esac
 }
@@ -43,13 +45,14 @@ level_checks() {
         combiner) echo "scan-shift-combiner xcheck flat-timing targets" ;;
         channel_eco) echo "scan-shift-channel-eco" ;;
         combiner_eco) echo "scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco banned" ;;
+        combiner_metal_eco) echo "scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco xcheck-metal-eco-fault flat-timing-metal-eco-fault" ;;
     esac
 }
 
 # Record one result line: name, verdict, key figure, seconds
 record() {
     local line
-    line=$(printf '%-26s %-5s %7s s  %s' "$1" "$2" "$3" "$4")
+    line=$(printf '%-30s %-5s %7s s  %s' "$1" "$2" "$3" "$4")
     summary+=("$line")
     echo "$line"
     if [ "$2" != PASS ]; then
@@ -73,13 +76,18 @@ figure_of() {
             grep '^FAIL ' "$log" | awk '{print $2}' | sed '1s/^/failed:/' ;;
         scan-shift-*)
             grep -h '^scan chain trace' "$log" | sed 's/^scan chain trace: //; s/, written to.*//' ;;
+        *-fault)
+            grep -h '^FAIL\|^XCHECK FAIL' "$log" | head -1 | sed 's/^/caught /' ;;
         xcheck*)
-            grep -h '^XCHECK' "$log" | tail -1 ;;
+            grep -h '^XCHECK' "$log" | tail -1
+            grep -h '^phase_data: ' "$log" | sed 's/^phase_data: /phase_data /; s/ before the first word at cycle [0-9]*//' ;;
         flat-timing*)
-            grep -h '^\(setup\|hold\) at the [a-z]* corner: worst' "$log" | sed 's/ at the [a-z]* corner: worst slack/ WNS/; s/, total.*//' ;;
+            grep -h '^\(setup\|hold\) at the [a-z]* corner: worst' "$log" | sed 's/ at the [a-z]* corner: worst slack/ WNS/; s/, total.*//'
+            grep -h '^\(recovery\|removal\) at the [a-z]* corner: phase_data' "$log" \
+                | sed 's/ at the [a-z]* corner: phase_data worst slack/ phase_data/; s/ ns, other core reset pins / other /; s/ ns (.*//' ;;
         targets*)
             grep -h '^TARGETS' "$log" | tail -1 ;;
-        banned)
+        banned*)
             grep -h 'banned cells' "$log" | sed 's/ banned cells:/:/' ;;
     esac | tr '\n' ' ' | sed 's/  */ /g; s/ $//'
 }
@@ -133,8 +141,8 @@ for level in $levels; do
 done
 
 # Build the hand-off views of every level
-if [ "$levels" = "channel combiner channel_eco combiner_eco" ]; then
-    run_step build-views make views views-eco
+if [ "$levels" = "$all_levels" ]; then
+    run_step build-views make views views-eco views-metal-eco
 fi
 
 # Sign off each level in order, one run at a time, and none on a level whose
