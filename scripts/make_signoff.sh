@@ -45,7 +45,7 @@ level_checks() {
         combiner) echo "scan-shift-combiner xcheck flat-timing targets" ;;
         channel_eco) echo "scan-shift-channel-eco" ;;
         combiner_eco) echo "scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco banned" ;;
-        combiner_metal_eco) echo "scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco xcheck-metal-eco-fault flat-timing-metal-eco-fault" ;;
+        combiner_metal_eco) echo "scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco xcheck-metal-eco-fault flat-timing-metal-eco-fault metal-eco-fault masks-metal-eco" ;;
     esac
 }
 
@@ -77,7 +77,9 @@ figure_of() {
         scan-shift-*)
             grep -h '^scan chain trace' "$log" | sed 's/^scan chain trace: //; s/, written to.*//' ;;
         *-fault)
-            grep -h '^FAIL\|^XCHECK FAIL' "$log" | head -1 | sed 's/^/caught /' ;;
+            grep -h '^FAIL\|^XCHECK FAIL\|^FLOW CHECK FAIL' "$log" | head -1 | cut -c1-90 | sed 's/^/caught /' ;;
+        masks-*)
+            grep -h '^masks changed' "$log" ;;
         xcheck*)
             grep -h '^XCHECK' "$log" | tail -1
             grep -h '^phase_data: ' "$log" | sed 's/^phase_data: /phase_data /; s/ before the first word at cycle [0-9]*//' ;;
