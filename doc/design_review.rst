@@ -5,8 +5,11 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan added cases S1 to S5. The kit-update ECO's plan was
 reviewed the same way, by a reader who had only the specification and the
-plan, and added cases E1 to E9. Every finding below was accepted,
-and the specification carries its fix. The last column names the test or run
+plan, and added cases E1 to E9. The plan of release 1.1, the metal-only ECO
+that clears ``phase_data`` with the core reset, was reviewed by a reader who
+had only the specification and that plan, and added cases M1 to M13. Every
+finding below was accepted, and the specification carries its fix, except
+where M1 says otherwise. The last column names the test or run
 that covers it. The state of each test is in the README.
 
 .. list-table::
@@ -207,3 +210,139 @@ that covers it. The state of each test is in the README.
        exceptions with its reason.
      - Run 15: the clocks and electrical checks pass on both ECO levels
        with the frozen clock trees unchanged, so no clock cell is listed.
+   * - M1
+     - The top's core reset tree is one chain of buffers that feeds all four
+       partitions' ``rst_n``. Load hung on any of its nets delays every
+       partition behind it, and can push a partition's reset input past the
+       4.0 ns of the specification's port budgets, which the partition was
+       signed off with.
+     - high
+     - The ECO reports each partition's reset input against the
+       synchronizer's clock, and its setup slack through the partition's
+       timing view, before and after. No assignment of the 48 pins to the
+       tree keeps the 4.0 ns budget without a new buffer: the tree has 44
+       free loads under the fanout limit, and an assignment held to the
+       budget, or to 0.2 ns and more of slack, left 3 to 16 pins without a
+       net. The inputs now arrive 4.46 to 5.33 ns after the
+       synchronizer's clock, against 2.16 to 3.49 ns before, with 0.57 to
+       1.45 ns of setup slack left. This is an open item, not a fix.
+     - ``make metal-eco`` (its reset report), sign-off timing of the
+       metal ECO through the partition views, and ``make
+       flat-timing-metal-eco`` through the partitions' own registers, in
+       run 18.
+   * - M2
+     - A net held to Metal2 to Metal4 is routed again whole, so the upper
+       metal of a reset net or a tie-high net that it reroutes changes its
+       mask, and the frozen check of the sign-off compares no mask geometry.
+     - high
+     - A net with wiring above Metal4 is never routed again. Its new pins
+       are routed as a branch net of their own, which is joined to the net's
+       old wiring in a scratch layout where every other wire is fixed, and
+       then spliced in. The flow stops on any change of a cell or of a wire
+       or via above Metal4, and the sign-off's frozen check holds the base
+       layers and Via4 to TopMetal2.
+     - ``make metal-eco`` flow checks ``base_layers`` and ``upper_layers``,
+       seen to fail on a routed-whole copy (``make metal-eco-fault``); the
+       sign-off frozen check; ``make masks-metal-eco`` lists Metal2, Metal3,
+       Metal4, Via1, Via2 and Via3 as the only masks that change.
+   * - M3
+     - The taken-over tie-high buffers and their nets were constant, so
+       their slew and load were never timed, and a tie-high buffer or net
+       can be left driving nothing.
+     - medium
+     - Every reset net's load is held to three quarters of its driver's
+       limit at the slow corner, and the report lists each net's driver,
+       fanout, load and worst slew. The ECO counts the buffers left without
+       load: none, since the three that lost every load were taken over.
+     - Sign-off electrical and clocks at every corner; the ECO's reset
+       report.
+   * - M4
+     - In test mode the synchronizer is bypassed, so a pattern set that
+       pulses ``rst_n`` or leaves it free in capture now clears the 48 flops,
+       which were tied inactive before.
+     - medium
+     - The tester holds ``rst_n`` high in shift and capture, as it already
+       must for every other core-reset flop. The interface and integration
+       notes say so. No pattern set is part of this project, so none was
+       regenerated.
+     - ``make scan-shift-combiner-metal-eco`` through every chain of the
+       routed netlist. Capture with ``rst_n`` free is not simulated.
+   * - M5
+     - The equivalence reference of the metal ECO is unclear: the routed
+       netlist is no longer equal to release 1.0's.
+     - medium
+     - The sign-off's equivalence compares the routed netlist with the
+       patched RTL synthesized anew (``make synth-phase-reset``), with
+       ``scan_en`` and ``test_mode`` at 0, and its frozen check counts no
+       cell added, removed, resized or moved.
+     - Sign-off equiv, rtl and frozen of the metal ECO. A proof that release
+       1.1 equals release 1.0 with ``rst_n`` held high was not run.
+   * - M6
+     - Recovery and removal are reported at the 48 flops alone, at two
+       corners, and not on the other core-reset loads or in the partitions.
+     - medium
+     - The ECO reports recovery and removal at the 48 flops and at every
+       other core-reset load at the slow and fast corners; sign-off timing
+       covers every corner and mode, and flat timing the partitions'
+       registers.
+     - The ECO's reset report; sign-off timing; ``make
+       flat-timing-metal-eco``.
+   * - M7
+     - DRC, LVS and antenna checks are not planned, and no cell may be
+       added to mend an antenna.
+     - medium
+     - The sign-off runs DRC, LVS and the router's antenna check on the
+       merged layout. The joined wiring is checked for rule violations,
+       opens and dead ends before it is written.
+     - Sign-off drc, lvs, antenna and routing of the metal ECO; the ECO's
+       routing and wiring checks, which stopped the first join (five
+       overlaps where a branch ran inside its net's segment) until the
+       splice cut such segments back.
+   * - M8
+     - The clear is asynchronous and not a timed path, so ``phase_valid``
+       and ``phase_data`` may clear at slightly different times after
+       ``rst_n`` falls.
+     - low
+     - Both registers clear from the same core reset net tree, and the ports
+       are defined from the first ``clk`` edge after ``rst_n`` is sampled
+       low, which the testbench checks.
+     - Bench check of ``phase_data`` from each reset's assertion to the
+       first word.
+   * - M9
+     - A check that runs only on the RTL misses a ``RESET_B`` left on a
+       tie-high net in the layout, and a check never seen to fail proves
+       nothing.
+     - medium
+     - The four-state run needs ``phase_data`` known and 0 after reset on
+       the routed netlist, and fails on release 1.0's netlist; the bench
+       check fails on release 1.0's RTL.
+     - ``make xcheck-metal-eco`` and ``xcheck-metal-eco-fault``; ``make
+       phase-reset-fault``; the sign-off gatesim of the metal ECO.
+   * - M10
+     - Every core-reset net at the top now carries eight loads, the fanout
+       limit, so a later metal-only ECO on this tree has no load left.
+     - note
+     - Recorded in the integration notes: a later change to the core reset
+       needs a new buffer.
+     - The ECO's reset plan (``reset_plan.txt``).
+   * - M11
+     - The flops lie below the upper SRAM row, where crowding can lengthen
+       the new wires.
+     - note
+     - The reset plan lists each new connection's distance and estimated
+       load; the joined wiring is checked clean.
+     - The ECO's reset plan; sign-off routing.
+   * - M12
+     - The interface says ``phase_data`` has no defined value after a core
+       reset.
+     - note
+     - The interface and integration notes describe release 1.1's reset
+       behaviour and say what release 1.0 did.
+     - Documents of run 18's commit.
+   * - M13
+     - If ``phase_data`` fed logic inside the block, clearing it could
+       change the first word after reset.
+     - note
+     - In the routed netlist each flop drives only its output buffer and
+       the next flop's scan input.
+     - Bench check that the first word after each reset is the model's.

@@ -830,3 +830,66 @@ The size of the ECO is given by the sign-off figures ``cells_added``,
 ``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted``.
 A split AOI counts as one resized cell and one added cell, and a swapped
 delay gate as one resized cell.
+
+Metal-only ECO of release 1.1
+-----------------------------
+
+Release 1.1 is a metal-only ECO of release 1.0's routed top level that
+clears ``phase_data`` with the core reset (see the phase word after a core
+reset, above). The partition is not changed, and the top's partition views
+are the kit-update ECO's. ``make metal-eco`` runs the ECO on
+build/combiner_eco/ and writes build/combiner_metal_eco/, and
+``signoff/combiner_metal_eco.toml`` signs it off with the patched RTL and
+testbench as the design and the patched RTL, synthesized anew (``make
+synth-phase-reset``), as the reference of equivalence.
+
+The 48 flops of the output register are scan flops with an asynchronous
+reset whose ``RESET_B`` pins sat on tie-high nets, so the change needs no
+cell. The ECO moves each of those pins to a net of the top's core reset
+tree, the buffer tree that the synchronizer's bypass mux drives, by these
+rules:
+
+* No net of the tree may exceed the fanout limit of 8, which sign-off holds
+  every net to. The tree had 44 free loads for 48 pins.
+* A tie-high buffer that drives nothing but these flops is taken over: its
+  input moves to the tree, and its output net, with its wiring, becomes part
+  of the tree. Three such buffers gave 13 more loads.
+* Each other pin goes to the nearest tree net, nearest pairs first, whose
+  load after the pin and its wire stays within three quarters of its
+  driver's limit at the slow corner. The mux output is not used.
+* A net whose wiring reaches above Metal4 is never routed again. Its new
+  pins are routed on Metal2 to Metal4 as a branch net, which a scratch
+  layout, where every other wire is fixed, joins to the net's old wiring on
+  Metal2 to Metal4.
+* The tie-high nets that lose pins are cut back by the router, and any dead
+  end that it leaves is trimmed. Tie-high buffers left without load stay in
+  place.
+
+The ECO stops on any cell that is added, removed, resized or moved, on any
+change of a wire or via above Metal4, and on any rule violation, open or
+dead end of the joined wiring.
+
+=====================================  ==========================  ==============================
+Target                                 Limit                       Check
+=====================================  ==========================  ==============================
+Cells added, removed, resized, moved   none                        sign-off ``frozen``
+                                                                   (``base_layers``)
+Ports, pins, pin order, outline,       unchanged                   sign-off ``frozen``
+clock tree
+Via4 to TopMetal2                      unchanged                   sign-off ``frozen`` layers,
+                                                                   ``make metal-eco``
+Masks that change                      recorded                    ``make masks-metal-eco``
+Nets rerouted                          recorded                    sign-off ``frozen`` figures
+Reset of the 48 flops                  recovery and removal met    sign-off timing, ECO report
+Partitions' reset inputs               4.0 ns after the clock      ECO report (not met, below)
+=====================================  ==========================  ==============================
+
+The top's core reset tree is a single chain of buffers that ends at the
+four partitions' ``rst_n`` inputs, so every load that the ECO adds delays
+some partition's reset. No assignment of the 48 pins keeps the partitions'
+4.0 ns input budget of the port budgets above without a new buffer. The
+partitions' reset inputs therefore arrive later than that budget after the
+ECO, while their setup through the partitions' timing views, and flat
+timing through the partitions' own registers, still pass. A later change
+of the core reset needs a new buffer, because every net of the tree now
+carries eight loads.
