@@ -71,3 +71,14 @@ masks-metal-eco: $(COMBINER_ECO)/combiner.gds $(COMBINER_METAL_ECO)/combiner.gds
 	klayout -zz -r scripts/compare_masks.py -rd before=$(COMBINER_ECO)/combiner.gds \
 		-rd after=$(COMBINER_METAL_ECO)/combiner.gds -rd map_file=$(KIT)/sg13g2.map | tee $(COMBINER_METAL_ECO)/masks.txt
 	@grep -q "^masks changed: " $(COMBINER_METAL_ECO)/masks.txt
+
+# Picture of the core reset tree after the ECO, on the band of the top level
+# that holds it
+.PHONY: image-metal-eco
+image-metal-eco: doc/images/combiner_metal_eco_reset.png
+doc/images/combiner_metal_eco_reset.png: $(COMBINER_METAL_ECO)/final.odb $(CHANNEL_ECO)/channel.lef flow/combiner/eco_image.tcl \
+	flow/eco/metal_steps.tcl
+	IMAGE_DEF=$(COMBINER_METAL_ECO)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 IMAGE_AREA="0 1250 1800 1700" \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/combiner/eco_image.tcl > $(COMBINER_METAL_ECO)/image.log 2>&1 \
+		|| { tail -5 $(COMBINER_METAL_ECO)/image.log; exit 1; }
+	grep "^highlighted" $(COMBINER_METAL_ECO)/image.log
