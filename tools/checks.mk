@@ -308,3 +308,28 @@ targets-metal-eco:
 # No banned master in the metal ECO's routed netlist
 banned-metal-eco: $(BUILD)/kit/banned.txt $(BUILD)/combiner_metal_eco/final.v
 	$(BANNED_CHECK) $(BUILD)/combiner_metal_eco/final.v
+
+# Release 1.1 top against release 1.0, register by register, with the
+# partition and the SRAMs compared at their pins. test_mode and rst_n are
+# held at 1, so the core reset into the phase_data flops is 1 as their tie
+# is in release 1.0, and scan_en stays free, so the scan paths are compared
+# too.
+RELEASE_EQUIVALENCE := $(BUILD)/combiner_metal_eco/equivalence
+RELEASE_NETLISTS := $(BUILD)/combiner_eco/final.v $(BUILD)/combiner_metal_eco/final.v $(BUILD)/channel_eco/final.v
+
+.PHONY: release-equivalence release-equivalence-fault
+
+release-equivalence: $(RELEASE_NETLISTS) tools/release_eqcheck.sh tools/release.eqcheck.yaml
+	tools/release_eqcheck.sh tools/release.eqcheck.yaml $(RELEASE_EQUIVALENCE) $(RELEASE_NETLISTS)
+
+# The same proof without rst_n held must find the 48 phase_data resets,
+# and nothing else
+release-equivalence-fault: $(RELEASE_NETLISTS) tools/release_eqcheck.sh tools/release.eqcheck.yaml
+	@status=0; tools/release_eqcheck.sh tools/release.eqcheck.yaml $(RELEASE_EQUIVALENCE)_fault $(RELEASE_NETLISTS) \
+		"{test_mode: 1}" > $(RELEASE_EQUIVALENCE)_fault.log 2>&1 || status=$$?; \
+		cat $(RELEASE_EQUIVALENCE)_fault.log; \
+		if [ $$status -eq 0 ]; then echo "the proof passed with rst_n free, so it misses the phase_data resets"; exit 1; fi; \
+		if [ $$status -ne 1 ]; then echo "the proof gave no difference with rst_n free (exit $$status)"; exit 1; fi
+	@if grep "^differs:" $(RELEASE_EQUIVALENCE)_fault.log | grep -v 'u_unwrap\.phase_data\[[0-9]*\]\$$_DFF_P_:clear'; then \
+		echo "the proof found more than the phase_data resets"; exit 1; fi
+	@test "$$(grep -c '^differs: u_unwrap\.phase_data' $(RELEASE_EQUIVALENCE)_fault.log)" -eq 48
