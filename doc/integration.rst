@@ -235,6 +235,13 @@ you can exchange the views without changing the chip's floorplan. Its only
 change at the ports is the value of ``phase_data`` after a core reset,
 given under Phase output.
 
+The ECO hangs the output register's resets on the top's core reset tree,
+which now drives eight loads on every net, the fanout limit. A later change
+to the core reset of the top level therefore needs a new buffer, and cannot
+be made in metal alone. The tree also reaches the partitions' ``rst_n``
+later than before, beyond the 4.0 ns of the specification's port budgets
+but within the partitions' own timing (see the design review, case M1).
+
 =======================================  ======================================================
 File                                     Use
 =======================================  ======================================================
