@@ -45,7 +45,7 @@ level_checks() {
         combiner) echo "scan-shift-combiner xcheck flat-timing targets" ;;
         channel_eco) echo "scan-shift-channel-eco" ;;
         combiner_eco) echo "scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco banned" ;;
-        combiner_metal_eco) echo "scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco xcheck-metal-eco-fault flat-timing-metal-eco-fault metal-eco-fault masks-metal-eco" ;;
+        combiner_metal_eco) echo "scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco xcheck-metal-eco-fault flat-timing-metal-eco-fault metal-eco-fault masks-metal-eco release-equivalence release-equivalence-fault" ;;
     esac
 }
 
@@ -80,6 +80,8 @@ figure_of() {
             grep -h '^FAIL\|^XCHECK FAIL\|^FLOW CHECK FAIL' "$log" | head -1 | cut -c1-90 | sed 's/^/caught /' ;;
         masks-*)
             grep -h '^masks changed' "$log" ;;
+        release-equivalence)
+            grep -h '^Verdict' "$log" | cut -d: -f1 ;;
         xcheck*)
             grep -h '^XCHECK' "$log" | tail -1
             grep -h '^phase_data: ' "$log" | sed 's/^phase_data: /phase_data /; s/ before the first word at cycle [0-9]*//' ;;
