@@ -57,3 +57,20 @@ combiner_eco,setup_slack_ns,0.885481
 combiner_eco,synth_cells,20390
 combiner_eco,timed_endpoints,11528
 combiner_eco,wire_length_um,2.11097e+06
+combiner_metal_eco,bench_latency_cycles,27
+combiner_metal_eco,bench_reset_first_words,1
+combiner_metal_eco,bench_reset_zero_cycles,16516
+combiner_metal_eco,bench_words_per_shot,4096
+combiner_metal_eco,cell_area_um2,343116
+combiner_metal_eco,core_area_um2,1.33836e+07
+combiner_metal_eco,die_area_um2,1.33836e+07
+combiner_metal_eco,excepted_endpoints,314
+combiner_metal_eco,exceptions,4
+combiner_metal_eco,hold_slack_ns,0.055975
+combiner_metal_eco,max_delays_ns,50
+combiner_metal_eco,period_ns,10
+combiner_metal_eco,power_mw,89.3962
+combiner_metal_eco,setup_slack_ns,0.583815
+combiner_metal_eco,synth_cells,15552
+combiner_metal_eco,timed_endpoints,11624
+combiner_metal_eco,wire_length_um,2.11778e+06
