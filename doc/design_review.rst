@@ -319,8 +319,10 @@ that covers it. The state of each test is in the README.
      - ``make xcheck-metal-eco`` and ``xcheck-metal-eco-fault``; ``make
        phase-reset-fault``; the sign-off gatesim of the metal ECO.
    * - M10
-     - Every core-reset net at the top now carries eight loads, the fanout
-       limit, so a later metal-only ECO on this tree has no load left.
+     - Twelve of the 15 buffered core-reset nets at the top now carry eight
+       loads, the fanout limit. The ten free loads left sit on the nets
+       that feed partitions 0, 1 and 3, away from the output register, so a later
+       metal-only ECO near the output register has no load left.
      - note
      - Recorded in the integration notes: a later change to the core reset
        needs a new buffer.

@@ -236,7 +236,8 @@ change at the ports is the value of ``phase_data`` after a core reset,
 given under Phase output.
 
 The ECO hangs the output register's resets on the top's core reset tree,
-which now drives eight loads on every net, the fanout limit. A later change
+where twelve of the 15 buffered nets now drive eight loads, the fanout
+limit, and the others lead to the partitions, away from the output register. A later change
 to the core reset of the top level therefore needs a new buffer, and cannot
 be made in metal alone. The tree also reaches the partitions' ``rst_n``
 later than before, beyond the 4.0 ns of the specification's port budgets

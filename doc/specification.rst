@@ -891,5 +891,6 @@ some partition's reset. No assignment of the 48 pins keeps the partitions'
 partitions' reset inputs therefore arrive later than that budget after the
 ECO, while their setup through the partitions' timing views, and flat
 timing through the partitions' own registers, still pass. A later change
-of the core reset needs a new buffer, because every net of the tree now
-carries eight loads.
+of the core reset needs a new buffer, because twelve of the tree's 15
+buffered nets now carry eight loads, and the free loads left lie away from the
+output register.
