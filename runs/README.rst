@@ -300,3 +300,27 @@ the record says otherwise.
      - 0
      - 0 (DRC deck and router)
      - 212,530, 337,836, 216,585, 343,116
+   * - :doc:`18-metal-eco-release`
+     - a8f6c39 to c9210a6
+     - combiner_metal_eco
+     - metal-only ECO in the released database: assignments and ways to hold
+       the upper masks tried, then branches joined in a scratch layout
+       (flow setup 0.572 at the end)
+     - 0.572
+     - 0.000
+     - 0.063
+     - n/a
+     - 0 (router, after two failed joins)
+     - 343,116
+   * - :doc:`18-metal-eco-release`
+     - 5a21d94
+     - channel, combiner, channel_eco, combiner_eco, combiner_metal_eco
+       (figures in that order)
+     - make signoff from a fresh clone, then --release: SIGNOFF PASS at every
+       level
+     - 1.096, 0.895, 0.870, 0.885, 0.584
+     - 0.000
+     - 0.058, 0.056, 0.062, 0.056, 0.056
+     - 0
+     - 0 (DRC deck and router)
+     - 212,530, 337,836, 216,585, 343,116, 343,116
