@@ -261,8 +261,9 @@ over 4 ns. Removal at the 48 flops is 0.252 ns at the fast corner, against
 0.269 ns at release 1.0's other core-reset flops. Hold, the AXI4-Lite
 feed-through (``output_setup``) and every path outside the reset are
 unchanged. Flat timing gives setup +0.541 ns and hold +0.053 ns, against
-+0.639 ns and +0.030 ns for release 1.0. Static IR drop stays at 0.312%,
-and the sign-off of release 1.1 took 929 s, against 904 s for release 1.0.
++0.639 ns and +0.030 ns for release 1.0. Static IR drop stays at 0.312%, the
+DRC deck and the router report no violation and LVS matches in both, and
+the sign-off of release 1.1 took 929 s, against 904 s for release 1.0.
 The ECO's own three stages took 34 s.
 
 Not run or not judged
