@@ -202,3 +202,6 @@ include phase_reset.mk
 
 # Release 1.1 metal-only ECO of the top level
 include metal_eco.mk
+
+# Release 1.2 base-layer ECO of the top level
+include base_eco.mk
