@@ -1,5 +1,6 @@
-# Hand-off views of every level: frozen, after the kit update and after the
-# release 1.1 metal ECO of the top
+# Hand-off views of every level: frozen, after the kit update, after the
+# release 1.1 metal ECO of the top and after the release 1.2 base-layer ECO
+# of the top
 #
 # Included by the Makefile after the layout rules, whose variables it uses.
 # Each level's views go to build/views/NAME, written from the routed DEF,
@@ -10,7 +11,7 @@ VIEW_FLOW := flow/common/views.tcl flow/common/checks.tcl $(TOOL_HOOKS)
 FROZEN_RULES := $(VIEWS)/rules
 ECO_RULES := $(BUILD)/kit
 
-.PHONY: views views-eco views-metal-eco
+.PHONY: views views-eco views-metal-eco views-base-eco
 
 # Extraction rules of the frozen kit: nominal as the kit gives them, and its
 # capacitance times 1.12 and 0.88 at the max and min corners, as sign-off
@@ -93,9 +94,15 @@ $(eval $(call generated_abstract,combiner_eco,combiner,$(VIEWS)/channel_eco))
 $(eval $(call level_views,combiner_metal_eco,combiner,$(BUILD)/combiner_metal_eco,$(ECO_RULES),$(VIEWS)/channel_eco))
 $(eval $(call generated_abstract,combiner_metal_eco,combiner,$(VIEWS)/channel_eco))
 
+# Release 1.2 base-layer ECO of the top, over the same partition views
+$(eval $(call level_views,combiner_base_eco,combiner,$(BUILD)/combiner_base_eco,$(ECO_RULES),$(VIEWS)/channel_eco))
+$(eval $(call generated_abstract,combiner_base_eco,combiner,$(VIEWS)/channel_eco))
+
 views: $(channel_FILES) $(combiner_FILES)
 	@ls -l $^
 views-eco: $(channel_eco_FILES) $(combiner_eco_FILES)
 	@ls -l $^
 views-metal-eco: $(combiner_metal_eco_FILES)
+	@ls -l $^
+views-base-eco: $(combiner_base_eco_FILES)
 	@ls -l $^
