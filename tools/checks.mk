@@ -273,15 +273,21 @@ xcheck-metal-eco: $(ECO_CHANNEL_NETLIST) $(METAL_ECO_COMBINER_NETLIST)
 	@mkdir -p $(CHECKS)/xcheck_metal_eco
 	@$(call four_state,-DNETLIST -DPHASE_DATA_RESET,$^,$(CHECKS)/xcheck_metal_eco/netlist.log)
 
-# The same run must fail on the release 1.0 netlists, on phase_data alone
+# $(call xcheck_phase_reset_fault,NETLISTS,FOLDER): the same run must fail
+# on netlists whose phase_data flops have no reset, on phase_data alone
+define xcheck_phase_reset_fault
+@mkdir -p $(2)
+@if ( $(call four_state,-DNETLIST -DPHASE_DATA_RESET,$(1),$(2)/netlist.log) ) \
+	> /dev/null; then echo "the four-state run passed the release 1.0 netlists, so it misses the fault"; exit 1; fi
+@if grep "^ERROR" $(2)/netlist.log | grep -v "phase_data"; then \
+	echo "the four-state run failed on more than phase_data"; exit 1; fi
+@grep -E "^ERROR|^XCHECK FAIL" $(2)/netlist.log
+@grep -q "^XCHECK FAIL: phase_data" $(2)/netlist.log
+endef
+
+# The release 1.0 netlists are such a fault
 xcheck-metal-eco-fault: $(ECO_CHANNEL_NETLIST) $(ECO_COMBINER_NETLIST)
-	@mkdir -p $(CHECKS)/fault_xcheck_metal_eco
-	@if ( $(call four_state,-DNETLIST -DPHASE_DATA_RESET,$^,$(CHECKS)/fault_xcheck_metal_eco/netlist.log) ) \
-		> /dev/null; then echo "the four-state run passed the release 1.0 netlists, so it misses the fault"; exit 1; fi
-	@if grep "^ERROR" $(CHECKS)/fault_xcheck_metal_eco/netlist.log | grep -v "phase_data"; then \
-		echo "the four-state run failed on more than phase_data"; exit 1; fi
-	@grep -E "^ERROR|^XCHECK FAIL" $(CHECKS)/fault_xcheck_metal_eco/netlist.log
-	@grep -q "^XCHECK FAIL: phase_data" $(CHECKS)/fault_xcheck_metal_eco/netlist.log
+	$(call xcheck_phase_reset_fault,$^,$(CHECKS)/fault_xcheck_metal_eco)
 
 # Flat timing, with recovery and removal at the phase_data resets against
 # the other loads of the core reset
@@ -290,15 +296,20 @@ flat-timing-metal-eco: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHA
 	@export FLAT_PHASE_DATA_RESET=1 && \
 		$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(METAL_ECO_COMBINER_NETLIST),$(METAL_ECO_COMBINER_SPEF_SLOW),$(METAL_ECO_COMBINER_SPEF_FAST),$(CHECKS)/flat_metal_eco)
 
-# The same run must fail on the release 1.0 views, whose phase_data resets
-# are tied high
+# $(call flat_timing_phase_reset_fault,TOP_NETLIST,TOP_SPEF_SLOW,TOP_SPEF_FAST,FOLDER):
+# the same run must fail on a top whose phase_data resets are tied high
+define flat_timing_phase_reset_fault
+@if ( export FLAT_PHASE_DATA_RESET=1 && \
+	$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(1),$(2),$(3),$(4)) ) \
+	> /dev/null; then echo "flat timing passed the release 1.0 views, so it misses the tied resets"; exit 1; fi
+@grep -E "^core reset|^FAIL|^FLAT" $(4)/timing.log
+@grep -q "^FAIL reset: 48 of 48 phase_data flops are not on the core reset" $(4)/timing.log
+endef
+
+# The release 1.0 views are such a top
 flat-timing-metal-eco-fault: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHANNEL_SPEF_FAST) \
 		$(ECO_COMBINER_NETLIST) $(ECO_COMBINER_SPEF_SLOW) $(ECO_COMBINER_SPEF_FAST)
-	@if ( export FLAT_PHASE_DATA_RESET=1 && \
-		$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(ECO_COMBINER_NETLIST),$(ECO_COMBINER_SPEF_SLOW),$(ECO_COMBINER_SPEF_FAST),$(CHECKS)/fault_flat_metal_eco) ) \
-		> /dev/null; then echo "flat timing passed the release 1.0 views, so it misses the tied resets"; exit 1; fi
-	@grep -E "^core reset|^FAIL|^FLAT" $(CHECKS)/fault_flat_metal_eco/timing.log
-	@grep -q "^FAIL reset: 48 of 48 phase_data flops are not on the core reset" $(CHECKS)/fault_flat_metal_eco/timing.log
+	$(call flat_timing_phase_reset_fault,$(ECO_COMBINER_NETLIST),$(ECO_COMBINER_SPEF_SLOW),$(ECO_COMBINER_SPEF_FAST),$(CHECKS)/fault_flat_metal_eco)
 
 # Floorplan targets of the frozen databases, whose cells both ECOs keep in
 # place, and the IR drop of the metal ECO's and the partition ECO's runs
@@ -333,3 +344,71 @@ release-equivalence-fault: $(RELEASE_NETLISTS) tools/release_eqcheck.sh tools/re
 	@if grep "^differs:" $(RELEASE_EQUIVALENCE)_fault.log | grep -v 'u_unwrap\.phase_data\[[0-9]*\]\$$_DFF_P_:clear'; then \
 		echo "the proof found more than the phase_data resets"; exit 1; fi
 	@test "$$(grep -c '^differs: u_unwrap\.phase_data' $(RELEASE_EQUIVALENCE)_fault.log)" -eq 48
+
+# Release 1.2 base-layer ECO of the top: the same checks on the netlist and
+# parasitics of its views, with the partition ECO's, which it keeps
+BASE_ECO := $(BUILD)/combiner_base_eco
+BASE_ECO_COMBINER_NETLIST := $(VIEWS)/combiner_base_eco/combiner.v
+BASE_ECO_COMBINER_SPEF_SLOW := $(VIEWS)/combiner_base_eco/combiner_max.spef
+BASE_ECO_COMBINER_SPEF_FAST := $(VIEWS)/combiner_base_eco/combiner_min.spef
+TARGETS_SIGNOFF_BASE_ECO := channel:$(BUILD)/signoff/channel_eco/report.json \
+	combiner:$(BUILD)/signoff/combiner_base_eco/report.json
+SPARE_CELLS := tests/cases/spare_cells.txt
+
+.PHONY: checks-base-eco scan-shift-combiner-base-eco xcheck-base-eco xcheck-base-eco-fault flat-timing-base-eco \
+	flat-timing-base-eco-fault targets-base-eco banned-base-eco spare-cells-base-eco spare-cells-base-eco-fault
+
+checks-base-eco: scan-shift-combiner-base-eco xcheck-base-eco flat-timing-base-eco targets-base-eco banned-base-eco \
+	spare-cells-base-eco
+
+scan-shift-combiner-base-eco: $(ECO_CHANNEL_NETLIST) $(BASE_ECO_COMBINER_NETLIST)
+	@$(call trace_chains,combiner,$^,$(CHECKS)/combiner_base_eco)
+	@$(call shift_chains,-DCOMBINER,$^,$(CHECKS)/combiner_base_eco)
+
+# No unknown control output after reset, and phase_data 0 from reset to the
+# first word and known after it, on the routed netlists
+xcheck-base-eco: $(ECO_CHANNEL_NETLIST) $(BASE_ECO_COMBINER_NETLIST)
+	@mkdir -p $(CHECKS)/xcheck_base_eco
+	@$(call four_state,-DNETLIST -DPHASE_DATA_RESET,$^,$(CHECKS)/xcheck_base_eco/netlist.log)
+
+# The same run must fail on the release 1.0 netlists, on phase_data alone
+xcheck-base-eco-fault: $(ECO_CHANNEL_NETLIST) $(ECO_COMBINER_NETLIST)
+	$(call xcheck_phase_reset_fault,$^,$(CHECKS)/fault_xcheck_base_eco)
+
+# Flat timing, with recovery and removal at the phase_data resets on their
+# own branch against the other loads of the core reset
+flat-timing-base-eco: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHANNEL_SPEF_FAST) \
+		$(BASE_ECO_COMBINER_NETLIST) $(BASE_ECO_COMBINER_SPEF_SLOW) $(BASE_ECO_COMBINER_SPEF_FAST)
+	@export FLAT_PHASE_DATA_RESET=1 && \
+		$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(BASE_ECO_COMBINER_NETLIST),$(BASE_ECO_COMBINER_SPEF_SLOW),$(BASE_ECO_COMBINER_SPEF_FAST),$(CHECKS)/flat_base_eco)
+
+# The same run must fail on the release 1.0 views, whose phase_data resets
+# are tied high
+flat-timing-base-eco-fault: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHANNEL_SPEF_FAST) \
+		$(ECO_COMBINER_NETLIST) $(ECO_COMBINER_SPEF_SLOW) $(ECO_COMBINER_SPEF_FAST)
+	$(call flat_timing_phase_reset_fault,$(ECO_COMBINER_NETLIST),$(ECO_COMBINER_SPEF_SLOW),$(ECO_COMBINER_SPEF_FAST),$(CHECKS)/fault_flat_base_eco)
+
+# Floorplan targets of the frozen databases, since the ECO holds the ports,
+# partitions and SRAMs in place, and the IR drop of the base-layer ECO's and
+# the partition ECO's runs. The floorplan check cannot judge the ECO's own
+# layout, whose fill cells it counts in the utilization.
+targets-base-eco:
+	@$(MAKE) --no-print-directory targets TARGETS_SIGNOFF="$(TARGETS_SIGNOFF_BASE_ECO)"
+
+# No banned master in the base-layer ECO's routed netlist
+banned-base-eco: $(BUILD)/kit/banned.txt $(BASE_ECO)/final.v
+	$(BANNED_CHECK) $(BASE_ECO)/final.v
+
+# Spare cells by master, in the routed netlist and in the GDS, against the
+# counts of the spare groups
+spare-cells-base-eco: $(SPARE_CELLS) scripts/count_spare_cells.py $(BASE_ECO)/final.v $(BASE_ECO)/combiner.gds
+	python3 scripts/count_spare_cells.py $(SPARE_CELLS) $(BASE_ECO)/final.v $(BASE_ECO)/combiner.gds
+
+# The same count must fail on release 1.1, which has no spare cell
+spare-cells-base-eco-fault: $(SPARE_CELLS) scripts/count_spare_cells.py $(BUILD)/combiner_metal_eco/final.v \
+		$(BUILD)/combiner_metal_eco/combiner.gds
+	@mkdir -p $(CHECKS)/fault_spare_cells
+	@if python3 scripts/count_spare_cells.py $(SPARE_CELLS) $(BUILD)/combiner_metal_eco/final.v \
+		$(BUILD)/combiner_metal_eco/combiner.gds > $(CHECKS)/fault_spare_cells/count.log 2>&1; then \
+		echo "the spare cell count passed release 1.1, so it misses the missing spare cells"; exit 1; fi
+	@grep "^FAIL spare cells" $(CHECKS)/fault_spare_cells/count.log
