@@ -412,3 +412,30 @@ spare-cells-base-eco-fault: $(SPARE_CELLS) scripts/count_spare_cells.py $(BUILD)
 		$(BUILD)/combiner_metal_eco/combiner.gds > $(CHECKS)/fault_spare_cells/count.log 2>&1; then \
 		echo "the spare cell count passed release 1.1, so it misses the missing spare cells"; exit 1; fi
 	@grep "^FAIL spare cells" $(CHECKS)/fault_spare_cells/count.log
+
+# Release 1.2 top against release 1.1, register by register, with every
+# input free, scan_en, test_mode and rst_n included. The spare cells drive
+# nothing and the tie cells are constants, so neither adds a compare point.
+BASE_EQUIVALENCE := $(CHECKS)/base_equivalence
+BASE_NETLISTS := $(BUILD)/combiner_metal_eco/final.v $(BASE_ECO)/final.v $(BUILD)/channel_eco/final.v
+
+.PHONY: base-equivalence base-equivalence-fault
+
+base-equivalence: $(BASE_NETLISTS) tools/release_eqcheck.sh tools/release.eqcheck.yaml
+	tools/release_eqcheck.sh tools/release.eqcheck.yaml $(BASE_EQUIVALENCE) $(BASE_NETLISTS) "{}"
+
+# The same proof must find the one reset of phase_data[0] that a copy of
+# the release 1.2 netlist moves to a tie-high net, and nothing else
+base-equivalence-fault: $(BASE_NETLISTS) tools/release_eqcheck.sh tools/release.eqcheck.yaml \
+		tests/faults/phase_data_reset_tied.tcl
+	@mkdir -p $(BASE_EQUIVALENCE)_fault
+	@tclsh tests/faults/phase_data_reset_tied.tcl $(BASE_ECO)/final.v $(BASE_EQUIVALENCE)_fault/final.v
+	@status=0; tools/release_eqcheck.sh tools/release.eqcheck.yaml $(BASE_EQUIVALENCE)_fault/proof \
+		$(BUILD)/combiner_metal_eco/final.v $(BASE_EQUIVALENCE)_fault/final.v $(BUILD)/channel_eco/final.v "{}" \
+		> $(BASE_EQUIVALENCE)_fault/proof.log 2>&1 || status=$$?; \
+		cat $(BASE_EQUIVALENCE)_fault/proof.log; \
+		if [ $$status -eq 0 ]; then echo "the proof passed the moved reset, so it misses the fault"; exit 1; fi; \
+		if [ $$status -ne 1 ]; then echo "the proof gave no difference on the moved reset (exit $$status)"; exit 1; fi
+	@if grep "^differs:" $(BASE_EQUIVALENCE)_fault/proof.log | grep -v 'u_unwrap\.phase_data\[0\]\$$_DFF_P_:clear'; then \
+		echo "the proof found more than the moved reset"; exit 1; fi
+	@test "$$(grep -c '^differs: u_unwrap\.phase_data\[0\]' $(BASE_EQUIVALENCE)_fault/proof.log)" -eq 1
