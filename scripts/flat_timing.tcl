@@ -76,11 +76,24 @@ if {[dict size $top_spef] > 0} {
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     set bare {}
+    set unconnected 0
     foreach line [split $annotation \n] {
         set driver [string trim $line]
-        if {$driver ne "" && ![string match Found* $driver]} {
+        if {$driver eq "" || [string match Found* $driver]} {
+            continue
+        }
+
+        # Skip an output that drives no net, such as a spare cell's, because
+        # it has no wire to annotate
+        set pin [get_pins -quiet $driver]
+        if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+            incr unconnected
+        } else {
             lappend bare $driver
         }
+    }
+    if {$unconnected > 0} {
+        puts "note: $unconnected outputs drive no net and have no parasitics"
     }
     if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
         puts "FAIL parasitics: the annotation report could not be read"
