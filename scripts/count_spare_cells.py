@@ -65,7 +65,8 @@ def layout_spares(path):
 
 
 def group_of(name):
-    return name.rsplit("_", 1)[0]
+    words = name.split("_")
+    return "_".join(words[:-2] if words[-1].isdigit() else words[:-1])
 
 
 def main():
@@ -102,7 +103,8 @@ def main():
         if names:
             failures.append(f"{len(names)} spare cells {label}, first {names[0]}")
 
-    # Check each group's cells, the group being the name up to its last underscore
+    # Check each group's cells, the group being the name without its cell's
+# kind and index (spare_x0_y1_nand2_0, spare_channel0_tie_2)
     members = collections.defaultdict(collections.Counter)
     for name, master in netlist.items():
         members[group_of(name)][master] += 1
