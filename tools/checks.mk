@@ -383,10 +383,16 @@ flat-timing-base-eco: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHAN
 		$(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(BASE_ECO_COMBINER_NETLIST),$(BASE_ECO_COMBINER_SPEF_SLOW),$(BASE_ECO_COMBINER_SPEF_FAST),$(CHECKS)/flat_base_eco)
 
 # The same run must fail on the release 1.0 views, whose phase_data resets
-# are tied high
+# are tied high, and on the release 1.2 netlist read with release 1.1's
+# parasitics, which lack its new reset and tie nets. The spare cells'
+# outputs drive no net, so the check lets them go without parasitics.
 flat-timing-base-eco-fault: $(ECO_CHANNEL_NETLIST) $(ECO_CHANNEL_SPEF_SLOW) $(ECO_CHANNEL_SPEF_FAST) \
-		$(ECO_COMBINER_NETLIST) $(ECO_COMBINER_SPEF_SLOW) $(ECO_COMBINER_SPEF_FAST)
+		$(ECO_COMBINER_NETLIST) $(ECO_COMBINER_SPEF_SLOW) $(ECO_COMBINER_SPEF_FAST) $(BASE_ECO_COMBINER_NETLIST) \
+		$(METAL_ECO_COMBINER_SPEF_SLOW) $(METAL_ECO_COMBINER_SPEF_FAST)
 	$(call flat_timing_phase_reset_fault,$(ECO_COMBINER_NETLIST),$(ECO_COMBINER_SPEF_SLOW),$(ECO_COMBINER_SPEF_FAST),$(CHECKS)/fault_flat_base_eco)
+	@if ( $(call flat_timing,$(ECO_CHANNEL_NETLIST),$(ECO_CHANNEL_SPEF_SLOW),$(ECO_CHANNEL_SPEF_FAST),$(BASE_ECO_COMBINER_NETLIST),$(METAL_ECO_COMBINER_SPEF_SLOW),$(METAL_ECO_COMBINER_SPEF_FAST),$(CHECKS)/fault_flat_base_eco_parasitics) ) \
+		> /dev/null; then echo "flat timing passed with release 1.1's parasitics, so it misses the new nets"; exit 1; fi
+	@grep "^FAIL parasitics: .* drivers have no parasitics" $(CHECKS)/fault_flat_base_eco_parasitics/timing.log
 
 # Floorplan targets of the frozen databases, since the ECO holds the ports,
 # partitions and SRAMs in place, and the IR drop of the base-layer ECO's and
