@@ -205,3 +205,6 @@ include metal_eco.mk
 
 # Release 1.2 base-layer ECO of the top level
 include base_eco.mk
+
+# Strict antenna check of the merged top level
+include antenna.mk
