@@ -11,7 +11,7 @@ ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_PYTHON := $(or $(PYTHON_EXE),python3)
 ANTENNA_THREADS := 4
 
-.PHONY: antenna-strict-base-eco antenna-strict-metal-eco
+.PHONY: antenna-strict-base-eco antenna-strict-metal-eco antenna-strict-fault
 
 # Write the strict deck, and stop if the kit's deck no longer takes every edit
 $(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc antenna.mk FORCE
@@ -68,3 +68,33 @@ $(ANTENNA_METAL_ECO)/antenna.lyrdb: $(ANTENNA_METAL_ECO)/antenna.sum
 antenna-strict-metal-eco: SHELL := /bin/bash
 antenna-strict-metal-eco: $(ANTENNA_METAL_ECO)/antenna.lyrdb scripts/antenna_strict.py
 	@$(call antenna_check,$(ANTENNA_METAL_ECO_LAYOUT)/combiner.gds,combiner,$(ANTENNA_METAL_ECO),$(ANTENNA_METAL_ECO_LAYOUT)/final.def)
+
+# The check must fail on two inverters with long Metal2 wires on their
+# inputs: one at a ratio of about 580 with a diode that only Metal3 joins,
+# which it must name, and one at about 212 that stays a note. It must also
+# fail on an empty report and on one that is cut short.
+ANTENNA_FAULT := $(BUILD)/faults/antenna_strict
+antenna-strict-fault: SHELL := /bin/bash
+antenna-strict-fault: $(ANTENNA)/strict.drc tests/faults/antenna_long_wire.py scripts/antenna_strict.py
+	rm -rf $(ANTENNA_FAULT)
+	mkdir -p $(ANTENNA_FAULT)
+	$(ANTENNA_PYTHON) tests/faults/antenna_long_wire.py $(KIT)/gds/sg13g2_stdcell.gds $(ANTENNA_FAULT)/fault.gds
+	$(call antenna_run,$(ANTENNA_FAULT)/fault.gds,antenna_fault,$(ANTENNA_FAULT))
+	@if ( $(call antenna_check,$(ANTENNA_FAULT)/fault.gds,antenna_fault,$(ANTENNA_FAULT)) ) > /dev/null; then \
+		echo "the strict antenna check passed the long wires"; exit 1; fi
+	@cat $(ANTENNA_FAULT)/check.txt
+	@grep -q "^FAIL Ant.b_Metal2 to Ant.b_TopMetal2: net net_over at u_over/A, .* ratio 5[0-9][0-9]\.[0-9]" \
+		$(ANTENNA_FAULT)/check.txt || { echo "the check did not name net_over above 220"; exit 1; }
+	@grep -q "^NOTE Ant.b_Metal2 to Ant.b_TopMetal2: net net_note at u_note/A, .* ratio 21[0-9]\.[0-9]" \
+		$(ANTENNA_FAULT)/check.txt || { echo "the check did not list net_note as a note"; exit 1; }
+	@grep -q "^strict antenna check FAIL: 1 net above 220, 1 between 200 and 220, 0 other markers" \
+		$(ANTENNA_FAULT)/check.txt || { echo "the check's summary is not the expected one"; exit 1; }
+	: > $(ANTENNA_FAULT)/empty.lyrdb
+	head -c 4000 $(ANTENNA_FAULT)/antenna.lyrdb > $(ANTENNA_FAULT)/cut.lyrdb
+	@for report in empty cut; do \
+		if $(ANTENNA_PYTHON) scripts/antenna_strict.py --report $(ANTENNA_FAULT)/$$report.lyrdb --gds $(ANTENNA_FAULT)/fault.gds \
+			--top antenna_fault --time-log $(ANTENNA_FAULT)/time.log > $(ANTENNA_FAULT)/$$report.txt; then \
+			echo "the check passed the $$report report"; exit 1; fi; \
+		tail -1 $(ANTENNA_FAULT)/$$report.txt; \
+	done
+	@echo "strict antenna fault: the check failed on the long wire, and on the empty and cut reports"
