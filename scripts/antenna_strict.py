@@ -127,19 +127,13 @@ class NetFinder:
         layer = self.layer(GATPOLY)
         if layer is None:
             return None
-        # Prefer the poly that leads to a named wire, since fill and SRAM
-        # cells can hold poly at the same place
-        first = None
         shapes = self.top.begin_shapes_rec_touching(layer, db.Box(spot, spot).enlarged(1))
         while not shapes.at_end():
             polygon = shapes.shape().polygon
             if polygon is not None and polygon.transformed(shapes.trans()).inside(spot):
-                found = self.describe(shapes.path(), shapes.cell(), polygon)
-                if found["net"]:
-                    return found
-                first = first or found
+                return self.describe(shapes.path(), shapes.cell(), polygon)
             shapes.next()
-        return first
+        return None
 
     def describe(self, path, leaf, poly):
         names = [self.instance_name(element) for element in path]
