@@ -31,3 +31,45 @@ $(COMBINER_BASE_ECO)/combiner.gds: $(COMBINER_BASE_ECO)/final.odb $(CHANNEL_ECO)
 		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
 		> $(COMBINER_BASE_ECO)/gds.log 2>&1 || { tail -5 $(COMBINER_BASE_ECO)/gds.log; exit 1; }
 	tail -1 $(COMBINER_BASE_ECO)/gds.log
+
+# Picture of the spare groups and the output register's reset branch on the
+# band of the top level
+.PHONY: image-base-eco
+image-base-eco: doc/images/combiner_base_eco_spares.png
+doc/images/combiner_base_eco_spares.png: $(COMBINER_BASE_ECO)/final.odb $(CHANNEL_ECO)/channel.lef flow/combiner/base_eco_image.tcl
+	IMAGE_DEF=$(COMBINER_BASE_ECO)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 IMAGE_AREA="0 1250 1800 1700" \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/combiner/base_eco_image.tcl > $(COMBINER_BASE_ECO)/image.log 2>&1 \
+		|| { tail -5 $(COMBINER_BASE_ECO)/image.log; exit 1; }
+	grep "^highlighted" $(COMBINER_BASE_ECO)/image.log
+
+# Masks that differ from release 1.1's top, compared layer by layer
+.PHONY: masks-base-eco
+masks-base-eco: $(COMBINER_METAL_ECO)/combiner.gds $(COMBINER_BASE_ECO)/combiner.gds scripts/compare_masks.py
+	klayout -zz -r scripts/compare_masks.py -rd before=$(COMBINER_METAL_ECO)/combiner.gds \
+		-rd after=$(COMBINER_BASE_ECO)/combiner.gds -rd map_file=$(KIT)/sg13g2.map | tee $(COMBINER_BASE_ECO)/masks.txt
+	@grep -q "^masks changed: " $(COMBINER_BASE_ECO)/masks.txt
+
+# Table of the spare groups and their places for the integration notes
+.PHONY: spare-table
+spare-table: doc/spare_groups.csv
+doc/spare_groups.csv: $(COMBINER_BASE_ECO)/final.def scripts/spare_groups.py
+	python3 scripts/spare_groups.py $< $@
+
+# Write the cells that the ECO removed into its sign-off configuration's
+# frozen exceptions
+.PHONY: frozen-except
+frozen-except: $(COMBINER_BASE_ECO)/final.odb scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(COMBINER_BASE_ECO)/removed_cells.txt signoff/combiner_base_eco.toml
+
+# The ECO must stop on a partition reset input over its budget: a copy of
+# the flow with the budget cut to 2.0 ns, which three partitions miss
+BASE_ECO_FAULT := $(BUILD)/faults/base_eco_budget
+.PHONY: base-eco-fault
+base-eco-fault: $(COMBINER_METAL_ECO)/final.odb $(COMBINER_ECO_VIEWS) $(KIT_UPDATE)
+	rm -rf $(BASE_ECO_FAULT)
+	mkdir -p $(BASE_ECO_FAULT)/src
+	cp -r flow $(BASE_ECO_FAULT)/src/
+	patch -s -p1 -d $(BASE_ECO_FAULT)/src < tests/faults/base_eco_reset_budget.patch
+	@if ( ECO_BUILD=$(BASE_ECO_FAULT)/out $(call lay_out,$(BASE_ECO_FAULT)/src/flow/combiner/base_eco.tcl,$(BASE_ECO_FAULT)/eco.log) ) \
+		> /dev/null; then echo "the ECO passed with a 2.0 ns reset budget, so the check misses it"; exit 1; fi
+	@grep "^FLOW CHECK FAIL reset" $(BASE_ECO_FAULT)/eco.log

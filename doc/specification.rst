@@ -893,4 +893,138 @@ ECO, while their setup through the partitions' timing views, and flat
 timing through the partitions' own registers, still pass. A later change
 of the core reset needs a new buffer, because twelve of the tree's 15
 buffered nets now carry eight loads, and the free loads left lie away from the
-output register.
+output register. Release 1.2 gives the output register a branch of its own
+and brings the partitions' resets back within the budget (below).
+
+Base-layer ECO of release 1.2
+-----------------------------
+
+Release 1.2 is an all-layer ECO of release 1.1's routed top level. It gives
+the output register a reset branch of its own, replaces the top's buffered
+tie nets with local tie cells and seeds the top with spare cells, so that the
+next functional change can be metal-only. The RTL, the testbench and the
+partition are release 1.1's, and nothing changes at the ports. ``make
+base-eco`` runs the ECO on build/combiner_metal_eco/ and writes
+build/combiner_base_eco/, and ``signoff/combiner_base_eco.toml`` signs it off
+with release 1.1's patched RTL and testbench as the design and the patched
+RTL, synthesized anew, as the reference of equivalence.
+
+Every cell of release 1.1 keeps its master and place. New cells are placed
+at their target points and legalized with every released cell held, and the
+fill is placed again around them. The wires of every net whose pins change
+are removed and the router lays them anew on any layer. The partitions,
+SRAMs, pins, clock tree and power grid are not touched. The ECO stops on a
+released cell that moves, is resized or is removed beyond the trees below,
+on any router violation or open, and on a partition reset input that misses
+its budget.
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The 48 ``RESET_B`` pins of the output register and the three tie-high
+buffers that release 1.1 moved onto the core reset tree leave it, so the
+tree's buffered nets carry release 1.0's loads again. Release 1.0 already
+had three nets with seven or eight loads. Each of them gives the flops
+farthest from its driver to a new ``sg13g2_buf_2`` beside them, until it
+carries six loads at most, so every buffered net of the tree keeps two free
+loads for a later change. The output register then gets a branch from the
+tree's root, the bypass mux's output:
+
+=====================  ===================  ======================================
+Level                  Cell                 Loads
+=====================  ===================  ======================================
+Branch root            ``sg13g2_buf_4``     the two half-register buffers
+Half register          ``sg13g2_buf_4``     four leaf buffers, 24 flops in x order
+Leaf                   ``sg13g2_buf_2``     six flops in x order
+=====================  ===================  ======================================
+
+The branch root is placed beside the bypass mux, and every other buffer at
+the centroid of its loads. The mux then drives two buffer inputs in place of
+one.
+
+Tie cells
+~~~~~~~~~
+
+Every top-level flop that has no functional reset has its ``RESET_B``
+tied high. In releases 1.0 and 1.1 one ``sg13g2_tiehi`` drove those 2,421
+pins and two ``D`` pins through 489 buffers, and one ``sg13g2_tielo`` drove
+18 pins through two buffers beside the four buffers of the constant response
+ports. The ECO removes both trees and ties each group of pins with a local
+cell of the same kind. The pins are sorted into 40 um square bins, and each
+bin is cut in x order into groups of nearly equal size with eight pins at
+most. Each tie cell is placed at its group's centroid. The response ports
+keep their buffers, which sign-off needs at every port, and each buffer
+input gets a local tie cell.
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare group holds the following cells, placed side by side. The
+inputs are tied low by the group's own ``sg13g2_tielo`` cells, seven inputs
+to a tie cell, and the outputs and the diode's pin are left open.
+
+=====================  =====  ==============================================
+Cell                   Count  Use in a metal-only ECO
+=====================  =====  ==============================================
+``sg13g2_nand2_1``     2      gate, or inverter with its inputs joined
+``sg13g2_nor2_1``      2      gate, or inverter
+``sg13g2_inv_1``       2      inversion
+``sg13g2_buf_2``       1      buffer for a short net or a delay
+``sg13g2_buf_8``       1      strong buffer for a long net
+``sg13g2_mux2_1``      1      select or hold path
+``sg13g2_a21oi_1``     1      AND-OR-invert
+``sg13g2_o21ai_1``     1      OR-AND-invert
+``sg13g2_antennanp``   1      antenna diode for a rerouted net
+``sg13g2_tielo``       3      input ties, given up as the gates are used
+=====================  =====  ==============================================
+
+There are 28 groups (336 spare cells and 84 ties, 1.5% and 0.4% of the
+top's cells). Twenty-four stand on a grid over the band, eight across and
+three up, each at the centre of its cell of the grid, so that every point of
+the band lies within about 103 um in x and 52 um in y of a group. The other
+four stand 20 um to the left of each partition's ``rst_n`` pin, in the
+channel beside the partition, where the links and the reset leave the top.
+The groups are named ``spare_xC_yR`` after their column and row and
+``spare_channelN`` after their partition, and each cell is named
+``GROUP_KIND_N`` (``spare_x3_y1_nand2_0``, ``spare_channel2_tie_1``). The
+cells are placed as ``FIXED`` and ``dont_touch``. The integration notes list
+the groups and their places.
+
+The pool holds no flop. A spare flop would need the clock tree, which every
+release keeps frozen with its sinks, and it would sit on no scan chain. A
+change of state therefore needs a base-layer release.
+
+Antennas across the partition edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's abstract has no antenna values, so neither the router's
+antenna check nor sign-off's sees the ratio of a top-level wire that ends
+on a gate inside a partition. The kit's antenna deck counts a diode that is
+joined only on a higher metal. A stricter copy of the deck counts a diode
+only on the layers that join it, and ``make antenna-strict-base-eco`` runs
+it on the merged GDS with the partitions and SRAMs inside. A ratio up to 220
+against the deck's 200 may stand. The check fails on any ratio above 220.
+
+ECO targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==========================  ==============================
+Target                                 Limit                       Check
+=====================================  ==========================  ==============================
+Released cells moved or resized        none                        sign-off ``frozen``
+                                                                   (``placement``), ``make
+                                                                   base-eco``
+Released cells removed                 the two tie trees and the   sign-off ``frozen`` except,
+                                       three buffers, listed       ``make base-eco``
+Ports, pins, pin order, outline,       unchanged                   sign-off ``frozen``
+clock tree
+Partitions' reset inputs               4.0 ns after the clock      ``make base-eco`` (stops)
+Nets of the core reset tree            six loads at most           ``make base-eco`` (stops)
+Tie nets                               eight loads at most, no     ``make base-eco`` (stops)
+                                       buffer but a port's
+Spare cells                            28 groups in the netlist    ``make spare-cells-base-eco``
+                                       and the GDS
+Antenna ratio, strict deck             220                         ``make antenna-strict-base-eco``
+Equal to release 1.1                   no input held               ``make base-equivalence``
+Masks that change                      recorded                    ``make masks-base-eco``
+=====================================  ==========================  ==============================

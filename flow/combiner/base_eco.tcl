@@ -6,7 +6,7 @@ source flow/eco/base_steps.tcl
 source flow/common/pdn.tcl
 set build build/combiner_metal_eco
 load_stage_with_tree final
-set build build/combiner_base_eco
+set build [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/combiner_base_eco"}]
 file mkdir $build
 bar_banned_cells
 source $kit/layer_rc.tcl
@@ -214,6 +214,16 @@ puts "added [expr {[llength $spare_points] / 3}] spare groups of [llength $spare
 hold_frozen_cells $released_cells 1
 detailed_placement
 hold_frozen_cells $released_cells 0
+
+# Stop if legalization took a new cell far from its loads or grid point
+set displacement_limit 40.0
+foreach {kind pattern} {reset reset_* tie tie_* spare spare_*} {
+    set largest [largest_displacement $pattern]
+    puts [format "flow check displacement: %s cells at most %.1f um from their targets" $kind $largest]
+    if {$largest > $displacement_limit} {
+        flow_check_failed displacement "a $kind cell is $largest um from its target, over $displacement_limit um"
+    }
+}
 foreach inst $spares {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1

@@ -10,7 +10,23 @@ proc add_cell {name master_name x y} {
     $inst setOrient R0
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
+    dict set ::target_points $name [list [expr {round($x)}] [expr {round($y)}]]
     return $inst
+}
+
+# Return the largest distance of the new cells whose names match a pattern
+# from their target points, in microns
+proc largest_displacement {pattern} {
+    set largest 0
+    dict for {name point} $::target_points {
+        if {![string match $pattern $name]} {
+            continue
+        }
+        lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+        lassign $point target_x target_y
+        set largest [expr {max($largest, abs($x - $target_x) + abs($y - $target_y))}]
+    }
+    return [ord::dbu_to_microns $largest]
 }
 
 # Return the centroid of some pins in database units
