@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco"
+all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco combiner_base_eco"
 levels=$all_levels
 only=""
 record_option=""
@@ -33,6 +33,7 @@ level_files() {
         channel_eco) echo "build/channel_eco/final.def build/channel_eco/channel.gds abstract-channel-eco signoff/channel_eco.toml" ;;
         combiner_eco) echo "build/combiner_eco/final.def build/combiner_eco/combiner.gds signoff/combiner_eco.toml" ;;
         combiner_metal_eco) echo "build/combiner_metal_eco/final.def build/combiner_metal_eco/combiner.gds build/phase_reset/synth.v phase-reset-src signoff/combiner_metal_eco.toml" ;;
+        combiner_base_eco) echo "build/combiner_base_eco/final.def build/combiner_base_eco/combiner.gds build/phase_reset/synth.v phase-reset-src signoff/combiner_base_eco.toml" ;;
         *) return 1 ;;
     esac
 }
@@ -46,6 +47,7 @@ level_checks() {
         channel_eco) echo "scan-shift-channel-eco" ;;
         combiner_eco) echo "scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco banned" ;;
         combiner_metal_eco) echo "scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco xcheck-metal-eco-fault flat-timing-metal-eco-fault metal-eco-fault masks-metal-eco release-equivalence release-equivalence-fault" ;;
+        combiner_base_eco) echo "scan-shift-combiner-base-eco xcheck-base-eco flat-timing-base-eco targets-base-eco banned-base-eco spare-cells-base-eco xcheck-base-eco-fault flat-timing-base-eco-fault spare-cells-base-eco-fault base-eco-fault masks-base-eco base-equivalence base-equivalence-fault antenna-strict-base-eco antenna-strict-fault antenna-strict-metal-eco" ;;
     esac
 }
 
@@ -80,8 +82,12 @@ figure_of() {
             grep -h '^FAIL\|^XCHECK FAIL\|^FLOW CHECK FAIL' "$log" | head -1 | cut -c1-90 | sed 's/^/caught /' ;;
         masks-*)
             grep -h '^masks changed' "$log" ;;
-        release-equivalence)
+        release-equivalence|base-equivalence)
             grep -h '^Verdict' "$log" | cut -d: -f1 ;;
+        antenna-strict-*)
+            grep -h '^strict antenna check' "$log" | tail -1 ;;
+        spare-cells-*)
+            grep -h '^spare cells\|^PASS spare\|^FAIL spare' "$log" | tail -1 ;;
         xcheck*)
             grep -h '^XCHECK' "$log" | tail -1
             grep -h '^phase_data: ' "$log" | sed 's/^phase_data: /phase_data /; s/ before the first word at cycle [0-9]*//' ;;
@@ -146,7 +152,7 @@ done
 
 # Build the hand-off views of every level
 if [ "$levels" = "$all_levels" ]; then
-    run_step build-views make views views-eco views-metal-eco
+    run_step build-views make views views-eco views-metal-eco views-base-eco
 fi
 
 # Sign off each level in order, one run at a time, and none on a level whose
