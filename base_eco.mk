@@ -73,3 +73,24 @@ base-eco-fault: $(COMBINER_METAL_ECO)/final.odb $(COMBINER_ECO_VIEWS) $(KIT_UPDA
 	@if ( ECO_BUILD=$(BASE_ECO_FAULT)/out $(call lay_out,$(BASE_ECO_FAULT)/src/flow/combiner/base_eco.tcl,$(BASE_ECO_FAULT)/eco.log) ) \
 		> /dev/null; then echo "the ECO passed with a 2.0 ns reset budget, so the check misses it"; exit 1; fi
 	@grep "^FLOW CHECK FAIL reset" $(BASE_ECO_FAULT)/eco.log
+
+# Spare cells on their own ties alone, and no other cell on a spare net
+.PHONY: spare-connections-base-eco spare-connections-base-eco-fault
+spare-connections-base-eco: $(COMBINER_BASE_ECO)/final.v scripts/spare_connections.py
+	python3 scripts/spare_connections.py $<
+
+# The check must fail on a spare output joined to a core reset net, and on
+# a flop's tie-high reset moved onto a spare tie-low net
+SPARE_FAULT := $(BUILD)/faults/spare_connections
+spare-connections-base-eco-fault: $(COMBINER_BASE_ECO)/final.v scripts/spare_connections.py
+	rm -rf $(SPARE_FAULT)
+	mkdir -p $(SPARE_FAULT)
+	sed 's/sg13g2_buf_2 spare_x0_y0_buf2_0 (.A(spare_x0_y0_tie_1_net));/sg13g2_buf_2 spare_x0_y0_buf2_0 (.A(spare_x0_y0_tie_1_net), .X(net2330));/' \
+		$< > $(SPARE_FAULT)/output.v
+	sed '0,/.RESET_B(tie_high_0_net)/s//.RESET_B(spare_x0_y0_tie_0_net)/' $< > $(SPARE_FAULT)/input.v
+	@for fault in output input; do \
+		if cmp -s $< $(SPARE_FAULT)/$$fault.v; then echo "the $$fault fault changed nothing"; exit 1; fi; \
+		if python3 scripts/spare_connections.py $(SPARE_FAULT)/$$fault.v > $(SPARE_FAULT)/$$fault.log; then \
+			echo "the spare connections passed the $$fault fault"; exit 1; fi; \
+		grep "^FAIL" $(SPARE_FAULT)/$$fault.log | head -2; \
+	done

@@ -47,7 +47,7 @@ level_checks() {
         channel_eco) echo "scan-shift-channel-eco" ;;
         combiner_eco) echo "scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco banned" ;;
         combiner_metal_eco) echo "scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco xcheck-metal-eco-fault flat-timing-metal-eco-fault metal-eco-fault masks-metal-eco release-equivalence release-equivalence-fault" ;;
-        combiner_base_eco) echo "scan-shift-combiner-base-eco xcheck-base-eco flat-timing-base-eco targets-base-eco banned-base-eco spare-cells-base-eco xcheck-base-eco-fault flat-timing-base-eco-fault spare-cells-base-eco-fault base-eco-fault masks-base-eco base-equivalence base-equivalence-fault antenna-strict-base-eco antenna-strict-fault antenna-strict-metal-eco" ;;
+        combiner_base_eco) echo "scan-shift-combiner-base-eco xcheck-base-eco flat-timing-base-eco targets-base-eco banned-base-eco spare-cells-base-eco spare-connections-base-eco xcheck-base-eco-fault flat-timing-base-eco-fault spare-cells-base-eco-fault spare-connections-base-eco-fault base-eco-fault masks-base-eco base-equivalence base-equivalence-fault antenna-strict-base-eco antenna-strict-fault antenna-strict-metal-eco" ;;
     esac
 }
 
@@ -86,8 +86,8 @@ figure_of() {
             grep -h '^Verdict' "$log" | cut -d: -f1 ;;
         antenna-strict-*)
             grep -h '^strict antenna check' "$log" | tail -1 ;;
-        spare-cells-*)
-            grep -h '^spare cells\|^PASS spare\|^FAIL spare' "$log" | tail -1 ;;
+        spare-cells-*|spare-connections-*)
+            grep -h '^PASS spare\|^FAIL spare' "$log" | tail -1 ;;
         xcheck*)
             grep -h '^XCHECK' "$log" | tail -1
             grep -h '^phase_data: ' "$log" | sed 's/^phase_data: /phase_data /; s/ before the first word at cycle [0-9]*//' ;;
