@@ -7,9 +7,12 @@ reading of the plan added cases S1 to S5. The kit-update ECO's plan was
 reviewed the same way, by a reader who had only the specification and the
 plan, and added cases E1 to E9. The plan of release 1.1, the metal-only ECO
 that clears ``phase_data`` with the core reset, was reviewed by a reader who
-had only the specification and that plan, and added cases M1 to M13. Every
-finding below was accepted, and the specification carries its fix, except
-where M1 says otherwise. The last column names the test or run
+had only the specification and that plan, and added cases M1 to M13. The plan of
+release 1.2, the base-layer ECO with its own reset branch, local tie cells
+and spare cells, was reviewed by a reader who had only the specification
+and that plan, and added cases B1 to B13. Every finding below was accepted,
+and the specification carries its fix, except where M1, B1, B3, B9 and B10
+say otherwise. The last column names the test or run
 that covers it. The state of each test is in the README.
 
 .. list-table::
@@ -348,3 +351,136 @@ that covers it. The state of each test is in the README.
      - In the routed netlist each flop drives only its output buffer and
        the next flop's scan input.
      - Bench check that the first word after each reset is the model's.
+   * - B1
+     - Diodes added on nets that cross a partition's edge would make the
+       router lay those timed nets anew, so the plan's claim that no timed
+       path changes would not hold, and the ECO repairs no hold.
+     - high
+     - The strict antenna deck finds no ratio above 200 on release 1.1 or
+       release 1.2, so no diode is added and no cross-edge net is rerouted
+       for antennas. The ECO removes the wires of the 12 existing nets whose
+       pins change, and the router moves some neighbours. Every endpoint is
+       timed again by sign-off and by flat timing. This is accepted as a
+       record, not a fix.
+     - ``make antenna-strict-metal-eco`` and ``make antenna-strict-base-eco``
+       (0 markers), sign-off slack and ``make flat-timing-base-eco`` in
+       run 19, and the ``nets_rerouted`` figure of sign-off ``frozen``.
+   * - B2
+     - The partitions' ``rst_n`` nets could lose their wiring and be routed
+       again round the partitions, and the 4.0 ns budget would only be
+       measured, not enforced.
+     - high
+     - Only nets whose pins change lose their wires, and the nets that reach
+       the partitions keep their pins. The ECO stops when a partition's
+       reset input arrives later than 4.0 ns after the synchronizer's clock
+       at the slow corner. They arrive 2.00 to 3.44 ns after it.
+     - ``make base-eco`` (its reset report), and ``make base-eco-fault``,
+       which stops with the budget cut to 2.0 ns.
+   * - B3
+     - The strict antenna deck reads the whole merged GDS, so a ratio inside
+       a partition or an SRAM, which the top cannot fix, would fail the
+       check, and a fix list taken from release 1.1 could miss a net that
+       release 1.2 reroutes.
+     - high
+     - The check runs on release 1.2's own GDS in ``make signoff``. Neither
+       release has a marker anywhere, inside the partitions and SRAMs
+       included, so the scope is not cut. A marker inside a partition would
+       fail the check and need a partition release.
+     - ``make antenna-strict-base-eco`` and ``make antenna-strict-metal-eco``
+       in run 19.
+   * - B4
+     - Once a diode is present the plain ratio is no longer the rule, and a
+       diode that only a higher metal joins protects nothing while the
+       metal below is etched.
+     - medium
+     - The strict deck never credits a diode. A diode joined on or below a
+       layer sets the net's ratio on that layer to zero, and the check fails
+       on any metal ratio above 220 and on any marker of another rule, or a
+       missing, empty or cut report.
+     - ``make antenna-strict-fault``: a ratio of 580 with a diode that only
+       Metal3 joins fails, 212 stays a note, empty and cut reports fail.
+   * - B5
+     - The new branch could bring the reset to the output register earlier
+       than before and cost removal slack, and a net with too few flops
+       could not be split as the plan says.
+     - medium
+     - The reset report gives recovery and removal at the 48 flops and the
+       other reset loads at both corners. Removal at the fast corner rose
+       from 0.252 to 0.517 ns and recovery at the slow corner from 4.470 to
+       7.687 ns. The ECO stops when a net has fewer flops than it must give
+       away.
+     - ``make base-eco`` (reset report), sign-off slack in both modes in
+       run 19.
+   * - B6
+     - The new nets are sized against an estimate, and the extracted load of
+       a long net can be more than twice the estimate.
+     - medium
+     - Sign-off checks slew, capacitance and fanout on every net from its
+       own extraction, and the reset report lists each tree net's extracted
+       load and slew. The branch root's net has 0.175 pF and 0.30 ns at the
+       slow corner.
+     - Sign-off electrical in run 19, the ECO's reset report.
+   * - B7
+     - Setting spares and ties aside in the equivalence proof either frees
+       the tied pins, a false difference, or hides a pin moved to the wrong
+       tie or a spare joined to a live net.
+     - medium
+     - The proof keeps the tie cells as constant cells and the spares in
+       place, with no input held. A separate check holds every spare input
+       on a tie net of its own group, every spare output open and every
+       other cell off the spare nets.
+     - ``make base-equivalence`` and its fault (one ``phase_data`` reset moved
+       to a tie-high net), ``make spare-connections-base-eco`` and its fault
+       (a spare output on a core reset net, a flop's reset on a spare tie).
+   * - B8
+     - Spare outputs left open might not pass LVS or survive a netlist
+       clean-up, and the GDS holds no instance names to count by.
+     - medium
+     - The netlist lists the open outputs as unconnected pins. The GDS merge
+       keeps each instance's name as a property, and the count compares the
+       netlist and the GDS by name and master.
+     - Sign-off lvs in run 19, ``make spare-cells-base-eco`` and its fault
+       on release 1.1.
+   * - B9
+     - A later metal-only ECO cannot add a diode, may need a smaller buffer
+       than ``sg13g2_buf_8`` and has no spare flop.
+     - medium
+     - Each group holds an ``sg13g2_antennanp`` and an ``sg13g2_buf_2`` as
+       well. The pool has no flop, and the specification says that a change
+       of state needs a base-layer release. A trial metal-only edit that
+       uses a spare was not run.
+     - ``make spare-cells-base-eco``. No run covers a trial edit.
+   * - B10
+     - Legalizing several hundred new cells with every old cell held has no
+       bound, and a crowded place could push a cell far from its loads.
+     - low
+     - The ECO reports the largest move of each kind of new cell and stops
+       above 40 um. The largest moves are 17.5 um (reset), 26.4 um (tie)
+       and 25.7 um (spare). A planted blockage to see it stop was not run.
+     - ``make base-eco``.
+   * - B11
+     - The bypass mux's output, which release 1.1 left alone, now drives two
+       buffers, and every reset path sees the extra load.
+     - low
+     - The branch starts at the root so that the output register's reset is
+       off the partitions' chain. The mux's net has 0.017 pF and 0.12 ns at
+       the slow corner (0.012 pF and 0.09 ns before), and the partitions'
+       resets arrive 2.00 to 3.44 ns after the clock, earlier than in
+       release 1.0 (2.16 to 3.49 ns).
+     - The ECO's reset report.
+   * - B12
+     - The plan's cell counts differ from the specification's, so the ECO's
+       additions and removals cannot be reconciled.
+     - low
+     - The documents give sign-off's placed-cell counts and the ECO's own
+       counts of removed and added cells, each with its run.
+     - Sign-off placement and ``frozen`` figures in run 19, the ECO's
+       ``changes.txt``.
+   * - B13
+     - The plan names no make target, output or specification section, and
+       the specification still says that the partitions' reset misses its
+       budget.
+     - low
+     - The specification has a section on release 1.2 with its targets and
+       the checks that decide them.
+     - Documents of run 19's commit.

@@ -211,15 +211,16 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the frozen design, ``make views-eco``
-those of its kit-update ECO and ``make views-metal-eco`` those of the
-metal-only ECO of the top level, each from the routed layout of its level.
+those of its kit-update ECO, ``make views-metal-eco`` those of the
+metal-only ECO of the top level and ``make views-base-eco`` those of the
+base-layer ECO of the top level, each from the routed layout of its level.
 They go to build/views/NAME, where NAME is ``channel``, ``combiner``,
-``channel_eco``, ``combiner_eco`` or ``combiner_metal_eco``, and each file
-begins with the level's name.
+``channel_eco``, ``combiner_eco``, ``combiner_metal_eco`` or
+``combiner_base_eco``, and each file begins with the level's name.
 
 Each release is one set of these views. The partition's views are the
-kit-update ECO's in both releases, because the metal-only ECO changes the
-top level alone.
+kit-update ECO's in every release, because the later ECOs change the top
+level alone.
 
 =======  ======================================  ==============================  =======================
 Release  Layout                                  Top level                       Partition
@@ -227,6 +228,7 @@ Release  Layout                                  Top level                      
 1.0      kit-update ECO of the frozen design     build/views/combiner_eco        build/views/channel_eco
          (commit 6229585)
 1.1      metal-only ECO of release 1.0's top     build/views/combiner_metal_eco  build/views/channel_eco
+1.2      base-layer ECO of release 1.1's top     build/views/combiner_base_eco   build/views/channel_eco
 =======  ======================================  ==============================  =======================
 
 Release 1.1 keeps every cell of release 1.0 in its place and every wire
@@ -235,13 +237,27 @@ you can exchange the views without changing the chip's floorplan. Its only
 change at the ports is the value of ``phase_data`` after a core reset,
 given under Phase output.
 
-The ECO hangs the output register's resets on the top's core reset tree,
-where twelve of the 15 buffered nets now drive eight loads, the fanout
-limit, and the others lead to the partitions, away from the output register. A later change
-to the core reset of the top level therefore needs a new buffer, and cannot
-be made in metal alone. The tree also reaches the partitions' ``rst_n``
-later than before, beyond the 4.0 ns of the specification's port budgets
-but within the partitions' own timing (see the design review, case M1).
+Release 1.1's ECO hangs the output register's resets on the top's core
+reset tree, where twelve of the 15 buffered nets drive eight loads, the
+fanout limit. The tree reaches the partitions' ``rst_n`` later than before,
+beyond the 4.0 ns of the specification's port budgets but within the
+partitions' own timing (see the design review, case M1).
+
+Release 1.2 keeps every cell of release 1.1 in its place, and its outline,
+pins, ports and clock trees are release 1.1's, so you can exchange its views
+the same way. Nothing changes at the ports. Its changes lie inside the top
+level:
+
+* The output register has a reset branch of its own from the bypass mux,
+  and every buffered net of the core reset tree drives six loads at most,
+  so each has two free loads for a later change. The partitions' ``rst_n``
+  arrive 2.00 to 3.44 ns after the synchronizer's clock at the slow corner,
+  within the 4.0 ns budget.
+* Every tie-high and tie-low pin of the top level is driven by a local tie
+  cell with eight loads at most, and no buffer stands on a tie net except
+  the four buffers of the constant response ports.
+* 28 groups of spare cells stand on the band and beside the partitions
+  (see Spare cells below).
 
 =======================================  ======================================================
 File                                     Use
@@ -289,6 +305,33 @@ The netlist with supplies leaves out the SRAMs' supply pins, whose names
 ``VDD!`` and ``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``.
 
 The sign-off state of each level is given in the README.
+
+Spare cells
+-----------
+
+Release 1.2's top level holds 28 groups of spare cells for a later
+metal-only ECO. Each group has two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_buf_2``,
+``sg13g2_buf_8``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+and ``sg13g2_antennanp``, and three ``sg13g2_tielo`` that tie the gates'
+inputs low. The outputs and the diode's pin are open. The cells are placed
+``FIXED`` and marked ``dont_touch``. The pool holds no flop, so a change of
+state needs a base-layer release.
+
+You find a group by its name: ``spare_xC_yR`` for column C (0 to 7, left to
+right) and row R (0 to 2, bottom to top) of the grid over the band, and
+``spare_channelN`` beside partition N's ``rst_n`` pin. Each cell is named
+``GROUP_KIND_N``, for example ``spare_x3_y1_nand2_0`` or
+``spare_channel2_tie_1``, and ``spare_*`` selects them all in the database
+or the netlist. To use a gate, disconnect its inputs from the group's tie
+nets, connect its output, and route in metal. A tie cell left without loads
+can stay. The table gives each group's place as the box round its cells'
+origins, in um from the lower left corner of the die. It is written by
+``make spare-table`` from release 1.2's routed DEF.
+
+.. csv-table:: Spare groups of release 1.2
+   :file: spare_groups.csv
+   :header-rows: 1
 
 Kit update
 ----------
