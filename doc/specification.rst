@@ -1024,6 +1024,8 @@ Tie nets                               eight loads at most, no     ``make base-e
                                        buffer but a port's
 Spare cells                            28 groups in the netlist    ``make spare-cells-base-eco``
                                        and the GDS
+Spare cells' pins                      inputs on their own ties,   ``make
+                                       outputs open                spare-connections-base-eco``
 Antenna ratio, strict deck             220                         ``make antenna-strict-base-eco``
 Equal to release 1.1                   no input held               ``make base-equivalence``
 Masks that change                      recorded                    ``make masks-base-eco``
