@@ -83,7 +83,7 @@ figure_of() {
         masks-*)
             grep -h '^masks changed' "$log" ;;
         release-equivalence|base-equivalence)
-            grep -h '^Verdict' "$log" | cut -d: -f1 ;;
+            grep -ho 'Verdict: [A-Z-]*' "$log" | tail -1 ;;
         antenna-strict-*)
             grep -h '^strict antenna check' "$log" | tail -1 ;;
         spare-cells-*|spare-connections-*)
