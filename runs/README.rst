@@ -324,3 +324,27 @@ the record says otherwise.
      - 0
      - 0 (DRC deck and router)
      - 212,530, 337,836, 216,585, 343,116, 343,116
+   * - :doc:`19-base-eco-release`
+     - f49cfae to 6dccfb8
+     - combiner_base_eco
+     - base-layer ECO of release 1.1's top: reset branch, local ties, spare
+       groups; first runs stopped on the tie-low net's port buffers and on
+       unconnected supply pins (flow setup 0.641 at the end)
+     - 0.641
+     - 0.000
+     - 0.063
+     - not reported (incremental)
+     - 0 (router)
+     - 346,614
+   * - :doc:`19-base-eco-release`
+     - 6dccfb8
+     - channel, combiner, channel_eco, combiner_eco, combiner_metal_eco,
+       combiner_base_eco (figures in that order)
+     - make signoff from a fresh clone, then --release: SIGNOFF PASS at every
+       level
+     - 1.096, 0.895, 0.870, 0.885, 0.584, 0.885
+     - 0.000
+     - 0.058, 0.056, 0.062, 0.056, 0.056, 0.056
+     - 0
+     - 0 (DRC deck and router)
+     - 212,530, 337,836, 216,585, 343,116, 343,116, 346,614

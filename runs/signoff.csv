@@ -42,6 +42,23 @@ combiner,setup_slack_ns,0.895222
 combiner,synth_cells,15706
 combiner,timed_endpoints,11528
 combiner,wire_length_um,2.09411e+06
+combiner_base_eco,bench_latency_cycles,27
+combiner_base_eco,bench_reset_first_words,1
+combiner_base_eco,bench_reset_zero_cycles,16516
+combiner_base_eco,bench_words_per_shot,4096
+combiner_base_eco,cell_area_um2,346614
+combiner_base_eco,core_area_um2,1.33836e+07
+combiner_base_eco,die_area_um2,1.33836e+07
+combiner_base_eco,excepted_endpoints,314
+combiner_base_eco,exceptions,4
+combiner_base_eco,hold_slack_ns,0.055923
+combiner_base_eco,max_delays_ns,50
+combiner_base_eco,period_ns,10
+combiner_base_eco,power_mw,89.3814
+combiner_base_eco,setup_slack_ns,0.885482
+combiner_base_eco,synth_cells,15552
+combiner_base_eco,timed_endpoints,11624
+combiner_base_eco,wire_length_um,2.07001e+06
 combiner_eco,bench_latency_cycles,27
 combiner_eco,bench_words_per_shot,4096
 combiner_eco,cell_area_um2,343116
