@@ -61,18 +61,25 @@ doc/spare_groups.csv: $(COMBINER_BASE_ECO)/final.def scripts/spare_groups.py
 frozen-except: $(COMBINER_BASE_ECO)/final.odb scripts/frozen_except.py
 	python3 scripts/frozen_except.py $(COMBINER_BASE_ECO)/removed_cells.txt signoff/combiner_base_eco.toml
 
-# The ECO must stop on a partition reset input over its budget: a copy of
-# the flow with the budget cut to 2.0 ns, which three partitions miss
-BASE_ECO_FAULT := $(BUILD)/faults/base_eco_budget
+# The ECO's flow checks must stop a copy of the flow with one fault each: the
+# reset budget cut to 2.0 ns, which three partitions miss, the displacement
+# bound cut to 1 um, the tie and reset net bounds cut to four and five
+# loads, and a released cell moved by 0.48 um after routing
+BASE_ECO_FAULT := $(BUILD)/faults/base_eco
+BASE_ECO_FAULTS := reset_budget:reset displacement:displacement tie_fanout:ties reset_fanout:reset moved_cell:placement
 .PHONY: base-eco-fault
-base-eco-fault: $(COMBINER_METAL_ECO)/final.odb $(COMBINER_ECO_VIEWS) $(KIT_UPDATE)
+base-eco-fault: $(COMBINER_METAL_ECO)/final.odb $(COMBINER_ECO_VIEWS) $(KIT_UPDATE) \
+	$(foreach fault,$(BASE_ECO_FAULTS),tests/faults/base_eco_$(firstword $(subst :, ,$(fault))).patch)
 	rm -rf $(BASE_ECO_FAULT)
-	mkdir -p $(BASE_ECO_FAULT)/src
-	cp -r flow $(BASE_ECO_FAULT)/src/
-	patch -s -p1 -d $(BASE_ECO_FAULT)/src < tests/faults/base_eco_reset_budget.patch
-	@if ( ECO_BUILD=$(BASE_ECO_FAULT)/out $(call lay_out,$(BASE_ECO_FAULT)/src/flow/combiner/base_eco.tcl,$(BASE_ECO_FAULT)/eco.log) ) \
-		> /dev/null; then echo "the ECO passed with a 2.0 ns reset budget, so the check misses it"; exit 1; fi
-	@grep "^FLOW CHECK FAIL reset" $(BASE_ECO_FAULT)/eco.log
+	@for entry in $(BASE_ECO_FAULTS); do \
+		fault=$${entry%%:*}; check=$${entry#*:}; folder=$(BASE_ECO_FAULT)/$$fault; \
+		mkdir -p $$folder/src && cp -r flow $$folder/src/ && \
+		patch -s -p1 -d $$folder/src < tests/faults/base_eco_$$fault.patch || exit 1; \
+		if ( ECO_BUILD=$$folder/out $(call lay_out,$$folder/src/flow/combiner/base_eco.tcl,$$folder/eco.log) ) \
+			> /dev/null; then echo "the ECO passed the $$fault fault, so its $$check check misses it"; exit 1; fi; \
+		grep "^FLOW CHECK FAIL $$check" $$folder/eco.log || { echo "the $$fault fault did not stop at the $$check check"; \
+			tail -3 $$folder/eco.log; exit 1; }; \
+	done
 
 # Spare cells on their own ties alone, and no other cell on a spare net
 .PHONY: spare-connections-base-eco spare-connections-base-eco-fault
