@@ -456,8 +456,9 @@ that covers it. The state of each test is in the README.
      - low
      - The ECO reports the largest move of each kind of new cell and stops
        above 40 um. The largest moves are 17.5 um (reset), 26.4 um (tie)
-       and 25.7 um (spare). A planted blockage to see it stop was not run.
-     - ``make base-eco``.
+       and 25.7 um (spare). The stop is seen to fail with the bound cut to
+       1 um. A planted blockage was not run.
+     - ``make base-eco``, ``make base-eco-fault``.
    * - B11
      - The bypass mux's output, which release 1.1 left alone, now drives two
        buffers, and every reset path sees the extra load.

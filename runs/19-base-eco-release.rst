@@ -282,7 +282,14 @@ Not checked
 
 * No trial metal-only edit with a spare cell was run (design review B9).
 * The ECO's stop on a cell legalized far from its target was not seen to
-  fail on a planted blockage (B10).
+  fail on a planted blockage (B10). After this run ``make base-eco-fault``
+  gained four more faults, one for each other flow check of the ECO, and
+  each stopped the flow in a working build at commit 64fc6bc::
+
+     FLOW CHECK FAIL displacement: a reset cell is 17.526 um from its target, over 1.0 um
+     FLOW CHECK FAIL ties: tie_high_101_net has 6 loads and 0 buffers
+     FLOW CHECK FAIL reset: net2332 of the core reset tree has 6 loads
+     FLOW CHECK FAIL placement: 1 released cells moved or resized: _13803_
 * The incremental global route reports no overflow figure. The detailed
   route, the router's check and sign-off routing found no violation.
 * Sign-off's DRC leaves density unchecked, as in earlier runs.
