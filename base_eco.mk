@@ -101,3 +101,24 @@ spare-connections-base-eco-fault: $(COMBINER_BASE_ECO)/final.v scripts/spare_con
 			echo "the spare connections passed the $$fault fault"; exit 1; fi; \
 		grep "^FAIL" $(SPARE_FAULT)/$$fault.log | head -2; \
 	done
+
+# Trial metal-only edit of release 1.2: a spare buffer and diode put into
+# partition 1's reset input, routed and checked, with the masks that change
+SPARE_TRIAL := $(BUILD)/spare_trial
+.PHONY: spare-trial
+spare-trial: SHELL := /bin/bash
+spare-trial: $(COMBINER_BASE_ECO)/final.odb $(COMBINER_BASE_ECO)/combiner.gds flow/combiner/spare_trial.tcl scripts/compare_masks.py \
+	$(BUILD)/antenna/strict.drc scripts/antenna_strict.py
+	mkdir -p $(SPARE_TRIAL)
+	$(call lay_out,flow/combiner/spare_trial.tcl,$(SPARE_TRIAL)/trial.log)
+	grep -h "^moved\|^flow check\|^timed\|reset at" $(SPARE_TRIAL)/trial.log
+	klayout -zz -r flow/common/gds.py -rd def_file=$(SPARE_TRIAL)/final.def -rd out_file=$(SPARE_TRIAL)/combiner.gds \
+		-rd map_file=$(KIT)/sg13g2.map \
+		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL_ECO))/channel.lef" \
+		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
+		> $(SPARE_TRIAL)/gds.log 2>&1 || { tail -5 $(SPARE_TRIAL)/gds.log; exit 1; }
+	klayout -zz -r scripts/compare_masks.py -rd before=$(COMBINER_BASE_ECO)/combiner.gds \
+		-rd after=$(SPARE_TRIAL)/combiner.gds -rd map_file=$(KIT)/sg13g2.map > $(SPARE_TRIAL)/masks.txt
+	grep -v " 0.000$$" $(SPARE_TRIAL)/masks.txt
+	$(call antenna_run,$(SPARE_TRIAL)/combiner.gds,combiner,$(SPARE_TRIAL))
+	@$(call antenna_check,$(SPARE_TRIAL)/combiner.gds,combiner,$(SPARE_TRIAL),$(SPARE_TRIAL)/final.def)
