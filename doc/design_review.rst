@@ -447,9 +447,12 @@ that covers it. The state of each test is in the README.
      - medium
      - Each group holds an ``sg13g2_antennanp`` and an ``sg13g2_buf_2`` as
        well. The pool has no flop, and the specification says that a change
-       of state needs a base-layer release. A trial metal-only edit that
-       uses a spare was not run.
-     - ``make spare-cells-base-eco``. No run covers a trial edit.
+       of state needs a base-layer release. A trial edit puts the spare
+       ``sg13g2_buf_8`` and diode beside partition 1 into its reset input in
+       metal alone.
+     - ``make spare-cells-base-eco``; ``make spare-trial`` at commit 0ec4186: no
+       cell moved, router and strict antenna deck clean, masks Metal2 to
+       Metal5 and Via1 to Via4.
    * - B10
      - Legalizing several hundred new cells with every old cell held has no
        bound, and a crowded place could push a cell far from its loads.

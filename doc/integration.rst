@@ -323,9 +323,15 @@ right) and row R (0 to 2, bottom to top) of the grid over the band, and
 ``spare_channelN`` beside partition N's ``rst_n`` pin. Each cell is named
 ``GROUP_KIND_N``, for example ``spare_x3_y1_nand2_0`` or
 ``spare_channel2_tie_1``, and ``spare_*`` selects them all in the database
-or the netlist. To use a gate, disconnect its inputs from the group's tie
-nets, connect its output, and route in metal. A tie cell left without loads
-can stay. The table gives each group's place as the box round its cells'
+or the netlist. To use a gate, clear its ``dont_touch``, disconnect its
+inputs from the group's tie nets, connect them and its output, and route in
+metal. A tie cell left without loads can stay. ``make spare-trial`` does
+this once on a copy of release 1.2: it puts ``spare_channel1_buf8_0`` into
+partition 1's reset input with ``spare_channel1_diode_0`` on the buffer's
+input. No cell moves, the router's check and the strict antenna deck find
+nothing, only Metal2 to Metal5 and Via1 to Via4 change, and the reset
+reaches partition 1 2.914 ns after the synchronizer's clock (2.755 ns
+before). The table gives each group's place as the box round its cells'
 origins, in um from the lower left corner of the die. It is written by
 ``make spare-table`` from release 1.2's routed DEF.
 

@@ -280,7 +280,20 @@ response ports stay on their tie nets, which sign-off needs at every port.
 Not checked
 -----------
 
-* No trial metal-only edit with a spare cell was run (design review B9).
+* No trial metal-only edit with a spare cell was part of this run (design
+  review B9). ``make spare-trial`` was added after it and run in a working
+  build at commit 0ec4186. It puts the spare strong buffer and diode beside
+  partition 1 into that partition's reset input in metal alone::
+
+     moved u_channel1/rst_n behind spare_channel1_buf8_0 from net6756, diode spare_channel1_diode_0 on its input
+     flow check base_layers: 45349 cells in their places and masters
+     timed func mode: setup 0.641 ns, hold 0.063 ns
+     final reset at u_channel1/rst_n: 2.914 ns after the synchronizer's clock, setup slack 3.253 ns
+     masks changed: Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     strict antenna check PASS: 0 nets above 220, 0 between 200 and 220, 0 other markers
+
+  The spares are ``dont_touch``, so the edit must clear that first: the
+  first trial stopped with ODB-0370 on the buffer's input.
 * The ECO's stop on a cell legalized far from its target was not seen to
   fail on a planted blockage (B10). After this run ``make base-eco-fault``
   gained four more faults, one for each other flow check of the ECO, and
