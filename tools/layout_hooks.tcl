@@ -9,6 +9,6 @@ dict set tool_options clock_tree {-max_skew 0.2}
 # them the placement estimate put the core_clk tree's trunks 0.26 ns later
 # than extraction did at the slow corner, and the cfg_clk delay chain was
 # sized against that.
-proc forecast_extraction {platform} {
-    set_extraction_rules_file $platform/rcx_patterns.rules
+proc forecast_extraction {rules} {
+    set_extraction_rules_file $rules
 }

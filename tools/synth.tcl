@@ -25,6 +25,13 @@ set_dont_use {
 }
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+# On the kit update (a speed grade names its folder), bar its banned masters
+if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
+    set banned [split [string trim [read [open $::env(FLOW_KIT)/banned.txt]]] \n]
+    set_dont_use $banned
+    puts "barred [llength $banned] banned masters of the kit update: [join $banned {, }]"
+}
+
 # Keep every register of the RTL, stored true, so the RTL check can pair them
 set_register_policy keep
 set_keep_registers
