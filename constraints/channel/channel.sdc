@@ -27,6 +27,14 @@ set_load 0.800 [get_ports {link_valid link_first link_gauge link_re link_im stat
 
 set outside [at_mean_arrival core_clk]
 
+# Output budget of the link and the status flags: the core period less
+# 3.0 ns kept here for the register and the line driver. A speed grade sets
+# its own before it sources this file; scan shift keeps the functional
+# mode's figure.
+if {![info exists link_output_ns]} {
+    set link_output_ns 7.0
+}
+
 # ADC stream
 # 4.5 ns = 3.5 ns at the top-level port + 1.0 ns for 0.6 mm of buffered route in the 40 um channel
 set_input_delay {*}$outside -max 4.5 [get_ports {adc_data adc_start}]
@@ -37,7 +45,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports {adc_data adc_start}]
 set_input_delay {*}$outside -max 4.0 [get_ports link_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports link_ready]
 # 7.0 ns = 10 ns less 3.0 ns kept here for the register and the line driver
-set_output_delay {*}$outside -max 7.0 [get_ports {link_valid link_first link_gauge link_re link_im}]
+set_output_delay {*}$outside -max $link_output_ns [get_ports {link_valid link_first link_gauge link_re link_im}]
 set_output_delay {*}$outside -min 0.0 [get_ports {link_valid link_first link_gauge link_re link_im}]
 
 # Configuration and status
@@ -45,7 +53,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {link_valid link_first link_gau
 set_input_delay {*}$outside -max 4.0 [get_ports {cfg_enable cfg_avg_shift}]
 set_input_delay {*}$outside -min 0.0 [get_ports {cfg_enable cfg_avg_shift}]
 # 7.0 ns, as the link
-set_output_delay {*}$outside -max 7.0 [get_ports status_*]
+set_output_delay {*}$outside -max $link_output_ns [get_ports status_*]
 set_output_delay {*}$outside -min 0.0 [get_ports status_*]
 
 # Reset, synchronized at the top level

@@ -38,12 +38,16 @@ set_input_delay {*}$core -min 0.0 $adc_ports
 set_output_delay {*}$core -max 5.0 [get_ports {phase_valid phase_data}]
 set_output_delay {*}$core -min 0.0 [get_ports {phase_valid phase_data}]
 
-# AXI4-Lite
+# AXI4-Lite: 45% of the configuration period each way, 9.0 ns of 20 ns. A
+# speed grade sets its own budget before it sources this file.
+if {![info exists axi_budget_ns]} {
+    set axi_budget_ns 9.0
+}
 set axi_inputs [get_ports {axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp}]
-set_input_delay {*}$config -max 9.0 $axi_inputs
+set_input_delay {*}$config -max $axi_budget_ns $axi_inputs
 set_input_delay {*}$config -min 0.0 $axi_inputs
-set_output_delay {*}$config -max 9.0 $axi_outputs
+set_output_delay {*}$config -max $axi_budget_ns $axi_outputs
 set_output_delay {*}$config -min 0.0 $axi_outputs
 
 # Resets

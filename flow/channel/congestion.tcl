@@ -3,7 +3,7 @@
 set corners {slow fast}
 source flow/channel/setup.tcl
 load_stage_with_tree cts
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
 # Route once with the route stage's layer adjustments and stop before the

@@ -3,7 +3,7 @@
 set corners {slow fast}
 source flow/channel/setup.tcl
 load_stage detail
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
 # Build the tree with clusters of eight sinks at most, because the kit's

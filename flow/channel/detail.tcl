@@ -2,10 +2,11 @@
 
 source flow/channel/setup.tcl
 load_stage resize
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
 detailed_placement
+grade_step legal
 check_placement -verbose
 estimate_parasitics -placement
 report_stage detail

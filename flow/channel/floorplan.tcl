@@ -46,6 +46,8 @@ set width [expr {ceil((2 * $sram_width + 4 * $halo_side) / $site_width) * $site_
 set core_width [expr {$width - 2 * $margin_x}]
 set band_low [expr {$margin_y + ceil(($sram_height + $halo_band) / $rows_height) * $rows_height}]
 set band_rows [expr {int(ceil($cell_area / $utilization / $core_width / $rows_height))}]
+# A speed grade keeps the released band, and so the released outline
+set band_rows [env_or FLOW_BAND_ROWS $band_rows]
 set band_high [expr {$band_low + $band_rows * $rows_height}]
 set height [expr {$band_high + $band_low}]
 puts [format "logic area %.0f um2, band %d rows (%.2f um), partition %.2f x %.2f um" \

@@ -2,7 +2,7 @@
 
 source flow/channel/setup.tcl
 load_stage pdn
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 
 # Place for timing with a free site on the right of every cell, then chain
@@ -13,6 +13,7 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_placement_padding -global -right 1
 global_placement -timing_driven -density 0.65
 stitch_scan_chains 8 scan_in scan_out clk loop
+grade_step placed
 
 check_constraints
 check_macros

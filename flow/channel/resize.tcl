@@ -2,7 +2,7 @@
 
 source flow/channel/setup.tcl
 load_stage place
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 estimate_parasitics -placement
 

@@ -1,9 +1,9 @@
 # Channel partition set-up
 
-set build build/channel
-set sdc constraints/channel/func.sdc
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+source flow/common/level.tcl
+set_level channel
 
 # Read the kit's views at one corner: slow, unless a timing view of another
 # corner is being written, each in a session of its own. A stage that
@@ -38,3 +38,4 @@ source flow/common/steps.tcl
 
 # Bar cells that repair must not pick
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+bar_kit_update_cells

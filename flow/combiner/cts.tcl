@@ -3,7 +3,7 @@
 set corners {slow fast}
 source flow/combiner/setup.tcl
 load_stage resize
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 
 # Build the tree with clusters of eight sinks at most, because the kit's
@@ -17,7 +17,7 @@ report_clock_latency
 # Let the estimates foretell extraction where the layout tool can, for the
 # delay chain below and the repairs after it
 if {[info commands forecast_extraction] ne ""} {
-    forecast_extraction $platform
+    forecast_extraction [extraction_rules slow]
 }
 
 # Read the constraints again with the tree built

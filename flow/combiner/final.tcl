@@ -4,7 +4,7 @@ set corners {slow fast}
 source flow/combiner/setup.tcl
 load_stage_with_tree route
 unset_case_analysis [get_ports scan_en]
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 
 # Run rows over the die outside the notch, then fill, route in detail and
@@ -27,3 +27,4 @@ foreach corner $corners {
     report_clock_latency -include_internal_latency -corner $corner > $build/final.latency_$corner.rpt
     report_clock_skew -include_internal_latency -corner $corner >> $build/final.latency_$corner.rpt
 }
+grade_step final

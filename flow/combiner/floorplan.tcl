@@ -59,6 +59,8 @@ set utilization 0.57
 set sram_clearance 10.0
 set band_width $partition_width
 set band_rows [expr {int(ceil($cell_area / $utilization / $band_width / $row_height))}]
+# A speed grade keeps the released band, and so the released outline
+set band_rows [env_or FLOW_BAND_ROWS $band_rows]
 set sram_rows [expr {int(ceil(($sram_height + $sram_clearance) / $row_height))}]
 set top_row_height [expr {max($partition_height, (2 * $sram_rows + $band_rows) * $row_height)}]
 # Take one site off the channel along the right edge. Five full channels

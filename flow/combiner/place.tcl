@@ -112,7 +112,7 @@ foreach row [$block getRows] {
         lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 global_placement -timing_driven -density 0.65
 foreach blockage $channel_blockages {
@@ -137,6 +137,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
     }
 }
+
+grade_step placed
 
 # Connect the supplies of the lockup latches and their tie cells
 global_connect

@@ -2,7 +2,7 @@
 
 source flow/combiner/setup.tcl
 load_stage place
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 estimate_parasitics -placement
 
@@ -16,5 +16,6 @@ buffer_ports
 repair_setup [partition_link_nets]
 
 detailed_placement
+grade_step legal
 check_cells
 close_stage resize placement

@@ -4,7 +4,7 @@ set corners {slow fast}
 source flow/combiner/setup.tcl
 load_stage_with_tree cts
 unset_case_analysis [get_ports scan_en]
-source $platform/setRC.tcl
+source $layer_rc
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
@@ -99,8 +99,9 @@ if {[info exists first_route_only]} {
 }
 
 # Delete the last report, because a route without overflow writes none
-file delete $build/route.congestion.rpt
+file delete $build/route.congestion.rpt $build/route.overflow.txt
 global_route -congestion_report_file $build/route.congestion.rpt -verbose
+report_route_overflow first
 
 # Check that every ADC bus is connected (R9)
 check_adc_routes $partition
@@ -117,7 +118,9 @@ global_route -start_incremental
 repair_setup [partition_link_nets] 50
 repair_hold [dict create $partition clk]
 detailed_placement
+file delete $build/route.congestion.rpt
 global_route -end_incremental
+set ::route_overflow [report_route_overflow repaired]
 check_adc_routes $partition
 
 # Protect the other long wires with diodes while the global routes stand
@@ -126,4 +129,5 @@ foreach obstruction $reserved_tracks {
     odb::dbObstruction_destroy $obstruction
 }
 check_cells
+grade_step routed
 close_stage route global_routing

@@ -1,10 +1,10 @@
 # Top-level set-up
 
-set build build/combiner
-set sdc constraints/combiner/func.sdc
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set partition channel
+source flow/common/level.tcl
+set_level combiner
 
 # Read the kit's views and the partition's abstract, at the slow corner
 # alone unless a stage that repairs hold sets both corners before it comes
@@ -16,7 +16,7 @@ set corner_libs [dict create \
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram.lef
-read_lef build/$partition/$partition.lef
+read_lef $partition_build/$partition.lef
 if {![info exists corners]} {
     set corners slow
 }
@@ -28,7 +28,7 @@ foreach name $corners {
     set corner_option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
     read_liberty {*}$corner_option $platform/lib/$cell_lib.lib
     read_liberty {*}$corner_option $platform/lib/${sram}_$sram_lib.lib
-    read_liberty {*}$corner_option build/$partition/${partition}_$name.lib
+    read_liberty {*}$corner_option $partition_build/${partition}_$name.lib
 }
 
 source flow/common/stage.tcl
@@ -73,3 +73,4 @@ proc partition_link_nets {} {
 
 # Bar cells that repair must not pick
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+bar_kit_update_cells

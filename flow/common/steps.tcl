@@ -45,6 +45,32 @@ proc repair_hold {{blocks {}}} {
     unset_clock_uncertainty -hold $clock_pins
 }
 
+# Read the global route's congestion report, which the router writes only
+# when some gcell edge is over its adjusted capacity, and print and keep
+# the overflow figure: tracks over capacity and the gcell edges they are on
+proc report_route_overflow {name} {
+    global build
+    set tracks 0
+    set edges 0
+    set report $build/route.congestion.rpt
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {congestion:(\d+)} $line -> over]} {
+                incr tracks $over
+                incr edges
+            }
+        }
+        close $channel
+    }
+    set summary [open $build/route.overflow.txt a]
+    puts $summary "overflow_${name}_tracks $tracks"
+    puts $summary "overflow_${name}_edges $edges"
+    close $summary
+    puts "global route overflow after the $name route: $tracks tracks on $edges gcell edges"
+    return $tracks
+}
+
 # Check the placement and connect the supplies of the cells that a step
 # added
 proc check_cells {} {
@@ -141,11 +167,21 @@ proc finish_layout {} {
 
     # Extract once and read the result into each corner: the rules hold one
     # model, and extraction alone annotates the corners unevenly in a
-    # session that holds two
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/final.spef
-    foreach corner $corners {
-        read_spef -corner $corner $build/final.spef
+    # session that holds two. On the kit update each corner is extracted
+    # with the rules of its own RC corner, and final.spef is the slow one.
+    if {$::kit_update eq ""} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $build/final.spef
+        foreach corner $corners {
+            read_spef -corner $corner $build/final.spef
+        }
+    } else {
+        foreach corner $corners {
+            extract_parasitics -ext_model_file [extraction_rules $corner]
+            write_spef $build/final_$corner.spef
+            read_spef -corner $corner $build/final_$corner.spef
+        }
+        file copy -force $build/final_[lindex $corners 0].spef $build/final.spef
     }
     report_stage final
 }
