@@ -208,3 +208,6 @@ include base_eco.mk
 
 # Strict antenna check of the merged top level
 include antenna.mk
+
+# Release 2.0: the 111 MHz speed grade of both levels
+include grade.mk
