@@ -211,3 +211,9 @@ include antenna.mk
 
 # Release 2.0: the 111 MHz speed grade of both levels
 include grade.mk
+
+# Release 2.0 own checks, timing classes, equivalence and testbench runs
+-include tools/grade_checks.mk
+-include tools/grade_paths.mk
+-include tools/grade_equivalence.mk
+-include tools/grade_bench.mk
