@@ -25,11 +25,16 @@ GRADE_COMBINER_RTL = $(addprefix $(GRADE_SRC)/,$(COMBINER_RTL))
 CHANNEL_111_BAND_ROWS := 58
 COMBINER_111_BAND_ROWS := 83
 
+# Release 1.2's layouts, whose pins the grade keeps
+CHANNEL_111_PINS := $(CHANNEL_ECO)/final.def
+COMBINER_111_PINS := $(BUILD)/combiner_base_eco/final.def
+
 # The flow's settings for each level of the grade
 CHANNEL_111_ENV := FLOW_KIT=$(ECO_KIT) FLOW_BUILD=$(CHANNEL_111) FLOW_SDC=constraints/channel_$(GRADE)/func.sdc \
-	FLOW_BAND_ROWS=$(CHANNEL_111_BAND_ROWS) FLOW_GRADE_STEPS=flow/grade
+	FLOW_BAND_ROWS=$(CHANNEL_111_BAND_ROWS) FLOW_GRADE_STEPS=flow/grade FLOW_PINS_DEF=$(CHANNEL_111_PINS)
 COMBINER_111_ENV := FLOW_KIT=$(ECO_KIT) FLOW_BUILD=$(COMBINER_111) FLOW_SDC=constraints/combiner_$(GRADE)/func.sdc \
-	FLOW_BAND_ROWS=$(COMBINER_111_BAND_ROWS) FLOW_PARTITION_BUILD=$(CHANNEL_111) FLOW_GRADE_STEPS=flow/grade
+	FLOW_BAND_ROWS=$(COMBINER_111_BAND_ROWS) FLOW_PARTITION_BUILD=$(CHANNEL_111) FLOW_GRADE_STEPS=flow/grade \
+	FLOW_PINS_DEF=$(COMBINER_111_PINS)
 
 LAYOUT_STAGES := floorplan pdn place resize detail cts route final
 
@@ -72,7 +77,7 @@ $(COMBINER_111)/synth.v: $(COMBINER_111)/synth.sum
 CHANNEL_111_FLOW := $(CHANNEL_FLOW) $(KIT_UPDATE) $(CHANNEL_111_SDC) $(GRADE_STEPS)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-channel-111: $(CHANNEL_111)/$(stage).odb))
 
-$(CHANNEL_111)/floorplan.sum: $(CHANNEL_111)/synth.v flow/channel/floorplan.tcl $(CHANNEL_111_FLOW) FORCE
+$(CHANNEL_111)/floorplan.sum: $(CHANNEL_111)/synth.v $(CHANNEL_111_PINS) flow/channel/floorplan.tcl $(CHANNEL_111_FLOW) FORCE
 	$(sum_inputs)
 $(CHANNEL_111)/pdn.sum: $(CHANNEL_111)/floorplan.odb flow/channel/pdn.tcl $(CHANNEL_111_FLOW) FORCE
 	$(sum_inputs)
@@ -125,7 +130,7 @@ $(COMBINER_111)/floorplan.sum: $(COMBINER_111)/synth.v flow/combiner/floorplan.t
 	$(sum_inputs)
 $(COMBINER_111)/pdn.sum: $(COMBINER_111)/floorplan.odb flow/combiner/pdn.tcl $(COMBINER_111_FLOW) FORCE
 	$(sum_inputs)
-$(COMBINER_111)/place.sum: $(COMBINER_111)/pdn.odb flow/combiner/place.tcl $(COMBINER_111_FLOW) FORCE
+$(COMBINER_111)/place.sum: $(COMBINER_111)/pdn.odb $(COMBINER_111_PINS) flow/combiner/place.tcl $(COMBINER_111_FLOW) FORCE
 	$(sum_inputs)
 $(COMBINER_111)/resize.sum: $(COMBINER_111)/place.odb flow/combiner/resize.tcl $(COMBINER_111_FLOW) FORCE
 	$(sum_inputs)

@@ -110,6 +110,7 @@ set band_range [format "%.2f-%.2f" [expr {$band_low + 1.0}] [expr {$band_high - 
 set_io_pin_constraint -region right:$band_range -pin_names [lmap port $right_pins {get_name $port}]
 set_io_pin_constraint -region left:$band_range -pin_names [lmap port $left_pins {get_name $port}]
 place_pins -hor_layers Metal3 -ver_layers Metal2
+grade_step pins
 
 # Swap flops for scan flops now: the scan replacement must come before the grid
 swap_scan_flops scan_en

@@ -101,6 +101,7 @@ set_io_pin_constraint -region left:[format "%.2f-%.2f" $band_low $band_high] \
 set_io_pin_constraint -region left:[format "%.2f-%.2f" [expr {$chain_low - 10}] [expr {$chain_high + 10}]] \
     -pin_names [lmap port [get_ports scan_in*] {get_name $port}]
 place_pins -hor_layers Metal3 -ver_layers Metal4
+grade_step pins
 
 # Place the top's own cells in the band for timing. The channel rows are
 # blocked meanwhile, because the placer would otherwise pull the registers
@@ -114,6 +115,7 @@ foreach row [$block getRows] {
 }
 source $layer_rc
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+grade_step placing
 global_placement -timing_driven -density 0.65
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage

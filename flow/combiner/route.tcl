@@ -33,6 +33,7 @@ foreach row [$block getRows] {
 set band_region [list 0 $band_low $band_right $band_high]
 set_global_routing_region_adjustment $band_region -layer Metal2 -adjustment 0.5
 set_global_routing_region_adjustment $band_region -layer Metal3 -adjustment 0.4
+grade_step routing
 
 # Keep every tenth TopMetal2 track back from the global route, because with
 # all of the layer offered the global route filled it over channel 1 and

@@ -85,8 +85,14 @@ proc localize_ties {} {
                 incr removed_ties
             }
         }
+        # Tie the SRAMs' pins in 10 um bins: in 40 um bins their tie nets ran
+        # along the SRAMs' pin rows and crowded the band's edge gcells
+        set block_pins [lmap pin $pins {expr {[[[$pin getInst] getMaster] isBlock] ? $pin : [continue]}}]
+        set cell_pins [lmap pin $pins {expr {[[[$pin getInst] getMaster] isBlock] ? [continue] : $pin}}]
+        set groups [concat [tie_groups $block_pins [ord::microns_to_dbu 10] 4] \
+            [tie_groups $cell_pins $bin $::grade_fanout_limit]]
         set index 0
-        foreach group [tie_groups $pins $bin $::grade_fanout_limit] {
+        foreach group $groups {
             lassign [centroid $group] x y
             set name tie_${kind}_$index
             while {[$block findInst $name] ne "NULL"} {
@@ -239,4 +245,51 @@ proc check_route_overflow {} {
         flow_check_failed routing "the global route ends with $::route_overflow tracks of overflow"
     }
     puts "flow check routing: the global route ends without overflow"
+}
+
+# Place every signal pin where a released layout's DEF has it: same layer,
+# shape and place. Stops on a pin that the DEF lacks.
+proc place_pins_from_def {def_file} {
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+        flow_check_failed pins "no PINS section in $def_file"
+    }
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set shapes [dict create]
+    foreach entry [regexp -all -inline {\- \S+ \+ NET [^;]*;} $pins] {
+        if {[string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} \
+            $entry -> name layer x1 y1 x2 y2 x y orient]} {
+            flow_check_failed pins "unparsed pin in $def_file: [string range $entry 0 80]"
+        }
+        switch $orient {
+            N { set box [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+            S { set box [list [expr {$x - $x2}] [expr {$y - $y2}] [expr {$x - $x1}] [expr {$y - $y1}]] }
+            W { set box [list [expr {$x - $y2}] [expr {$y + $x1}] [expr {$x - $y1}] [expr {$y + $x2}]] }
+            E { set box [list [expr {$x + $y1}] [expr {$y - $x2}] [expr {$x + $y2}] [expr {$y - $x1}]] }
+            default { flow_check_failed pins "pin $name of $def_file has orientation $orient" }
+        }
+        dict set shapes $name [list $layer $box]
+    }
+    set placed 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        if {![dict exists $shapes $name]} {
+            flow_check_failed pins "$def_file has no pin $name"
+        }
+        lassign [dict get $shapes $name] layer box
+        lassign $box left bottom right top
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($left + $right) / 2.0 / $dbu}] [expr {($bottom + $top) / 2.0 / $dbu}]] \
+            -pin_size [list [expr {($right - $left) / double($dbu)}] [expr {($top - $bottom) / double($dbu)}]]
+        incr placed
+    }
+    puts "placed $placed pins as in $def_file"
 }
