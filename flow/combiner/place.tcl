@@ -115,7 +115,6 @@ foreach row [$block getRows] {
 }
 source $layer_rc
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
-grade_step placing
 global_placement -timing_driven -density 0.65
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage

@@ -85,11 +85,11 @@ proc localize_ties {} {
                 incr removed_ties
             }
         }
-        # Tie the SRAMs' pins in 10 um bins: in 40 um bins their tie nets ran
-        # along the SRAMs' pin rows and crowded the band's edge gcells
+        # Tie each of the SRAMs' pins on its own: in 40 um bins their tie nets
+        # ran along the SRAMs' pin rows and crowded the band's edge gcells
         set block_pins [lmap pin $pins {expr {[[[$pin getInst] getMaster] isBlock] ? $pin : [continue]}}]
         set cell_pins [lmap pin $pins {expr {[[[$pin getInst] getMaster] isBlock] ? [continue] : $pin}}]
-        set groups [concat [tie_groups $block_pins [ord::microns_to_dbu 10] 4] \
+        set groups [concat [lmap pin $block_pins {list $pin}] \
             [tie_groups $cell_pins $bin $::grade_fanout_limit]]
         set index 0
         foreach group $groups {
