@@ -217,3 +217,4 @@ include grade.mk
 -include tools/grade_paths.mk
 -include tools/grade_equivalence.mk
 -include tools/grade_bench.mk
+-include tools/grade_layout.mk
