@@ -54,12 +54,17 @@ foreach corner {slow fast} {
     }
 }
 
-# Time the functional mode with the top's constraints. Only a routed top has
-# a clock tree, so the clocks stay ideal before that.
+# Time the functional mode with the top's constraints, or a speed grade's
+# where FLAT_SDC names them. Only a routed top has a clock tree, so the
+# clocks stay ideal before that.
 if {[dict size $top_spef] > 0} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/combiner/func.sdc
+set sdc constraints/combiner/func.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+    set sdc $::env(FLAT_SDC)
+}
+read_sdc $sdc
 if {[dict size $top_spef] > 0} {
     set_propagated_clock [all_clocks]
     puts "clocks propagated through the trees of both levels"
@@ -216,6 +221,19 @@ if {[info exists ::env(FLAT_PHASE_DATA_RESET)] && $::env(FLAT_PHASE_DATA_RESET) 
     set masters [lsort -unique [lmap pin [dict values $phase_pins] {
         get_property [get_cells -of_objects $pin] ref_name
     }]]
+
+    # Take the masters that the phase_data flops may have: a new layout may
+    # size some of them up
+    set allowed sg13g2_sdfrbpq_1
+    if {[info exists ::env(FLAT_PHASE_DATA_MASTERS)] && $::env(FLAT_PHASE_DATA_MASTERS) ne ""} {
+        set allowed $::env(FLAT_PHASE_DATA_MASTERS)
+    }
+    set foreign {}
+    foreach master $masters {
+        if {$master ni $allowed} {
+            lappend foreign $master
+        }
+    }
     set synchronizer [get_pins -quiet u_core_reset.stage2_n*/Q]
     set reset_pins [dict create]
     if {[llength $synchronizer] == 1} {
@@ -236,9 +254,9 @@ if {[info exists ::env(FLAT_PHASE_DATA_RESET)] && $::env(FLAT_PHASE_DATA_RESET) 
     }
     puts "core reset: [dict size $reset_pins] RESET_B pins below the synchronizer, $phase_on_reset of\
         [dict size $phase_pins] phase_data flops among them"
-    if {[dict size $phase_pins] != 48 || $masters ne "sg13g2_sdfrbpq_1"} {
+    if {[dict size $phase_pins] != 48 || [llength $foreign] > 0} {
         puts "FAIL reset: found [dict size $phase_pins] phase_data flops of [join $masters {, }],\
-            expected 48 of sg13g2_sdfrbpq_1"
+            expected 48 of [join $allowed { or }]"
         incr failures
     } elseif {[llength $synchronizer] != 1} {
         puts "FAIL reset: found [llength $synchronizer] outputs of the core reset synchronizer, expected 1"

@@ -13,7 +13,7 @@ if {![regexp {sg13g2_tiehi +\S+ +\(\.L_HI\(([^)]+)\)\)} $text -> tie_net]} {
 }
 
 # Move the reset of phase_data[0] to it in a copy of the netlist
-set flop [string first {\u_unwrap.phase_data[0]$_DFF_P_ } $text]
+set flop [string first {\u_unwrap.phase_data[0]$_DFF_P} $text]
 if {$flop < 0} {
     puts "no phase_data\[0\] flop in $source"
     exit 1
