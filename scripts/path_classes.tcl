@@ -260,10 +260,12 @@ foreach {class selections} $classes {
         continue
     }
 
-    # Count the cells between the start and the end point
+    # Count the cells between the start and the end point. The points of a
+    # path end are its data path alone, where the pins of the whole path
+    # also hold the launch clock's tree.
     set drivers 0
-    foreach pin [[$worst path] pins] {
-        if {[$pin is_driver]} {
+    foreach point [$worst points] {
+        if {[[$point pin] is_driver]} {
             incr drivers
         }
     }
