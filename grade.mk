@@ -153,3 +153,14 @@ $(COMBINER_111)/combiner.gds: $(COMBINER_111)/final.odb $(CHANNEL_111)/channel.g
 		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_111))/channel.gds" \
 		> $(COMBINER_111)/gds.log 2>&1 || { tail -5 $(COMBINER_111)/gds.log; exit 1; }
 	tail -1 $(COMBINER_111)/gds.log
+
+# Hand-off views of the grade's levels, extracted with the kit update's
+# rules, with the grade's constraints
+$(eval $(call level_views,channel_111,channel,$(CHANNEL_111),$(ECO_RULES),,constraints/channel_$(GRADE)))
+$(eval $(call generated_abstract,channel_111,channel,))
+$(eval $(call level_views,combiner_111,combiner,$(COMBINER_111),$(ECO_RULES),$(VIEWS)/channel_111,constraints/combiner_$(GRADE)))
+$(eval $(call generated_abstract,combiner_111,combiner,$(VIEWS)/channel_111))
+
+.PHONY: views-111
+views-111: $(channel_111_FILES) $(combiner_111_FILES)
+	@ls -l $^

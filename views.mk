@@ -26,15 +26,18 @@ $(FROZEN_RULES)/rcx.min.rules: $(KIT)/rcx_patterns.rules flow/common/views_rules
 	@mkdir -p $(@D)
 	tclsh flow/common/views_rules.tcl $< 0.88 $@
 
-# $(call level_views,NAME,LEVEL,LAYOUT,RULES,PARTITION_VIEWS): rules for the
-# views of one level from its layout folder. A top level reads the views of
-# its partition from PARTITION_VIEWS.
+# $(call level_views,NAME,LEVEL,LAYOUT,RULES,PARTITION_VIEWS,CONSTRAINTS):
+# rules for the views of one level from its layout folder. A top level reads
+# the views of its partition from PARTITION_VIEWS. The constraints come
+# from constraints/LEVEL unless CONSTRAINTS names another folder.
 define level_views
 $(1)_DIR := $(VIEWS)/$(1)
+$(1)_CONSTRAINTS := $(or $(6),constraints/$(2))
 $(1)_FILES := $$(addprefix $(VIEWS)/$(1)/$(2),.gds .lef .v _pg.v _min.spef _nom.spef _max.spef \
 	_slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc)
 $(1)_INPUTS := $(3)/final.def $(if $(5),$(5)/channel.lef $(5)/channel_slow.lib) $(VIEW_FLOW)
-$(1)_SESSION := VIEW_LEVEL=$(2) VIEW_DIR=$(VIEWS)/$(1) VIEW_DEF=$(3)/final.def VIEW_PARTITION_DIR=$(5)
+$(1)_SESSION := VIEW_LEVEL=$(2) VIEW_DIR=$(VIEWS)/$(1) VIEW_DEF=$(3)/final.def VIEW_PARTITION_DIR=$(5) \
+	VIEW_CONSTRAINTS=$$($(1)_CONSTRAINTS)
 
 $(VIEWS)/$(1)/$(2).gds: $(3)/$(2).gds
 	@mkdir -p $$(@D)
@@ -49,7 +52,7 @@ $(VIEWS)/$(1)/$(2)_%.spef: $(4)/rcx.%.rules $$($(1)_INPUTS) flow/common/views_pa
 	$$($(1)_SESSION) VIEW_RULES=$$< VIEW_SPEF=$$@ \
 		$$(call lay_out,flow/common/views_parasitics.tcl,$(VIEWS)/$(1)/parasitics_$$*.log)
 
-$(VIEWS)/$(1)/$(2)_%.sdc: $(VIEWS)/$(1)/$(2)_max.spef constraints/$(2)/%.sdc constraints/$(2)/$(2).sdc \
+$(VIEWS)/$(1)/$(2)_%.sdc: $(VIEWS)/$(1)/$(2)_max.spef $$($(1)_CONSTRAINTS)/%.sdc constraints/$(2)/$(2).sdc \
 	$$($(1)_INPUTS) flow/common/views_sdc.tcl
 	$$($(1)_SESSION) VIEW_MODE=$$* VIEW_SPEF=$$< $$(call lay_out,flow/common/views_sdc.tcl,$(VIEWS)/$(1)/sdc_$$*.log)
 endef
@@ -65,7 +68,7 @@ $(VIEWS)/$(1)/$(2).lef: $$($(1)_INPUTS) flow/common/views_abstract.tcl
 $(VIEWS)/$(1)/$(2)_slow.lib: $(VIEWS)/$(1)/$(2)_max.spef $(if $(3),$(3)/channel_slow.lib)
 $(VIEWS)/$(1)/$(2)_typ.lib: $(VIEWS)/$(1)/$(2)_nom.spef $(if $(3),$(3)/channel_typ.lib)
 $(VIEWS)/$(1)/$(2)_fast.lib: $(VIEWS)/$(1)/$(2)_min.spef $(if $(3),$(3)/channel_fast.lib)
-$(VIEWS)/$(1)/$(2)_%.lib: $$($(1)_INPUTS) constraints/$(2)/func.sdc constraints/$(2)/$(2).sdc flow/common/views_timing.tcl
+$(VIEWS)/$(1)/$(2)_%.lib: $$($(1)_INPUTS) $$($(1)_CONSTRAINTS)/func.sdc constraints/$(2)/$(2).sdc flow/common/views_timing.tcl
 	$$($(1)_SESSION) VIEW_CORNER=$$* VIEW_SPEF=$$(filter %.spef,$$^) \
 		$$(call lay_out,flow/common/views_timing.tcl,$(VIEWS)/$(1)/timing_$$*.log)
 endef

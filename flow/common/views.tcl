@@ -48,7 +48,8 @@ proc read_mode_constraints {mode spef} {
     global level
     require_file $spef
     set ::clock_tree_built 1
-    read_constraints constraints/$level/$mode.sdc
+    set folder [expr {[info exists ::env(VIEW_CONSTRAINTS)] ? $::env(VIEW_CONSTRAINTS) : "constraints/$level"}]
+    read_constraints $folder/$mode.sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
 }
