@@ -348,3 +348,25 @@ the record says otherwise.
      - 0
      - 0 (DRC deck and router)
      - 212,530, 337,836, 216,585, 343,116, 343,116, 346,614
+   * - :doc:`20-grade-trial`
+     - 14805ea, checks at d240ec8
+     - channel_111
+     - detailed route, GDS, views; timing by path class at placement and
+       after routing (setup 0.371 placed)
+     - 0.125
+     - 0.000
+     - 0.076
+     - 0 (0 after repair)
+     - 0 (router)
+     - 220,773
+   * - :doc:`20-grade-trial`
+     - 14805ea, checks at d240ec8
+     - combiner_111
+     - detailed route, GDS; timing by path class at placement and after
+       routing (setup -0.299 placed), flat timing (setup 0.125, hold 0.036)
+     - 0.301
+     - 0.000
+     - 0.036
+     - 0 (0 after repair)
+     - 0 (router)
+     - 344,368
