@@ -164,3 +164,13 @@ $(eval $(call generated_abstract,combiner_111,combiner,$(VIEWS)/channel_111))
 .PHONY: views-111
 views-111: $(channel_111_FILES) $(combiner_111_FILES)
 	@ls -l $^
+
+# Pictures of the grade's routed levels
+.PHONY: images-111
+images-111: doc/images/channel_111_routed.png doc/images/combiner_111_routed.png
+doc/images/channel_111_routed.png: $(CHANNEL_111)/final.odb flow/channel/image.tcl
+	IMAGE_DEF=$(CHANNEL_111)/final.def IMAGE_FILE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/channel/image.tcl > $(CHANNEL_111)/image.log 2>&1
+doc/images/combiner_111_routed.png: $(COMBINER_111)/final.odb $(CHANNEL_111)/channel.lef flow/combiner/image.tcl
+	IMAGE_DEF=$(COMBINER_111)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 IMAGE_PARTITION_LEF=$(CHANNEL_111)/channel.lef \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/combiner/image.tcl > $(COMBINER_111)/image.log 2>&1

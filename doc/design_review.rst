@@ -10,9 +10,11 @@ that clears ``phase_data`` with the core reset, was reviewed by a reader who
 had only the specification and that plan, and added cases M1 to M13. The plan of
 release 1.2, the base-layer ECO with its own reset branch, local tie cells
 and spare cells, was reviewed by a reader who had only the specification
-and that plan, and added cases B1 to B13. Every finding below was accepted,
-and the specification carries its fix, except where M1, B1, B3, B9 and B10
-say otherwise. The last column names the test or run
+and that plan, and added cases B1 to B13. The plan of release 2.0, the
+111 MHz speed grade of both levels, was reviewed by a reader who had only
+the specification and that plan, and added cases G1 to G15. Every finding
+below was accepted, and the specification carries its fix, except where M1,
+B1, B3, B9, B10, G2, G3 and G13 say otherwise. The last column names the test or run
 that covers it. The state of each test is in the README.
 
 .. list-table::
@@ -488,3 +490,124 @@ that covers it. The state of each test is in the README.
      - The specification has a section on release 1.2 with its targets and
        the checks that decide them.
      - Documents of run 19's commit.
+   * - G1
+     - A pipeline register added as a fallback to the partition's reference
+       product moves the estimate rewrite from 7 to 8 cycles after its read,
+       into the cycle in which the same single-port SRAM reads word w + 4,
+       and one in the rotation or CORDIC path takes the latency of an
+       18-bin run from 27 to 28 cycles, off the latency table.
+     - high
+     - No fallback may change a cycle count. A class that falls short is
+       mended by resynthesis, sizing, placement or skew, or stays a listed
+       miss. The grade's RTL is release 1.1's, unchanged.
+     - The locked testbench on the grade's RTL and netlists (latency 27
+       cycles, 4,096 words a shot) and sign-off's slack at every corner.
+   * - G2
+     - With 9 ns each way at 18.0 ns, the AXI4-Lite feed-through from
+       ``axi_awvalid`` to ``axi_awready`` has -0.3 ns before any cell.
+     - high
+     - The grade's locked limits give 8.1 ns each way, 45% of the period as
+       at 100 MHz, which leaves 1.5 ns. The specification's section on the
+       grade states the budget. Not changed otherwise.
+     - Sign-off's ``sdc`` and ``slack`` checks of the grade's top.
+   * - G3
+     - With the 100 MHz limits a top that closes only at 9.4 ns still
+       passes.
+     - high
+     - The grade has its own locked limits (9.0, 18.0 and 40 ns) and
+       configurations at both levels, with the partition's budgets of
+       4.0 and 4.5 ns in and 6.0 ns out. The plan had not named them.
+     - ``signoff validate`` and the grade's sign-off runs.
+   * - G4
+     - The flow has read the ``cfg_clk`` offset 0.185 ns earlier than
+       sign-off, so a forecast 0.155 ns early may be 0.34 ns at sign-off.
+     - medium
+     - The offset is measured on the extracted layout of the final stage at
+       both corners, and on sign-off's parasitics, and the balance is
+       judged there.
+     - The final stage's clock offset report and the clock arrival check
+       on sign-off's parasitics.
+   * - G5
+     - The trial that the plan reports is not the planned top: no padding,
+       reset trunk, spares or local ties, no hold figure and no sign-off.
+     - medium
+     - The grade's layout with every planned step is signed off at both
+       levels, and its figures replace the trial's.
+     - Both sign-off runs of the grade.
+   * - G6
+     - A free site on each side of every top cell adds about 15% of the
+       band and lifts its density to about 83%.
+     - medium
+     - One free site, on the right, in every stage of the top. The cause of
+       the overflow at the SRAM edge was found in the SRAMs' tie nets, and
+       each tied SRAM pin got its own tie cell.
+     - The global route's overflow after the first and the repaired route,
+       sign-off's placement and slack.
+   * - G7
+     - A word register pushed 100 um from its SRAM output costs a wire and a
+       buffer of a read path with 0.44 ns.
+     - medium
+     - An own check bounds the distance from every SRAM output to its
+       register.
+     - ``make sram-registers-111`` and its fault.
+   * - G8
+     - A 9.0 ns netlist 5% larger than the 100 MHz one fills the released
+       band above its 53% target.
+     - low
+     - The band is the released one. The targets script reports each
+       level's utilization against its target.
+     - ``make targets-111``.
+   * - G9
+     - The partitions' reset trunk cannot use TopMetal1 over a partition, and
+       the top's sign-off does not compare the arrival at a partition input
+       with the partition's budget.
+     - medium
+     - The trunk may use TopMetal1 and TopMetal2, and the partitions'
+       abstract blocks TopMetal1 over them. An own check times every
+       partition pin against its budget. The strict antenna deck runs on
+       the grade's GDS.
+     - ``make partition-budgets-111``, ``make antenna-strict-111`` and the
+       final stage's reset report.
+   * - G10
+     - A constant response port driven by a tie cell alone has no buffer,
+       which sign-off wants at every port.
+     - low
+     - The ports keep their buffers, each on a local tie, as in release
+       1.2, and the flow's tie check allows a port's buffer alone.
+     - The flow's tie check and sign-off's electrical check.
+   * - G11
+     - Power rises by about 11% at 111 MHz, which may push a level's IR drop
+       past its 1.5% share on an unchanged grid.
+     - medium
+     - Sign-off's power and IR checks run with the workload at 9.0 ns at
+       both levels.
+     - Sign-off's ``power`` and ``ir`` checks of the grade.
+   * - G12
+     - A 9.0 ns synthesis restructures more of the multipliers, so more
+       points may be left to random runs.
+     - medium
+     - The multipliers are proved as far as the checker allows, and every
+       point left is listed with its count.
+     - The grade's equivalence runs and their faults.
+   * - G13
+     - The frozen check's ports, pins, pin order and outline leave out the
+       SRAMs' and partitions' places and the supply pins.
+     - medium
+     - An own check compares them with release 1.2's layouts. The grade's
+       partition keeps the module name ``channel``, so the top and the views
+       need no rename.
+     - ``make macro-places-111`` and its fault.
+   * - G14
+     - No view gives the SRAM a minimum cycle time, so no check catches one
+       at 9.0 ns.
+     - low
+     - The specification states that the 9.0 ns cycle rests on the access
+       time and the pulse width that the SRAM's views give.
+     - Sign-off's pulse width and slack checks.
+   * - G15
+     - At 111 MHz a bin is about 0.92 m, a shot of 8,192 bins reaches about
+       7.5 km and ``cfg_clk`` runs at 55.6 MHz, where the specification
+       gives 1.02 m, 8.4 km and 50 MHz.
+     - low
+     - The specification's section on the grade gives these figures.
+     - Documents of the release.
