@@ -15,7 +15,7 @@ proc record {text} {
 }
 
 # Stop on an input that is missing, before anything is read
-foreach input [list $database $spef constraints/combiner/$mode.sdc] {
+foreach input [list $database $spef [expr {[info exists ::env(CLOCK_SDC_DIR)] ? $::env(CLOCK_SDC_DIR) : "constraints/combiner"}]/$mode.sdc] {
     if {![file exists $input]} {
         puts "CLOCK ARRIVAL FAIL: $input is missing"
         exit 1
@@ -30,7 +30,8 @@ read_spef $spef
 
 # Read the mode's constraints with the tree built
 set ::clock_tree_built 1
-read_constraints constraints/combiner/$mode.sdc
+set constraints [expr {[info exists ::env(CLOCK_SDC_DIR)] ? $::env(CLOCK_SDC_DIR) : "constraints/combiner"}]
+read_constraints $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set file [open $report w]
 record "clock arrival at the $corner corner in $mode mode: $database with $spef"
@@ -53,6 +54,14 @@ foreach line [split $annotation \n] {
         incr unloaded
         continue
     }
+
+    # Skip an output that drives nothing, such as a spare cell's
+    set pin [get_pins -quiet $driver]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] == 1 && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] <= 1)} {
+        incr unloaded
+        continue
+    }
     lappend bare $driver
 }
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
@@ -65,7 +74,7 @@ if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
     puts "every driver has parasitics"
 }
 if {$unloaded > 0} {
-    puts "note: $unloaded input ports drive nothing and have no parasitics"
+    puts "note: $unloaded input ports or outputs drive nothing and have no parasitics"
 }
 
 # Return the late arrival in ns of a clock's rising edge at a pin. A line
