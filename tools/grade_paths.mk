@@ -84,3 +84,28 @@ flat-timing-111-fault: $(CHANNEL_111)/final.odb $(COMBINER_111)/final.odb tests/
 		> /dev/null; then echo "flat timing passed with a phase_data reset tied high"; exit 1; fi
 	@grep "^FAIL reset: 1 of 48 phase_data flops are not on the core reset" $(FLAT_111)_fault/tied/timing.log
 	@echo "flat timing failed on each of the three faults"
+
+# Clock arrival at the grade's routed top, on the flow's extraction of each
+# corner or on a sign-off run's parasitics (CLOCK_111_SPEF_SLOW and _FAST)
+CLOCK_111_SPEF_SLOW ?= $(COMBINER_111)/final_slow.spef
+CLOCK_111_SPEF_FAST ?= $(COMBINER_111)/final_fast.spef
+CLOCK_111_ENV := FLOW_KIT=$(ECO_KIT) FLOW_BUILD=$(COMBINER_111) FLOW_PARTITION_BUILD=$(CHANNEL_111) \
+	CLOCK_SDC_DIR=constraints/combiner_$(GRADE) CLOCK_DB=$(COMBINER_111)/final.odb
+clock_arrival_111 = echo "clock arrival of $(COMBINER_111)/final.odb at the $(1) corner with $(2)" && \
+	$(CLOCK_111_ENV) CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) CLOCK_REPORT=$(CHECKS)/clock_$(GRADE)/$(1).txt \
+	$(call check_layout,scripts/clock_arrival.tcl,$(CHECKS)/clock_$(GRADE)/$(1).log,$(CLOCK_PATTERN))
+
+.PHONY: clock-arrival-111 clock-arrival-111-fault
+clock-arrival-111: $(COMBINER_111)/final.odb $(CLOCK_111_SPEF_SLOW) $(CLOCK_111_SPEF_FAST) $(CHANNEL_111_VIEWS)
+	@mkdir -p $(CHECKS)/clock_$(GRADE)
+	@$(call clock_arrival_111,slow,$(CLOCK_111_SPEF_SLOW))
+	@$(call clock_arrival_111,fast,$(CLOCK_111_SPEF_FAST))
+
+# The same run must fail when the top's parasitics are missing
+clock-arrival-111-fault: $(COMBINER_111)/final.odb $(CHANNEL_111_VIEWS)
+	@mkdir -p $(CHECKS)/clock_$(GRADE)_fault
+	@if $(CLOCK_111_ENV) CLOCK_CORNER=slow CLOCK_SPEF=$(CHECKS)/clock_$(GRADE)_fault/missing.spef \
+		CLOCK_REPORT=$(CHECKS)/clock_$(GRADE)_fault/slow.txt \
+		$(call check_layout,scripts/clock_arrival.tcl,$(CHECKS)/clock_$(GRADE)_fault/slow.log,^CLOCK); then \
+		echo "clock arrival passed without the top's parasitics"; exit 1; fi
+	@grep "^CLOCK ARRIVAL FAIL: .*missing.spef is missing" $(CHECKS)/clock_$(GRADE)_fault/slow.log
