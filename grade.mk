@@ -174,3 +174,11 @@ doc/images/channel_111_routed.png: $(CHANNEL_111)/final.odb flow/channel/image.t
 doc/images/combiner_111_routed.png: $(COMBINER_111)/final.odb $(CHANNEL_111)/channel.lef flow/combiner/image.tcl
 	IMAGE_DEF=$(COMBINER_111)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 IMAGE_PARTITION_LEF=$(CHANNEL_111)/channel.lef \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/combiner/image.tcl > $(COMBINER_111)/image.log 2>&1
+
+# Tables of the grade's spare groups for the integration notes
+.PHONY: spare-table-111
+spare-table-111: doc/spare_groups_channel_111.csv doc/spare_groups_combiner_111.csv
+doc/spare_groups_channel_111.csv: $(CHANNEL_111)/final.def scripts/spare_groups.py
+	python3 scripts/spare_groups.py $< $@
+doc/spare_groups_combiner_111.csv: $(COMBINER_111)/final.def scripts/spare_groups.py
+	python3 scripts/spare_groups.py $< $@

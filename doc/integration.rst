@@ -368,3 +368,76 @@ Placed cells                      14,941       15,698       20,981       22,077
 Flat timing across both levels gives setup and hold slack of 0.651 ns and
 0.058 ns for the frozen design, and 0.639 ns and 0.030 ns for the ECO. The
 ECO's ports, pins, outline and clock trees are those of the frozen design, so the clock insertion and offsets given under Clocks hold for both.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 is the 111 MHz grade of the block, ``combiner_111`` with four
+``channel_111`` partitions, a new implementation of both levels on the kit
+update. Its outline, pins, ports, SRAM places and partition places are
+release 1.2's, so you can exchange its views without changing the chip's
+floorplan, and its function is release 1.1's. Inside the block the
+partitions keep the module and LEF name ``channel``, and the top keeps
+``combiner``.
+
+Clocks
+~~~~~~
+
+You must supply ``clk`` at 9.0 ns (111 MHz) and ``cfg_clk`` at 18.0 ns, still
+divided from ``clk`` with rising edges aligned. Scan shift runs at 40 ns as
+before. The ADC must meet the same 3.5 ns at the block's pins, the phase
+stream keeps its 5.0 ns, and the AXI4-Lite interconnect gets 8.1 ns of the
+period on each side of the block, 45% as in the 100 MHz grade. A bin lasts
+one ``clk`` cycle, so at 111 MHz it is about 0.92 m and a shot of 8,192 bins
+reaches about 7.5 km.
+
+``cfg_clk`` passes a chain of buffers at its pin that balances it against
+``clk``. On sign-off's parasitics of the grade's top level its registers'
+late arrival is 0.082 ns before that of the top's ``clk`` registers at the
+slow corner and 0.084 ns after it at the fast corner (release 1.2: 0.30 ns
+and 0.17 ns before).
+
+Views
+~~~~~
+
+``make views-111`` writes the grade's views to build/views/channel_111 and
+build/views/combiner_111, with the same files as the other releases (the
+table under Hand-off views). They are written from the grade's routed
+layouts with the grade's constraints, and extracted with the kit update's
+rules at three RC corners. The partition's abstract and Liberty in
+build/views/channel_111 are written from its own extraction, as for the
+kit-update ECO.
+
+=======  ======================================  ==============================  =======================
+Release  Layout                                  Top level                       Partition
+=======  ======================================  ==============================  =======================
+2.0      111 MHz grade, both levels new          build/views/combiner_111        build/views/channel_111
+=======  ======================================  ==============================  =======================
+
+Resets
+~~~~~~
+
+The grade's partitions get ``rst_n`` on a trunk of their own from beside the
+core reset's synchronizer, on TopMetal1 and TopMetal2, with one buffer in the
+channel beside each partition, and the output register has its own branch
+of the core reset. The reset's behaviour at the ports is release 1.1's.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels of the grade hold spare groups of release 1.2's make, used the
+same way (Spare cells above). Each partition holds 16 groups,
+``spare_band_xC_yR`` for column C (0 to 7) and row R (0 to 1) of a grid over
+its band, and the top holds 28, ``spare_band_xC_yR`` with rows 0 to 2 and
+``spare_channelN`` beside partition N's ``rst_n`` pin. The tables give each
+group's place as the box round its cells' origins, in um from the lower
+left corner of the level's die. They are written by ``make
+spare-table-111`` from the grade's routed DEFs.
+
+.. csv-table:: Spare groups of each partition of release 2.0
+   :file: spare_groups_channel_111.csv
+   :header-rows: 1
+
+.. csv-table:: Spare groups of the top level of release 2.0
+   :file: spare_groups_combiner_111.csv
+   :header-rows: 1

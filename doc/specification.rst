@@ -1030,3 +1030,120 @@ Antenna ratio, strict deck             220                         ``make antenn
 Equal to release 1.1                   no input held               ``make base-equivalence``
 Masks that change                      recorded                    ``make masks-base-eco``
 =====================================  ==========================  ==============================
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 adds a faster speed grade for a faster ADC. Its levels are
+``channel_111`` (the partition, four copies) and ``combiner_111`` (the top),
+a new implementation of both from synthesis to GDS on the kit update. The
+RTL is release 1.1's, so ``phase_data`` is cleared in core reset, and every
+cycle count of the 100 MHz design stays: one bin per core cycle, 8,192 bins
+and 4,096 phase words a shot, the estimate memory's cadence of two bins to
+a word, and at most 32 cycles from the last bin of a gauge to its phase
+word (27 for an 18-bin run, as at 100 MHz). The grade keeps release 1.2's
+outline, partition footprint, pins and SRAM places, so that it drops into
+the same chip floorplan, and nothing changes at the ports.
+
+Because a bin lasts one core cycle, its length follows the ADC's rate. At
+111 MHz a bin is about 0.92 m, a shot of 8,192 bins reaches about 7.5 km
+and a gauge of eight bins is about 7.3 m, where the 100 MHz grade gives
+1.02 m, 8.4 km and 8.2 m.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+=================================  ==================  ==================
+Clock or budget                    100 MHz             111 MHz grade
+=================================  ==================  ==================
+``core_clk``                       10.0 ns             9.0 ns
+``cfg_clk``                        20.0 ns             18.0 ns (55.6 MHz)
+Scan shift, both clocks            40 ns               40 ns
+ADC inputs at the top's ports      3.5 ns              3.5 ns
+Phase outputs at the top's ports   5.0 ns              5.0 ns
+AXI4-Lite, each way                9.0 ns (45%)        8.1 ns (45%)
+Partition inputs                   4.0 ns, ADC 4.5 ns  4.0 ns, ADC 4.5 ns
+Partition link and status outputs  7.0 ns outside      6.0 ns outside
+Clock uncertainty, setup and hold  0.3 ns, 0.05 ns     0.3 ns, 0.05 ns
+=================================  ==================  ==================
+
+The ADC and phase budgets stay in nanoseconds, because the ADC's output
+delay and the wire across the die do not scale with the clock. The AXI4-Lite
+interconnect runs on ``cfg_clk``, so its budget keeps its share of the
+period. That leaves 18.0 - 8.1 - 8.1 - 0.3 = 1.5 ns for the feed-through
+from ``axi_awvalid`` and ``axi_wvalid`` to the ready outputs and the
+difference of the two clock arrivals, which the 100 MHz top covers in
+about 0.8 ns. The partition keeps 3.0 ns for its register and line driver on
+each link and status output, as at 100 MHz, so the top gets 9.0 - 3.0 =
+6.0 ns.
+
+The SRAM sets the ceiling of the core clock. Its access time at the slow
+corner is 7.3 to 7.4 ns, 7.7 ns with 5% OCV, so with 0.3 ns of uncertainty
+and the output register's setup of about 0.4 ns some 0.6 ns is left for the
+clock skew and the wire. Every SRAM output therefore goes straight into a
+register beside the macro's pins, as in the 100 MHz design. The SRAM's
+views give no minimum cycle time, only the access time and a minimum clock
+pulse width of 0.4 ns, so the 9.0 ns cycle rests on those two.
+
+What the grade designs in
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What releases 1.1 and 1.2 added by ECO is part of the grade's flow at
+both levels:
+
+* Tie cells are local. After the first repairs every tie net, with any
+  buffer that the repairs put behind it, is replaced by tie cells for eight
+  loads at most in 40 um bins, and each tied SRAM pin gets a tie cell of its
+  own, because tie nets along the SRAMs' pin rows overflowed the band's
+  edge gcells. The later repairs leave the tie nets alone. The constant
+  response ports keep their buffers, each on a local tie.
+* The output register (48 ``phase_data`` flops) hangs on its own buffer at
+  the root of the core reset, the synchronizer's bypass mux, and the
+  repairs build its branch below it.
+* The four partitions' ``rst_n`` get their own trunk from a
+  ``sg13g2_buf_8`` beside the bypass mux, routed on TopMetal1 and
+  TopMetal2, to one ``sg13g2_buf_4`` in the channel beside each partition.
+  Each must arrive within 4.0 ns of the synchronizer's clock at the slow
+  corner, and the flow stops otherwise. Through the core reset tree the far
+  partitions' resets had come 4.1 to 4.7 ns after it.
+* Spare groups as in release 1.2 are placed on a grid and fixed: 16 in each
+  partition, eight across and two up over its band (240 cells, about 1.5%
+  of its cells), and 28 at the top, 24 on a grid of eight by three over the
+  band and one 20 um left of each partition's ``rst_n`` (420 cells, about
+  1.9%). The groups are named ``spare_band_xC_yR`` and ``spare_channelN``.
+* ``cfg_clk`` is balanced against ``core_clk`` by the chain of buffers at
+  its pin, and the offset is measured on the extracted layout at both
+  corners.
+* The global route reports its overflow after the first and after the
+  repaired route, and the flow stops if the detailed route would start
+  with any. The top keeps a free site on the right of every cell in every
+  stage, for the hold buffers at the SRAMs' pins, which must be built from
+  buffers now that the delay cells are banned.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+======================================  =========================  ====================================
+Target                                  Limit                      Check
+======================================  =========================  ====================================
+Sign-off at 9.0 ns, both levels         SIGNOFF PASS               ``signoff/channel_111.toml``,
+                                                                   ``signoff/combiner_111.toml``
+Ports, pins, pin order, outline         release 1.2's              sign-off ``frozen``
+SRAM and partition places, supply pins  release 1.2's              ``make macro-places-111``
+Flat timing across the levels           met at 9.0 ns              ``make flat-timing-111``
+Partition pins against their budgets    4.0, 4.5 and 6.0 ns        ``make partition-budgets-111``
+Partitions' reset inputs                4.0 ns after the clock     the flow's final stage (stops)
+``cfg_clk`` offset                      within 0.1 ns at both      ``make clock-arrival-111``
+                                        corners
+Global route overflow                   none                       the flow's route stage (stops)
+Tie nets                                eight loads at most, no    the flow's final stage (stops)
+                                        buffer but a port's
+Spare cells                             16 groups a partition, 28  ``make spare-cells-111``
+                                        at the top
+SRAM output registers                   beside the pins            ``make sram-registers-111``
+Banned cells                            none                       ``make banned-111``
+Antenna ratio, strict deck              220                        ``make antenna-strict-111``
+Scan chains                             every chain shifts         ``make scan-shift-channel-111``,
+                                                                   ``make scan-shift-combiner-111``
+``phase_data`` after a core reset       known and zero             ``make xcheck-111``
+======================================  =========================  ====================================
