@@ -370,3 +370,44 @@ the record says otherwise.
      - 0 (0 after repair)
      - 0 (router)
      - 344,368
+   * - :doc:`21-grade-closure`
+     - dea5cfc
+     - channel_111
+     - whole sign-off (FAIL: frozen, 136 pins moved)
+     - 0.342
+     - 0.000
+     - 0.050
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`21-grade-closure`
+     - a7623aa
+     - combiner_111
+     - global route (stopped: 18 tracks of overflow after repair, then
+       4.071 ns reset at u_channel2)
+     - n/a
+     - n/a
+     - n/a
+     - 1, 18 after repair
+     - n/a
+     - n/a
+   * - :doc:`21-grade-closure`
+     - 14805ea
+     - channel_111
+     - whole sign-off (FAIL: record only)
+     - 0.262
+     - 0.000
+     - 0.083
+     - 0 (0 after repair)
+     - 0
+     - 220,870
+   * - :doc:`21-grade-closure`
+     - 14805ea
+     - combiner_111
+     - whole sign-off (FAIL: levels and record only)
+     - 0.386
+     - 0.000
+     - 0.057
+     - 0 (0 after repair)
+     - 0
+     - 347,770
