@@ -7,7 +7,7 @@
 GRADE_LAYOUT := $(BUILD)/checks/layout_111
 GRADE_LAYOUT_FAULTS := $(BUILD)/faults/layout_111
 
-.PHONY: sram-registers-111 sram-registers-111-fault
+.PHONY: sram-registers-111 sram-registers-111-fault macro-places-111 macro-places-111-fault
 
 # $(call grade_layout_check,SCRIPT,LOG): run a check script, keeping its exit code
 grade_layout_check = FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
@@ -38,3 +38,38 @@ sram-registers-111-fault: $(CHANNEL_111)/final.def $(CHANNEL_111)/channel.lef sc
 		echo "the SRAM register check passed the moved register"; exit 1; fi
 	@grep -E "^SRAM REGISTERS FAIL: channel, .*largest [0-9.]+ um from u_sram0.u_macro/A_DOUT\[0\] to u_access.gen_bank" \
 		$(GRADE_LAYOUT_FAULTS)/sram_registers/check.log || { echo "the SRAM register check did not name the moved register"; exit 1; }
+
+# Die, SRAM and partition places and supply pins of both levels against
+# release 1.2's layouts: list the release's, then compare the grade's
+MACRO_PLACES_LINES := ^FAIL|^listed|^comparing|^die:|^sram:|^partition:|^supply:|^MACRO PLACES
+macro_places = PLACES_LEVEL=$(1) PLACES_DEF=$(2) PLACES_PARTITION_LEF=$(3) PLACES_LIST=$(4) PLACES_REFERENCE=$(5) \
+	$(call grade_layout_check,scripts/macro_places.tcl,$(6))
+
+macro-places-111: $(CHANNEL_111)/final.def $(COMBINER_111)/final.def $(CHANNEL_111)/channel.lef $(CHANNEL_ECO)/final.def \
+	$(CHANNEL_ECO)/channel.lef $(COMBINER_BASE_ECO)/final.def scripts/macro_places.tcl
+	@mkdir -p $(GRADE_LAYOUT)
+	@status=0; \
+	for entry in channel:$(CHANNEL_ECO):$(CHANNEL_111) combiner:$(COMBINER_BASE_ECO):$(COMBINER_111); do \
+		level=$${entry%%:*}; release=$$(echo $$entry | cut -d: -f2); grade=$${entry##*:}; \
+		echo "die, macros and supply pins of $${level}_111 against $$release"; \
+		$(call macro_places,$$level,$$release/final.def,$(CHANNEL_ECO)/channel.lef,$(GRADE_LAYOUT)/places_$${level}_release.txt,,$(GRADE_LAYOUT)/places_$${level}_release.log) \
+			|| { grep -E "$(MACRO_PLACES_LINES)" $(GRADE_LAYOUT)/places_$${level}_release.log; status=1; continue; }; \
+		$(call macro_places,$$level,$$grade/final.def,$(CHANNEL_111)/channel.lef,$(GRADE_LAYOUT)/places_$$level.txt,$(GRADE_LAYOUT)/places_$${level}_release.txt,$(GRADE_LAYOUT)/places_$$level.log) \
+			|| status=1; \
+		grep -E "$(MACRO_PLACES_LINES)" $(GRADE_LAYOUT)/places_$$level.log || status=1; \
+	done; exit $$status
+
+# The comparison must fail on a copy of the grade's partition DEF with
+# u_sram0 moved by one site (0.48 um) to the right
+macro-places-111-fault: $(CHANNEL_111)/final.def $(CHANNEL_ECO)/final.def $(CHANNEL_ECO)/channel.lef scripts/macro_places.tcl \
+	tests/faults/move_component.py
+	@rm -rf $(GRADE_LAYOUT_FAULTS)/macro_places
+	@mkdir -p $(GRADE_LAYOUT_FAULTS)/macro_places
+	@$(call macro_places,channel,$(CHANNEL_ECO)/final.def,,$(GRADE_LAYOUT_FAULTS)/macro_places/release.txt,,$(GRADE_LAYOUT_FAULTS)/macro_places/release.log) \
+		|| { tail -5 $(GRADE_LAYOUT_FAULTS)/macro_places/release.log; exit 1; }
+	@python3 tests/faults/move_component.py $(CHANNEL_111)/final.def $(GRADE_LAYOUT_FAULTS)/macro_places/final.def u_sram0.u_macro 0.48 0
+	@if $(call macro_places,channel,$(GRADE_LAYOUT_FAULTS)/macro_places/final.def,,$(GRADE_LAYOUT_FAULTS)/macro_places/grade.txt,$(GRADE_LAYOUT_FAULTS)/macro_places/release.txt,$(GRADE_LAYOUT_FAULTS)/macro_places/check.log); then \
+		echo "the macro comparison passed the moved SRAM"; exit 1; fi
+	@grep "^FAIL sram: sram u_sram0.u_macro at (20.480 3.780) MX here, (20.000 3.780) MX in the reference" \
+		$(GRADE_LAYOUT_FAULTS)/macro_places/check.log || { echo "the macro comparison did not name the moved SRAM"; exit 1; }
+	@grep "^MACRO PLACES FAIL" $(GRADE_LAYOUT_FAULTS)/macro_places/check.log
