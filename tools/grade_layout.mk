@@ -7,7 +7,10 @@
 GRADE_LAYOUT := $(BUILD)/checks/layout_111
 GRADE_LAYOUT_FAULTS := $(BUILD)/faults/layout_111
 
-.PHONY: sram-registers-111 sram-registers-111-fault macro-places-111 macro-places-111-fault
+.PHONY: sram-registers-111 sram-registers-111-fault macro-places-111 macro-places-111-fault \
+	partition-budgets-111 partition-budgets-111-fault
+
+$(COMBINER_111)/final_slow.spef: $(COMBINER_111)/final.odb
 
 # $(call grade_layout_check,SCRIPT,LOG): run a check script, keeping its exit code
 grade_layout_check = FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
@@ -73,3 +76,42 @@ macro-places-111-fault: $(CHANNEL_111)/final.def $(CHANNEL_ECO)/final.def $(CHAN
 	@grep "^FAIL sram: sram u_sram0.u_macro at (20.480 3.780) MX here, (20.000 3.780) MX in the reference" \
 		$(GRADE_LAYOUT_FAULTS)/macro_places/check.log || { echo "the macro comparison did not name the moved SRAM"; exit 1; }
 	@grep "^MACRO PLACES FAIL" $(GRADE_LAYOUT_FAULTS)/macro_places/check.log
+
+# Paths into and out of the partitions at the top against the partition's
+# port budgets, at the slow corner on the extracted wires
+PARTITION_BUDGETS_LINES := ^FAIL|^budgets|^core_clk reference|^every driver|^group|^[a-z_*]+ +[0-9]+ +[0-9]+ |^[0-9]+ pins held|^PARTITION BUDGETS
+partition_budgets = BUDGET_LIST=$(1) BUDGET_DEF=$(COMBINER_111)/final.def BUDGET_SPEF=$(COMBINER_111)/final_slow.spef \
+	FLOW_KIT=$(ECO_KIT) FLOW_SDC=constraints/combiner_$(GRADE)/func.sdc FLOW_PARTITION_BUILD=$(CHANNEL_111) \
+	$(call grade_layout_check,scripts/partition_budgets.tcl,$(2))
+
+partition-budgets-111: $(COMBINER_111)/final.def $(COMBINER_111)/final_slow.spef $(CHANNEL_111_VIEWS) $(KIT_UPDATE) \
+	signoff/channel_111.toml scripts/port_budgets.py scripts/partition_budgets.tcl
+	@mkdir -p $(GRADE_LAYOUT)
+	@python3 scripts/port_budgets.py signoff/channel_111.toml > $(GRADE_LAYOUT)/budgets.txt
+	@echo "partition budgets at the top of the grade"
+	@status=0; $(call partition_budgets,$(GRADE_LAYOUT)/budgets.txt,$(GRADE_LAYOUT)/partition_budgets.log) || status=1; \
+		grep -E "$(PARTITION_BUDGETS_LINES)" $(GRADE_LAYOUT)/partition_budgets.log || status=1; exit $$status
+
+# The same check must fail with every input budget cut to 1.0 ns, on the
+# reset, link and configuration inputs that meet their own budgets, and
+# with a budget on scan_en, which case analysis holds, so that no path
+# reaches it
+partition-budgets-111-fault: $(COMBINER_111)/final.def $(COMBINER_111)/final_slow.spef $(CHANNEL_111_VIEWS) $(KIT_UPDATE) \
+	signoff/channel_111.toml scripts/port_budgets.py scripts/partition_budgets.tcl
+	@rm -rf $(GRADE_LAYOUT_FAULTS)/partition_budgets
+	@mkdir -p $(GRADE_LAYOUT_FAULTS)/partition_budgets
+	@python3 scripts/port_budgets.py signoff/channel_111.toml | awk '$$2 == "input" { $$3 = "1.0" } { print }' \
+		> $(GRADE_LAYOUT_FAULTS)/partition_budgets/budgets.txt
+	@if $(call partition_budgets,$(GRADE_LAYOUT_FAULTS)/partition_budgets/budgets.txt,$(GRADE_LAYOUT_FAULTS)/partition_budgets/check.log); then \
+		echo "the partition budgets passed inputs cut to 1.0 ns"; exit 1; fi
+	@for group in 'rst_n' 'link_ready' 'cfg_\*'; do \
+		grep -E -m1 "^FAIL $$group: u_channel[0-3]/[a-z_]+(\[[0-9]+\])? arrives at [0-9.]+ ns, over its budget of 1.0 ns" \
+			$(GRADE_LAYOUT_FAULTS)/partition_budgets/check.log || { echo "no input of $$group failed its cut budget"; exit 1; }; \
+	done
+	@grep "^PARTITION BUDGETS FAIL" $(GRADE_LAYOUT_FAULTS)/partition_budgets/check.log
+	@{ echo "scan_en input 4.0"; python3 scripts/port_budgets.py signoff/channel_111.toml; } \
+		> $(GRADE_LAYOUT_FAULTS)/partition_budgets/unreached.txt
+	@if $(call partition_budgets,$(GRADE_LAYOUT_FAULTS)/partition_budgets/unreached.txt,$(GRADE_LAYOUT_FAULTS)/partition_budgets/unreached.log); then \
+		echo "the partition budgets passed a pin that no path reaches"; exit 1; fi
+	@grep "^FAIL unreached: no timed path reaches u_channel0/scan_en" $(GRADE_LAYOUT_FAULTS)/partition_budgets/unreached.log \
+		|| { echo "the partition budgets did not name scan_en as unreached"; exit 1; }
