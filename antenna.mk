@@ -98,3 +98,50 @@ antenna-strict-fault: $(ANTENNA)/strict.drc tests/faults/antenna_long_wire.py sc
 		tail -1 $(ANTENNA_FAULT)/$$report.txt; \
 	done
 	@echo "strict antenna fault: the check failed on the long wire, and on the empty and cut reports"
+
+# Release 2.0, the 111 MHz speed grade: the merged top and the partition
+ANTENNA_111_CHANNEL := $(ANTENNA)/channel_111
+ANTENNA_111_COMBINER := $(ANTENNA)/combiner_111
+ANTENNA_111_CHANNEL_LAYOUT := $(BUILD)/channel_111
+ANTENNA_111_COMBINER_LAYOUT := $(BUILD)/combiner_111
+
+.PHONY: antenna-strict-111 antenna-strict-channel-111 antenna-strict-combiner-111 antenna-strict-111-fault
+
+antenna-strict-111: antenna-strict-channel-111 antenna-strict-combiner-111
+
+$(ANTENNA_111_CHANNEL)/antenna.sum: $(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds $(ANTENNA)/strict.drc FORCE
+	$(antenna_sum)
+$(ANTENNA_111_CHANNEL)/antenna.lyrdb: $(ANTENNA_111_CHANNEL)/antenna.sum
+	$(call antenna_run,$(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds,channel,$(ANTENNA_111_CHANNEL))
+
+antenna-strict-channel-111: SHELL := /bin/bash
+antenna-strict-channel-111: $(ANTENNA_111_CHANNEL)/antenna.lyrdb scripts/antenna_strict.py
+	@$(call antenna_check,$(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds,channel,$(ANTENNA_111_CHANNEL))
+
+$(ANTENNA_111_COMBINER)/antenna.sum: $(ANTENNA_111_COMBINER_LAYOUT)/combiner.gds $(ANTENNA)/strict.drc FORCE
+	$(antenna_sum)
+$(ANTENNA_111_COMBINER)/antenna.lyrdb: $(ANTENNA_111_COMBINER)/antenna.sum
+	$(call antenna_run,$(ANTENNA_111_COMBINER_LAYOUT)/combiner.gds,combiner,$(ANTENNA_111_COMBINER))
+
+antenna-strict-combiner-111: SHELL := /bin/bash
+antenna-strict-combiner-111: $(ANTENNA_111_COMBINER)/antenna.lyrdb scripts/antenna_strict.py
+	@$(call antenna_check,$(ANTENNA_111_COMBINER_LAYOUT)/combiner.gds,combiner,$(ANTENNA_111_COMBINER),$(ANTENNA_111_COMBINER_LAYOUT)/final.def)
+
+# The grade's reading of its reports must fail on the partition's report
+# cut short and on the top's report read against the partition's layout,
+# beside the deck's own fault on planted long wires
+ANTENNA_111_FAULT := $(BUILD)/faults/antenna_strict_111
+antenna-strict-111-fault: antenna-strict-fault $(ANTENNA_111_CHANNEL)/antenna.lyrdb $(ANTENNA_111_COMBINER)/antenna.lyrdb \
+	scripts/antenna_strict.py
+	rm -rf $(ANTENNA_111_FAULT)
+	mkdir -p $(ANTENNA_111_FAULT)
+	head -c $$(( $$(stat -c %s $(ANTENNA_111_CHANNEL)/antenna.lyrdb) / 2 )) $(ANTENNA_111_CHANNEL)/antenna.lyrdb > $(ANTENNA_111_FAULT)/cut.lyrdb
+	@if $(ANTENNA_PYTHON) scripts/antenna_strict.py --report $(ANTENNA_111_FAULT)/cut.lyrdb --gds $(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds \
+		--top channel --time-log $(ANTENNA_111_CHANNEL)/time.log > $(ANTENNA_111_FAULT)/cut.txt; then \
+		echo "the check passed the partition's report cut short"; exit 1; fi
+	@tail -1 $(ANTENNA_111_FAULT)/cut.txt
+	@if $(ANTENNA_PYTHON) scripts/antenna_strict.py --report $(ANTENNA_111_COMBINER)/antenna.lyrdb --gds $(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds \
+		--top channel --time-log $(ANTENNA_111_COMBINER)/time.log > $(ANTENNA_111_FAULT)/swapped.txt; then \
+		echo "the check passed the top's report against the partition"; exit 1; fi
+	@tail -1 $(ANTENNA_111_FAULT)/swapped.txt
+	@echo "strict antenna fault of the grade: the check failed on the cut and the swapped report"
