@@ -1,6 +1,7 @@
 """Spare cell count
 
-usage: python3 count_spare_cells.py EXPECTED NETLIST GDS
+usage: python3 count_spare_cells.py EXPECTED NETLIST GDS [MODULE]
+MODULE is the level's module in the netlist, combiner unless given.
 """
 
 import collections
@@ -32,11 +33,11 @@ def read_expected(path):
     return groups, per_group
 
 
-def netlist_spares(path):
+def netlist_spares(path, module_name):
     text = open(path).read()
-    module = re.search(r"^module combiner\b.*?^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module {module_name}\b.*?^endmodule", text, re.S | re.M)
     if not module:
-        sys.exit(f"FAIL spare cells: no module combiner in {path}")
+        sys.exit(f"FAIL spare cells: no module {module_name} in {path}")
     spares = {}
     for master, name in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", module.group(0), re.M):
         name = name.lstrip("\\")
@@ -71,12 +72,13 @@ def group_of(name):
 
 def main():
     expected_path, netlist_path, gds_path = sys.argv[1:4]
+    module_name = sys.argv[4] if len(sys.argv) > 4 else "combiner"
     groups, per_group = read_expected(expected_path)
     expected = {master: count * groups for master, count in per_group.items()}
     print(f"expected: {groups} groups of {sum(per_group.values())} cells, from {expected_path}")
 
     print(f"reading {netlist_path}")
-    netlist = netlist_spares(netlist_path)
+    netlist = netlist_spares(netlist_path, module_name)
     print(f"reading {gds_path}")
     layout = layout_spares(gds_path)
 

@@ -1,9 +1,10 @@
 """Spare cell connections
 
-usage: python3 spare_connections.py NETLIST
+usage: python3 spare_connections.py NETLIST [MODULE]
 Each spare gate must have every input on a tie net of its own group and no
 output connected, each diode no pin connected, each tie cell its own net,
-and no other cell may touch a spare net.
+and no other cell may touch a spare net. MODULE is the level's module in
+the netlist, combiner unless given.
 """
 
 import collections
@@ -30,10 +31,11 @@ def group_of(name):
 
 def main():
     path = sys.argv[1]
+    module_name = sys.argv[2] if len(sys.argv) > 2 else "combiner"
     text = open(path).read()
-    module = re.search(r"^module combiner\b.*?^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module {module_name}\b.*?^endmodule", text, re.S | re.M)
     if not module:
-        sys.exit(f"FAIL spare connections: no module combiner in {path}")
+        sys.exit(f"FAIL spare connections: no module {module_name} in {path}")
     instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", module.group(0), re.S | re.M)
     failures = []
     spare_count = 0
