@@ -273,12 +273,13 @@ xcheck-metal-eco: $(ECO_CHANNEL_NETLIST) $(METAL_ECO_COMBINER_NETLIST)
 	@mkdir -p $(CHECKS)/xcheck_metal_eco
 	@$(call four_state,-DNETLIST -DPHASE_DATA_RESET,$^,$(CHECKS)/xcheck_metal_eco/netlist.log)
 
-# $(call xcheck_phase_reset_fault,NETLISTS,FOLDER): the same run must fail
-# on netlists whose phase_data flops have no reset, on phase_data alone
+# $(call xcheck_phase_reset_fault,NETLISTS,FOLDER[,FAULT]): the same run
+# must fail on netlists whose phase_data flops have no reset, on phase_data
+# alone. FAULT names those netlists when the run misses them.
 define xcheck_phase_reset_fault
 @mkdir -p $(2)
 @if ( $(call four_state,-DNETLIST -DPHASE_DATA_RESET,$(1),$(2)/netlist.log) ) \
-	> /dev/null; then echo "the four-state run passed the release 1.0 netlists, so it misses the fault"; exit 1; fi
+	> /dev/null; then echo "the four-state run passed $(or $(3),the release 1.0 netlists), so it misses the fault"; exit 1; fi
 @if grep "^ERROR" $(2)/netlist.log | grep -v "phase_data"; then \
 	echo "the four-state run failed on more than phase_data"; exit 1; fi
 @grep -E "^ERROR|^XCHECK FAIL" $(2)/netlist.log
