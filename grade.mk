@@ -44,7 +44,9 @@ LAYOUT_STAGES := floorplan pdn place resize detail cts route final
 grade: $(CHANNEL_111)/channel.gds abstract-channel-111 $(COMBINER_111)/combiner.gds
 
 # Copy release 1.1's sources, then apply the grade's RTL patches in name
-# order. The testbench and model stay as they are.
+# order. The testbench and model stay as they are. The marker holds the
+# sums of the copied files, so that synthesis reruns when a patch changes
+# them.
 grade-src: $(GRADE_DIR)/src.done
 $(GRADE_DIR)/src.sum: $(PHASE_RESET_INPUTS) $(GRADE_PATCHES) FORCE
 	$(sum_inputs)
@@ -54,7 +56,7 @@ $(GRADE_DIR)/src.done: $(GRADE_DIR)/src.sum
 	cp -r rtl tb model $(GRADE_SRC)/
 	patch -s -p1 -d $(GRADE_SRC) < eco/phase_reset.patch
 	for file in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$file || exit 1; done
-	touch $@
+	cd $(GRADE_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum > $(abspath $@)
 
 # Synthesis of both levels at the grade's periods, without the banned masters
 synth-channel-111: $(CHANNEL_111)/synth.v
