@@ -47,10 +47,11 @@ reason = "a new implementation of the partition, which keeps release 1.2's outli
 
 # Port budgets, derived from the top level's budgets and the routes to it
 
-# 3.5 ns at the top-level port + 1.0 ns for 0.6 mm of buffered route in the channel
+# 3.5 ns at the top-level port + 1.0 ns for 0.6 mm of buffered route in the
+# channel + 1.5 ns for the top's hold buffers on the stream
 [[timing.port]]
 name = "adc_*"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 6.0]
 driver = "sg13g2_buf_2"
 
 # 3.0 ns from the top-level register to its pin + 1.0 ns of TopMetal2 across the partitions
@@ -83,15 +84,25 @@ name = "status_*"
 output_ns = [0.0, 6.0]
 load_ff = 800
 
-# scan chains join neighbouring partitions over the same routes
+# scan chains join neighbouring partitions over the same routes, and the
+# first enters from the tester's 4.0 ns at the top's scan inputs
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 7.0]
+load_ff = 10
+
+# in scan shift, 40 ns less the 2.0 ns kept here for the last flop and the
+# pin, as in the functional mode
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 38.0]
 load_ff = 10
 
 # held by case analysis in each mode

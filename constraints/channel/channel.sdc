@@ -35,9 +35,21 @@ if {![info exists link_output_ns]} {
     set link_output_ns 7.0
 }
 
+# Budgets of the ADC stream and the scan chains, which a speed grade may set
+# as well
+if {![info exists adc_input_ns]} {
+    set adc_input_ns 4.5
+}
+if {![info exists scan_input_ns]} {
+    set scan_input_ns 4.0
+}
+if {![info exists scan_output_ns]} {
+    set scan_output_ns 7.0
+}
+
 # ADC stream
 # 4.5 ns = 3.5 ns at the top-level port + 1.0 ns for 0.6 mm of buffered route in the 40 um channel
-set_input_delay {*}$outside -max 4.5 [get_ports {adc_data adc_start}]
+set_input_delay {*}$outside -max $adc_input_ns [get_ports {adc_data adc_start}]
 set_input_delay {*}$outside -min 0.0 [get_ports {adc_data adc_start}]
 
 # Link to the top level
@@ -63,7 +75,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan chains
 # 4.0 ns in and 7.0 ns out, as the link: chains join neighbouring partitions over the same routes
-set_input_delay {*}$outside -max 4.0 [get_ports scan_in]
+set_input_delay {*}$outside -max $scan_input_ns [get_ports scan_in]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in]
-set_output_delay {*}$outside -max 7.0 [get_ports scan_out]
+set_output_delay {*}$outside -max $scan_output_ns [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
