@@ -5,6 +5,17 @@ set def_file $::env(BUDGET_DEF)
 set spef $::env(BUDGET_SPEF)
 set failures 0
 
+# The functional mode times every pin but the scan chains', which carry data
+# only in scan shift, and the shift mode times the scan chains' pins alone
+set mode [expr {[info exists ::env(BUDGET_MODE)] ? $::env(BUDGET_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    puts "PARTITION BUDGETS FAIL: unknown mode $mode"
+    exit 1
+}
+proc in_mode {pattern} {
+    expr {($::mode eq "shift") == ([string match scan_in* $pattern] || [string match scan_out* $pattern])}
+}
+
 proc fail {rule text} {
     global failures reported
     incr failures
@@ -204,6 +215,7 @@ set groups [dict create]
 set timed [dict create]
 set over [dict create]
 set unbudgeted 0
+set other_mode 0
 set partitions [get_cells -filter "ref_name == $partition"]
 if {[llength $partitions] != 4} {
     fail partitions "[llength $partitions] instances of $partition, 4 expected"
@@ -225,6 +237,10 @@ foreach inst $partitions {
         lassign $budget pattern kind bound
         if {$kind eq "none"} {
             incr unbudgeted
+            continue
+        }
+        if {![in_mode $pattern]} {
+            incr other_mode
             continue
         }
         if {[catch {expr {$direction eq "input" ? [input_arrival $pin] : [output_part $pin]}} found]} {
@@ -254,7 +270,7 @@ foreach inst $partitions {
 puts "group       pins  over  budget_ns  worst_ns  margin_ns  worst pin"
 foreach budget $budgets {
     lassign $budget pattern kind bound
-    if {$kind eq "none"} {
+    if {$kind eq "none" || ![in_mode $pattern]} {
         continue
     }
     if {![dict exists $groups $pattern]} {
@@ -267,6 +283,7 @@ foreach budget $budgets {
         [dict get $group margin] [dict get $group name] [expr {$kind eq "input" ? "from" : "to"}] [dict get $group other]]
 }
 puts "$unbudgeted pins held by case analysis or driven by the clock tree, with no budget"
+puts "$other_mode pins left to the other mode's run, in $mode mode here"
 
 foreach rule [lsort [array names reported]] {
     if {$reported($rule) > 10} {
@@ -274,7 +291,7 @@ foreach rule [lsort [array names reported]] {
     }
 }
 if {$failures > 0} {
-    puts "PARTITION BUDGETS FAIL: $failures faults"
+    puts "PARTITION BUDGETS FAIL: $failures faults in $mode mode"
     exit 1
 }
-puts "PARTITION BUDGETS PASS: every partition pin within its budget"
+puts "PARTITION BUDGETS PASS: every partition pin of the $mode mode within its budget"

@@ -1,9 +1,10 @@
 """Port budgets of a partition's sign-off configuration, one port pattern a line.
 
-usage: python3 port_budgets.py CONFIG.toml
+usage: python3 port_budgets.py CONFIG.toml [MODE]
 Prints 'PATTERN input NS', 'PATTERN output NS' or 'PATTERN none -' for
 every [[timing.port]] of CONFIG, with the upper bound of its input_ns or
-output_ns, in the configuration's order.
+output_ns, in the configuration's order. With MODE, an entry whose modes
+leave MODE out is passed over.
 """
 
 import sys
@@ -12,12 +13,15 @@ import tomllib
 
 def main():
     path = sys.argv[1]
+    mode = sys.argv[2] if len(sys.argv) > 2 else None
     with open(path, "rb") as source:
         config = tomllib.load(source)
     ports = config.get("timing", {}).get("port", [])
     if not ports:
         sys.exit("FAIL port budgets: %s has no [[timing.port]]" % path)
     for port in ports:
+        if mode and mode not in port.get("modes", [mode]):
+            continue
         name = port.get("name")
         kinds = [kind for kind in ("input", "output") if "%s_ns" % kind in port]
         if not name or len(kinds) > 1:
