@@ -79,18 +79,20 @@ macro-places-111-fault: $(CHANNEL_111)/final.def $(CHANNEL_ECO)/final.def $(CHAN
 
 # Paths into and out of the partitions at the top against the partition's
 # port budgets, at the slow corner on the extracted wires
-PARTITION_BUDGETS_LINES := ^FAIL|^budgets|^core_clk reference|^every driver|^group|^[a-z_*]+ +[0-9]+ +[0-9]+ |^[0-9]+ pins held|^PARTITION BUDGETS
+PARTITION_BUDGETS_LINES := ^FAIL|^budgets|^core_clk reference|^every driver|^group|^[a-z_*]+ +[0-9]+ +[0-9]+ |^[0-9]+ pins held|^[0-9]+ pins left|^PARTITION BUDGETS
 partition_budgets = BUDGET_LIST=$(1) BUDGET_DEF=$(COMBINER_111)/final.def BUDGET_SPEF=$(COMBINER_111)/final_slow.spef \
-	FLOW_KIT=$(ECO_KIT) FLOW_SDC=constraints/combiner_$(GRADE)/func.sdc FLOW_PARTITION_BUILD=$(CHANNEL_111) \
-	$(call grade_layout_check,scripts/partition_budgets.tcl,$(2))
+	BUDGET_MODE=$(or $(3),func) FLOW_KIT=$(ECO_KIT) FLOW_SDC=constraints/combiner_$(GRADE)/$(or $(3),func).sdc \
+	FLOW_PARTITION_BUILD=$(CHANNEL_111) $(call grade_layout_check,scripts/partition_budgets.tcl,$(2))
 
 partition-budgets-111: $(COMBINER_111)/final.def $(COMBINER_111)/final_slow.spef $(CHANNEL_111_VIEWS) $(KIT_UPDATE) \
 	signoff/channel_111.toml scripts/port_budgets.py scripts/partition_budgets.tcl
 	@mkdir -p $(GRADE_LAYOUT)
-	@python3 scripts/port_budgets.py signoff/channel_111.toml > $(GRADE_LAYOUT)/budgets.txt
 	@echo "partition budgets at the top of the grade"
-	@status=0; $(call partition_budgets,$(GRADE_LAYOUT)/budgets.txt,$(GRADE_LAYOUT)/partition_budgets.log) || status=1; \
-		grep -E "$(PARTITION_BUDGETS_LINES)" $(GRADE_LAYOUT)/partition_budgets.log || status=1; exit $$status
+	@status=0; for mode in func shift; do \
+		python3 scripts/port_budgets.py signoff/channel_111.toml $$mode > $(GRADE_LAYOUT)/budgets_$$mode.txt || exit 1; \
+		$(call partition_budgets,$(GRADE_LAYOUT)/budgets_$$mode.txt,$(GRADE_LAYOUT)/partition_budgets_$$mode.log,$$mode) || status=1; \
+		grep -E "$(PARTITION_BUDGETS_LINES)" $(GRADE_LAYOUT)/partition_budgets_$$mode.log || status=1; \
+	done; exit $$status
 
 # The same check must fail with every input budget cut to 1.0 ns, on the
 # reset, link and configuration inputs that meet their own budgets, and
@@ -100,7 +102,7 @@ partition-budgets-111-fault: $(COMBINER_111)/final.def $(COMBINER_111)/final_slo
 	signoff/channel_111.toml scripts/port_budgets.py scripts/partition_budgets.tcl
 	@rm -rf $(GRADE_LAYOUT_FAULTS)/partition_budgets
 	@mkdir -p $(GRADE_LAYOUT_FAULTS)/partition_budgets
-	@python3 scripts/port_budgets.py signoff/channel_111.toml | awk '$$2 == "input" { $$3 = "1.0" } { print }' \
+	@python3 scripts/port_budgets.py signoff/channel_111.toml func | awk '$$2 == "input" { $$3 = "1.0" } { print }' \
 		> $(GRADE_LAYOUT_FAULTS)/partition_budgets/budgets.txt
 	@if $(call partition_budgets,$(GRADE_LAYOUT_FAULTS)/partition_budgets/budgets.txt,$(GRADE_LAYOUT_FAULTS)/partition_budgets/check.log); then \
 		echo "the partition budgets passed inputs cut to 1.0 ns"; exit 1; fi
@@ -109,7 +111,7 @@ partition-budgets-111-fault: $(COMBINER_111)/final.def $(COMBINER_111)/final_slo
 			$(GRADE_LAYOUT_FAULTS)/partition_budgets/check.log || { echo "no input of $$group failed its cut budget"; exit 1; }; \
 	done
 	@grep "^PARTITION BUDGETS FAIL" $(GRADE_LAYOUT_FAULTS)/partition_budgets/check.log
-	@{ echo "scan_en input 4.0"; python3 scripts/port_budgets.py signoff/channel_111.toml; } \
+	@{ echo "scan_en input 4.0"; python3 scripts/port_budgets.py signoff/channel_111.toml func; } \
 		> $(GRADE_LAYOUT_FAULTS)/partition_budgets/unreached.txt
 	@if $(call partition_budgets,$(GRADE_LAYOUT_FAULTS)/partition_budgets/unreached.txt,$(GRADE_LAYOUT_FAULTS)/partition_budgets/unreached.log); then \
 		echo "the partition budgets passed a pin that no path reaches"; exit 1; fi
