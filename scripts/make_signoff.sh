@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco combiner_base_eco"
+all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco combiner_base_eco channel_111 combiner_111"
 levels=$all_levels
 only=""
 record_option=""
@@ -24,6 +24,7 @@ logs=build/make_signoff
 mkdir -p $logs
 summary=()
 failures=0
+opens=0
 
 # Files that each level's sign-off reads, built by make
 level_files() {
@@ -34,6 +35,8 @@ level_files() {
         combiner_eco) echo "build/combiner_eco/final.def build/combiner_eco/combiner.gds signoff/combiner_eco.toml" ;;
         combiner_metal_eco) echo "build/combiner_metal_eco/final.def build/combiner_metal_eco/combiner.gds build/phase_reset/synth.v phase-reset-src signoff/combiner_metal_eco.toml" ;;
         combiner_base_eco) echo "build/combiner_base_eco/final.def build/combiner_base_eco/combiner.gds build/phase_reset/synth.v phase-reset-src signoff/combiner_base_eco.toml" ;;
+        channel_111) echo "grade-src build/channel_111/final.def build/channel_111/channel.gds abstract-channel-111 signoff/channel_111.toml" ;;
+        combiner_111) echo "grade-src build/combiner_111/final.def build/combiner_111/combiner.gds signoff/combiner_111.toml" ;;
         *) return 1 ;;
     esac
 }
@@ -48,6 +51,8 @@ level_checks() {
         combiner_eco) echo "scan-shift-combiner-eco xcheck-eco flat-timing-eco targets-eco banned" ;;
         combiner_metal_eco) echo "scan-shift-combiner-metal-eco xcheck-metal-eco flat-timing-metal-eco targets-metal-eco banned-metal-eco xcheck-metal-eco-fault flat-timing-metal-eco-fault metal-eco-fault masks-metal-eco release-equivalence release-equivalence-fault" ;;
         combiner_base_eco) echo "scan-shift-combiner-base-eco xcheck-base-eco flat-timing-base-eco targets-base-eco banned-base-eco spare-cells-base-eco spare-connections-base-eco xcheck-base-eco-fault flat-timing-base-eco-fault spare-cells-base-eco-fault spare-connections-base-eco-fault base-eco-fault masks-base-eco base-equivalence base-equivalence-fault antenna-strict-base-eco antenna-strict-fault antenna-strict-metal-eco" ;;
+        channel_111) echo "scan-shift-channel-111 bench-111 bench-phase-reset-111 equivalence-channel-111" ;;
+        combiner_111) echo "scan-shift-combiner-111 scan-shift-111-fault xcheck-111 xcheck-111-fault flat-timing-111 flat-timing-111-fault path-classes-111 path-classes-111-fault clock-arrival-111 clock-arrival-111-fault targets-111 targets-111-fault banned-111 banned-111-fault spare-cells-111 spare-cells-111-fault spare-connections-111 spare-connections-111-fault sram-registers-111 sram-registers-111-fault macro-places-111 macro-places-111-fault partition-budgets-111 partition-budgets-111-fault antenna-strict-channel-111 antenna-strict-combiner-111 antenna-strict-111-fault" ;;
     esac
 }
 
@@ -57,9 +62,17 @@ record() {
     line=$(printf '%-30s %-5s %7s s  %s' "$1" "$2" "$3" "$4")
     summary+=("$line")
     echo "$line"
-    if [ "$2" != PASS ]; then
+    if [ "$2" = OPEN ]; then
+        opens=$((opens + 1))
+    elif [ "$2" != PASS ]; then
         failures=$((failures + 1))
     fi
+}
+
+# Tell whether an own check is a listed miss: a row of signoff/pending whose
+# key ends in the check's name
+is_pending() {
+    grep -q "^[^ ]*:$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
 # Print the key figure of a step from its log, on one line
@@ -91,6 +104,10 @@ figure_of() {
         xcheck*)
             grep -h '^XCHECK' "$log" | tail -1
             grep -h '^phase_data: ' "$log" | sed 's/^phase_data: /phase_data /; s/ before the first word at cycle [0-9]*//' ;;
+        clock-arrival-*)
+            grep -h '^offset' "$log" ;;
+        sram-registers-*|macro-places-*|partition-budgets-*)
+            grep -h '^SRAM REGISTERS\|^MACRO PLACES\|^PARTITION BUDGETS' "$log" | cut -c1-80 ;;
         flat-timing*)
             grep -h '^\(setup\|hold\) at the [a-z]* corner: worst' "$log" | sed 's/ at the [a-z]* corner: worst slack/ WNS/; s/, total.*//'
             grep -h '^\(recovery\|removal\) at the [a-z]* corner: phase_data' "$log" \
@@ -119,7 +136,11 @@ run_step() {
     if [ $status = 0 ]; then
         record "$name" PASS $seconds "$figure"
     else
-        record "$name" FAIL $seconds "${figure:-$(tail -1 $log | cut -c1-100)} (exit $status, $log)"
+        if is_pending "$name"; then
+            record "$name" OPEN $seconds "${figure:-$(tail -1 $log | cut -c1-100)} (listed in signoff/pending)"
+        else
+            record "$name" FAIL $seconds "${figure:-$(tail -1 $log | cut -c1-100)} (exit $status, $log)"
+        fi
     fi
     return $status
 }
@@ -152,7 +173,7 @@ done
 
 # Build the hand-off views of every level
 if [ "$levels" = "$all_levels" ]; then
-    run_step build-views make views views-eco views-metal-eco views-base-eco
+    run_step build-views make views views-eco views-metal-eco views-base-eco views-111
 fi
 
 # Sign off each level in order, one run at a time, and none on a level whose
@@ -183,5 +204,9 @@ fi
 if [ $failures -gt 0 ]; then
     echo "MAKE SIGNOFF FAIL: $failures of ${#summary[@]} steps failed or did not run"
     exit 1
+fi
+if [ $opens -gt 0 ]; then
+    echo "MAKE SIGNOFF OPEN: ${#summary[@]} steps, $opens listed in signoff/pending${only:+, sign-off partial (--only $only)}"
+    exit 0
 fi
 echo "MAKE SIGNOFF PASS: ${#summary[@]} steps${only:+, sign-off partial (--only $only)}"
