@@ -14,7 +14,7 @@ and that plan, and added cases B1 to B13. The plan of release 2.0, the
 111 MHz speed grade of both levels, was reviewed by a reader who had only
 the specification and that plan, and added cases G1 to G15. Every finding
 below was accepted, and the specification carries its fix, except where M1,
-B1, B3, B9, B10, G2, G3 and G13 say otherwise. The last column names the test or run
+B1, B3, B9, B10, G2, G3, G7 and G13 say otherwise. The last column names the test or run
 that covers it. The state of each test is in the README.
 
 .. list-table::
@@ -548,8 +548,12 @@ that covers it. The state of each test is in the README.
        buffer of a read path with 0.44 ns.
      - medium
      - An own check bounds the distance from every SRAM output to its
-       register.
-     - ``make sram-registers-111`` and its fault.
+       register at 100 um and one buffer. Not met: it fails on 7 outputs in
+       the partition and 9 at the top, whose read paths still have 0.4 ns or
+       more. Placing the registers at their pins after global placement,
+       again after the first repairs with the registers fixed, and one row
+       further in were tried and taken back, and signoff/pending lists it.
+     - ``make sram-registers-111`` (fails, listed) and its fault.
    * - G8
      - A 9.0 ns netlist 5% larger than the 100 MHz one fills the released
        band above its 53% target.
@@ -564,8 +568,11 @@ that covers it. The state of each test is in the README.
      - medium
      - The trunk may use TopMetal1 and TopMetal2, and the partitions'
        abstract blocks TopMetal1 over them. An own check times every
-       partition pin against its budget. The strict antenna deck runs on
-       the grade's GDS.
+       partition pin against its budget, the scan pins in scan shift. It
+       found the ADC and scan budgets below what the top's hold buffers and
+       the tester's scan inputs need, so the grade's partition takes 6.0 ns
+       on the ADC stream, 5.0 ns on the scan inputs and 38.0 ns on the scan
+       outputs in shift. The strict antenna deck runs on the grade's GDS.
      - ``make partition-budgets-111``, ``make antenna-strict-111`` and the
        final stage's reset report.
    * - G10
@@ -586,8 +593,11 @@ that covers it. The state of each test is in the README.
      - A 9.0 ns synthesis restructures more of the multipliers, so more
        points may be left to random runs.
      - medium
-     - The multipliers are proved as far as the checker allows, and every
-       point left is listed with its count.
+     - The equivalence checker proves the grade's placed and routed
+       partition and its routed top equal to the grade's RTL in full,
+       multipliers included. Sign-off's rtl check still leaves 208 points
+       of the partition and 108 of the top to random runs, as the README
+       lists.
      - The grade's equivalence runs and their faults.
    * - G13
      - The frozen check's ports, pins, pin order and outline leave out the

@@ -1062,8 +1062,10 @@ Scan shift, both clocks            40 ns               40 ns
 ADC inputs at the top's ports      3.5 ns              3.5 ns
 Phase outputs at the top's ports   5.0 ns              5.0 ns
 AXI4-Lite, each way                9.0 ns (45%)        8.1 ns (45%)
-Partition inputs                   4.0 ns, ADC 4.5 ns  4.0 ns, ADC 4.5 ns
+Partition inputs                   4.0 ns, ADC 4.5 ns  4.0 ns, ADC 6.0 ns
+Partition scan inputs              4.0 ns              5.0 ns
 Partition link and status outputs  7.0 ns outside      6.0 ns outside
+Partition scan outputs, shift      7.0 ns outside      38.0 ns outside
 Clock uncertainty, setup and hold  0.3 ns, 0.05 ns     0.3 ns, 0.05 ns
 =================================  ==================  ==================
 
@@ -1076,6 +1078,18 @@ difference of the two clock arrivals, which the 100 MHz top covers in
 about 0.8 ns. The partition keeps 3.0 ns for its register and line driver on
 each link and status output, as at 100 MHz, so the top gets 9.0 - 3.0 =
 6.0 ns.
+
+The grade's partition budgets are taken from the top's paths. The ADC
+stream gets 3.5 ns at the top's port, 1.0 ns of route in the channel and
+1.5 ns for the hold buffers that the top puts on it, 6.0 ns in all. The
+partition's ADC registers are clocked through its own tree, so at the fast
+corner the stream must be held that long after the top's clock, and the
+buffers that hold it add about 1.4 ns at the slow corner. The 100 MHz
+partitions' 4.5 ns leaves them out. The first chain enters from the
+tester's 4.0 ns at the top's scan inputs, so the scan inputs get 5.0 ns, and
+in scan shift a chain that runs from one partition into the next keeps to
+both partitions' budgets only if the scan outputs keep 2.0 ns inside, as in
+the functional mode, which leaves 38.0 ns outside.
 
 The SRAM sets the ceiling of the core clock. Its access time at the slow
 corner is 7.3 to 7.4 ns, 7.7 ns with 5% OCV, so with 0.3 ns of uncertainty
@@ -1131,7 +1145,7 @@ Sign-off at 9.0 ns, both levels         SIGNOFF PASS               ``signoff/cha
 Ports, pins, pin order, outline         release 1.2's              sign-off ``frozen``
 SRAM and partition places, supply pins  release 1.2's              ``make macro-places-111``
 Flat timing across the levels           met at 9.0 ns              ``make flat-timing-111``
-Partition pins against their budgets    4.0, 4.5 and 6.0 ns        ``make partition-budgets-111``
+Partition pins against their budgets    the budgets above          ``make partition-budgets-111``
 Partitions' reset inputs                4.0 ns after the clock     the flow's final stage (stops)
 ``cfg_clk`` offset                      within 0.1 ns at both      ``make clock-arrival-111``
                                         corners
