@@ -14,7 +14,7 @@ and that plan, and added cases B1 to B13. The plan of release 2.0, the
 111 MHz speed grade of both levels, was reviewed by a reader who had only
 the specification and that plan, and added cases G1 to G15. Every finding
 below was accepted, and the specification carries its fix, except where M1,
-B1, B3, B9, B10, G2, G3, G7 and G13 say otherwise. The last column names the test or run
+B1, B3, B9, B10, G2, G3, G4, G7 and G13 say otherwise. The last column names the test or run
 that covers it. The state of each test is in the README.
 
 .. list-table::
@@ -524,8 +524,10 @@ that covers it. The state of each test is in the README.
      - medium
      - The offset is measured on the extracted layout of the final stage at
        both corners, and on sign-off's parasitics, and the balance is
-       judged there.
-     - The final stage's clock offset report and the clock arrival check
+       judged there. Not met in full: run 22's top reads 0.087 and 0.066 ns
+       early on the flow's extraction but 0.179 and 0.137 ns on sign-off's
+       parasitics, against 0.30 and 0.17 ns in release 1.2.
+     - The final stage's clock offset report and ``make clock-arrival-111``
        on sign-off's parasitics.
    * - G5
      - The trial that the plan reports is not the planned top: no padding,

@@ -392,10 +392,11 @@ one ``clk`` cycle, so at 111 MHz it is about 0.92 m and a shot of 8,192 bins
 reaches about 7.5 km.
 
 ``cfg_clk`` passes a chain of buffers at its pin that balances it against
-``clk``. On sign-off's parasitics of the grade's top level its registers'
-late arrival is 0.082 ns before that of the top's ``clk`` registers at the
-slow corner and 0.084 ns after it at the fast corner (release 1.2: 0.30 ns
-and 0.17 ns before).
+``clk``. On sign-off's parasitics of the grade's top level (run 22) its
+registers' late arrival is 0.179 ns before that of the top's ``clk``
+registers at the slow corner and 0.137 ns before it at the fast corner
+(release 1.2: 0.30 ns and 0.17 ns), and the block's own timing includes
+that offset.
 
 Views
 ~~~~~

@@ -1147,8 +1147,9 @@ SRAM and partition places, supply pins  release 1.2's              ``make macro-
 Flat timing across the levels           met at 9.0 ns              ``make flat-timing-111``
 Partition pins against their budgets    the budgets above          ``make partition-budgets-111``
 Partitions' reset inputs                4.0 ns after the clock     the flow's final stage (stops)
-``cfg_clk`` offset                      within 0.1 ns at both      ``make clock-arrival-111``
-                                        corners
+``cfg_clk`` offset                      within 0.1 ns at both      ``make clock-arrival-111`` on
+                                        corners (not met, see the  sign-off's parasitics
+                                        README)
 Global route overflow                   none                       the flow's route stage (stops)
 Tie nets                                eight loads at most, no    the flow's final stage (stops)
                                         buffer but a port's

@@ -411,3 +411,16 @@ the record says otherwise.
      - 0 (0 after repair)
      - 0
      - 347,770
+   * - :doc:`22-make-signoff-release-2.0`
+     - 71bfed2
+     - channel, combiner, channel_eco, combiner_eco, combiner_metal_eco,
+       combiner_base_eco, channel_111, combiner_111 (figures in that order)
+     - make signoff from a fresh clone (MAKE SIGNOFF OPEN: every level
+       signed off, one own check listed), then --release: SIGNOFF PASS at
+       every level
+     - 1.096, 0.895, 0.870, 0.885, 0.584, 0.885, 0.449, 0.380
+     - 0.000
+     - 0.058, 0.056, 0.062, 0.056, 0.056, 0.056, 0.061, 0.067
+     - 0 (grade: 0 after repair)
+     - 0 (DRC deck and router)
+     - 212,530, 337,836, 216,585, 343,116, 343,116, 346,614, 219,599, 348,579
