@@ -218,3 +218,6 @@ include grade.mk
 -include tools/grade_equivalence.mk
 -include tools/grade_bench.mk
 -include tools/grade_layout.mk
+
+# Release 3.0: the rectangular derivative of the top level
+include rect.mk

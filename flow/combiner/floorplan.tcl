@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
+# A derivative with an outline of its own draws it in its own script
+set outline_script [env_or FLOW_FLOORPLAN ""]
+if {$outline_script ne ""} {
+    source $outline_script
+    swap_scan_flops scan_en
+    check_macros
+    save_stage floorplan
+    exit
+}
+
 # Size the die. The bottom row holds a left channel, channel 0 and a
 # channel that faces the notch. The top row holds the top logic over the
 # same width, then channels 1 to 3 with a channel before each and one along

@@ -30,9 +30,13 @@ foreach row [$block getRows] {
         set band_right [expr {max($band_right, [ord::dbu_to_microns [[$row getBBox] xMax]])}]
     }
 }
-set band_region [list 0 $band_low $band_right $band_high]
-set_global_routing_region_adjustment $band_region -layer Metal2 -adjustment 0.5
-set_global_routing_region_adjustment $band_region -layer Metal3 -adjustment 0.4
+# A derivative whose band is mostly a corridor for the links and the SRAM
+# buses keeps the die's settings there
+if {[env_or FLOW_FLOORPLAN ""] eq ""} {
+    set band_region [list 0 $band_low $band_right $band_high]
+    set_global_routing_region_adjustment $band_region -layer Metal2 -adjustment 0.5
+    set_global_routing_region_adjustment $band_region -layer Metal3 -adjustment 0.4
+}
 grade_step routing
 
 # Keep every tenth TopMetal2 track back from the global route, because with

@@ -1,0 +1,3 @@
+# Rectangular derivative, as the speed grade
+
+source flow/grade/routed.tcl
