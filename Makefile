@@ -212,6 +212,9 @@ include antenna.mk
 # Release 2.0: the 111 MHz speed grade of both levels
 include grade.mk
 
+# Release 3.0: the reused partition's files against release 1.2's
+include partition_views.mk
+
 # Release 2.0 own checks, timing classes, equivalence and testbench runs
 -include tools/grade_checks.mk
 -include tools/grade_paths.mk
