@@ -14,7 +14,9 @@ PHASE_RESET_RTL = $(addprefix $(PHASE_RESET_SRC)/,$(BENCH_RTL))
 
 phase-reset-src: $(PHASE_RESET)/src.done
 
-# Copy the sources and apply the RTL patch, then the testbench patch
+# Copy the sources and apply the RTL patch, then the testbench patch. The
+# marker holds the sums of the copied files, so that synthesis reruns when a
+# patch changes them.
 $(PHASE_RESET)/src.sum: $(PHASE_RESET_INPUTS) FORCE
 	$(sum_inputs)
 $(PHASE_RESET)/src.done: $(PHASE_RESET)/src.sum
@@ -24,4 +26,4 @@ $(PHASE_RESET)/src.done: $(PHASE_RESET)/src.sum
 	cp scripts/xcheck_tb.sv $(PHASE_RESET_SRC)/scripts/
 	patch -s -p1 -d $(PHASE_RESET_SRC) < eco/phase_reset.patch
 	patch -s -p1 -d $(PHASE_RESET_SRC) < eco/phase_reset_tb.patch
-	touch $@
+	cd $(PHASE_RESET_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum > $(abspath $@)
