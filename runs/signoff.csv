@@ -41,6 +41,20 @@ channel_eco,setup_slack_ns,0.86971
 channel_eco,synth_cells,14941
 channel_eco,timed_endpoints,6276
 channel_eco,wire_length_um,814070
+channel_rect,bench_latency_cycles,27
+channel_rect,bench_words_per_shot,4096
+channel_rect,cell_area_um2,216585
+channel_rect,core_area_um2,1.5043e+06
+channel_rect,die_area_um2,1.52116e+06
+channel_rect,excepted_endpoints,0
+channel_rect,exceptions,2
+channel_rect,hold_slack_ns,0.062161
+channel_rect,period_ns,10
+channel_rect,power_mw,18.9462
+channel_rect,setup_slack_ns,0.86971
+channel_rect,synth_cells,14941
+channel_rect,timed_endpoints,6276
+channel_rect,wire_length_um,814070
 combiner,bench_latency_cycles,27
 combiner,bench_words_per_shot,4096
 combiner,cell_area_um2,337836
