@@ -1162,3 +1162,189 @@ Scan chains                             every chain shifts         ``make scan-s
                                                                    ``make scan-shift-combiner-111``
 ``phase_data`` after a core reset       known and zero             ``make xcheck-111``
 ======================================  =========================  ====================================
+
+Rectangular derivative of release 3.0
+-------------------------------------
+
+Release 3.0 is a second top level, ``combiner_rect``, for a chip that
+places the ADC and its reference beside the block along one long edge. It
+has release 1.2's function, clocks and budgets at 100 MHz on the kit update,
+and its outline is a rectangle. The RTL is release 1.1's and the
+constraints are the released ones (``core_clk`` 10 ns, ``cfg_clk`` 20 ns,
+scan shift 40 ns, ADC 3.5 ns in, phase 5.0 ns out, AXI4-Lite 9.0 ns each
+way). The partition is release 1.2's, the kit update's database and views
+of ``channel``, placed four times in R0 and not changed: the top reads
+exactly the files that release 1.2 signed off (``make
+partition-views-rect``). Only the top level is laid out anew.
+
+Outline
+~~~~~~~
+
+The data flows upwards through the rectangle: the ADC edge at the bottom,
+the four partitions in a row, the top logic, and the phase edge at the top::
+
+   +------+------+----------------------+------+------+  phase_* on the top edge
+   |SRAM 0|SRAM 1|      top logic       |SRAM 2|SRAM 3|  (between SRAM 1 and 2)
+   +------+------+----------------------+------+------+
+   |        band of 20 rows, across the whole die       |
+   +----------------------------------------------------+  37.8 um channel
+   | u_ch0      | u_ch1      | u_ch2      | u_ch3      |  four partitions, R0
+   +------------+------------+------------+------------+
+   axi_*, cfg_clk, resets, scan on the left edge; adc0..3 and clk on the bottom edge
+
+The floorplan script derives every size from the netlists by query.
+
+=========================  ==============================================  ==============
+Size                       Derivation                                      Value
+=========================  ==============================================  ==============
+Channels                   40 um at most, in whole sites across and whole  39.84 um across,
+                           rows up                                         37.80 um up
+Die width                  four partitions and five channels, as in the L  6,796.32 um
+Band                       the SRAMs' pin rows, the registers and tie      20 rows,
+                           cells at their pins, and the links of the       75.60 um
+                           outer partitions and the SRAM buses
+                           lengthwise
+Top row                    the band, the SRAMs (336.46 um) and 7.52 um of  419.58 um
+                           clearance to their pins, in whole rows
+Die height                 a partition (922.32 um), a channel and the top  1,379.70 um
+                           row
+Die area                   width by height                                 9,376,882 um2
+Top logic                  between the left edges of the middle two        1,809.12 um
+                           partitions, where their links rise, and 60 um   wide, 38% of
+                           beyond them                                     its rows
+=========================  ==============================================  ==============
+
+The die is 9.38 mm2, 0.3% under the outline's goal of 9.4 mm2 and 30% under
+the L's bounding box. The band is the part of the row that can grow within
+the goal: each row of it adds 25,690 um2, and a 21st row would take the die
+over 9.4 mm2.
+
+The top logic (the arbiter, normalizer, multiplier, CORDIC, unwrap, prior
+tracking and the AXI4-Lite registers, 291,393 um2 with each flop counted as
+its scan twin) takes the rows between the left edges of channels 1 and 2,
+where those partitions' links rise, and the full height of the top row
+there. The prior SRAMs stand in pairs on either side of it, R0, so that
+their pins face the band, with halos that touch between the SRAMs of a pair.
+Only the links of channels 0 and 3 and the SRAM buses then run lengthwise
+under the SRAM pairs.
+
+Pins by edge
+~~~~~~~~~~~~
+
+================  =============================================  ======  ==========  ===================
+Edge              Pins                                           Count   Layer       Pitch
+================  =============================================  ======  ==========  ===================
+Bottom (ADC)      ``adcN_data``, ``adcN_start``, one bus in the  132     Metal4      0.96 um
+                  channel right of its partition, in the order
+                  of the partition's pins
+Bottom (ADC)      ``clk``, in the channel between channels 1     1       Metal4
+                  and 2, beside ``adc1``
+Top (phase)       ``phase_valid``, ``phase_data``, between       49      Metal4      4.80 um
+                  SRAMs 1 and 2
+Left (short)      AXI4-Lite, ``cfg_clk``, ``cfg_rst_n``,         120     Metal3      0.84 um at least
+                  ``rst_n``, ``scan_en``, ``test_mode``,
+                  ``scan_out``, from the band to the top edge
+Left (short)      ``scan_in``, level with channel 0's scan       8       Metal3      0.84 um at least
+                  inputs across the left channel
+Right (short)     none
+================  =============================================  ======  ==========  ===================
+
+The ADC abuts the bottom edge, so the 3.5 ns input budget stands as in the
+L. Each ADC bus rises about 0.37 to 0.56 mm in its channel to the
+partition's ADC pins, the same climb as from the L's notch. Nothing at the
+ports changes, so the interface is release 1.2's.
+
+Clock, resets and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters in the middle channel of the bottom edge, the point nearest
+the middle of the five regions that it clocks, and the tree is built as in
+the L, with clusters of eight sinks at most. The partitions' clock pins are
+sinks whose insertion delay comes from their views, so they are reached
+earlier than the top's registers. Each SRAM is then clocked from the branch
+of the tree that reaches it no later than the earliest register that writes
+it, less 0.2 ns, at the fast corner. Balanced with the latest sinks, the SRAMs were clocked
+0.3 ns after those registers, and their input hold, with the delay cells
+banned by the kit update, took about a thousand buffers at their pins, which
+overflowed the band. The SRAM read path, the level's worst path at 9.0 ns
+in the grade, gains as much. ``cfg_clk`` enters on the left edge and is
+delayed at its pin by a chain of buffers until its registers' mean arrival
+meets that of ``core_clk``'s at the slow corner.
+
+The core reset keeps the grade's scheme: the output register on its own
+branch at the synchronizer's bypass mux, and a trunk on TopMetal1 and
+TopMetal2 from a ``sg13g2_buf_8`` beside the mux to one ``sg13g2_buf_4``
+20 um left of each partition's ``rst_n``, within 4.0 ns of the
+synchronizer's clock at the slow corner.
+
+The grid is the L's, built by the same script: TopMetal2 straps every
+240 um across the whole die, which are the supply pins, TopMetal1 pairs
+every 120.65 um centred on the channels, and Metal5 straps over the SRAMs'
+Metal4 supply pins. The partitions join from their TopMetal1 pins.
+
+Routes
+~~~~~~
+
+Each partition's links, status flags, configuration and reset, about 110
+nets, leave its left edge and rise in the channel left of it to the band,
+which is the tightest place in the floorplan: a 39.84 um channel has about
+120 upright tracks on Metal2 and Metal4 at the die's settings, so the
+derivative gives the router more of Metal2 (an adjustment of 0.15 where the
+L takes 0.3). The band keeps the die's settings too, where the L cut Metal2
+and Metal3 further, because it is mostly a corridor. Those of channels 1
+and 2 enter the logic directly, and those of channels 0 and 3 run under the
+SRAM pairs, up to 1.6 mm. The status flag registers stand in the middle of
+the logic, at most 2.6 mm from any partition, within the 3.4 mm that the
+partitions' line drivers are sized for. The scan chains pass from each
+partition's scan outputs to the next one's scan inputs across the partition
+on TopMetal2, as in the L.
+
+Each SRAM output register stands under its pin in one of the two band rows
+next to the SRAM and is fixed after the first repairs. Timing-driven
+placement had pulled them up to 1.3 mm towards the word multiplexer in the
+middle.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The released partition budgets of release 1.2 (ADC 4.5 ns, scan inputs
+4.0 ns) cannot be met by any top, because the ADC stream needs about
+1.4 ns of hold buffers on top of its 3.5 ns at the port, and the scan
+inputs already carry the tester's 4.0 ns at the block's port. The unchanged
+partition is therefore timed again, under ``signoff/channel_rect.toml``
+with the partition's limits at 100 MHz, against budgets derived from this
+top as for the grade: ADC 6.0 ns, scan inputs 5.0 ns, scan outputs 38.0 ns
+in scan shift, the others as released (inputs 4.0 ns, link and status
+outputs 7.0 ns). That is a timing run with new constraints and no layout
+change, and the top must keep to those budgets at every partition pin in
+both modes.
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  =========================  ====================================
+Target                                  Limit                      Check
+======================================  =========================  ====================================
+Sign-off of the top at 10 ns            SIGNOFF PASS               ``signoff/combiner_rect.toml``
+The partition against the derived       SIGNOFF PASS               ``signoff/channel_rect.toml``
+budgets
+Partition files                         release 1.2's              ``make partition-views-rect``
+Die area                                9.4 mm2 at most            sign-off ``die_area_um2``
+Flat timing across the levels           met, both modes            ``make flat-timing-rect``
+Partition pins against their budgets    the budgets above          ``make partition-budgets-rect``
+Partitions' reset inputs                4.0 ns after the clock     the flow's final stage (stops)
+``cfg_clk`` offset                      within 0.1 ns at both      ``make clock-arrival-rect`` on
+                                        corners                    sign-off's parasitics
+SRAM output registers                   100 um, one buffer         ``make sram-registers-rect``
+Global route overflow                   none                       the flow's route stage (stops)
+Tie nets                                eight loads at most, no    the flow's final stage (stops)
+                                        buffer but a port's
+Spare cells                             28 groups, 420 cells       ``make spare-cells-rect``
+Banned cells                            none                       ``make banned-rect``
+Outline, channels, pin sides,           the tables above           ``make targets-rect``
+keep-outs, macro orientation, layers
+Antenna ratio, strict deck              220                        ``make antenna-strict-combiner-rect``
+Scan chains                             every chain shifts         ``make scan-shift-combiner-rect``
+``phase_data`` after a core reset       known and zero             ``make xcheck-rect``
+Equivalence with release 1.1's RTL      proven                     ``make equivalence-rect``
+======================================  =========================  ====================================
