@@ -4,18 +4,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
-all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco combiner_base_eco channel_111 combiner_111"
+all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco combiner_base_eco channel_111 combiner_111 channel_rect combiner_rect"
 levels=$all_levels
 only=""
 record_option=""
 dry_run=0
+jobs=1
 while [ $# -gt 0 ]; do
     case $1 in
         -n|--dry-run) dry_run=1 ;;
         --only) only=$2; shift ;;
         --levels) levels=$2; shift ;;
         --record) record_option=--record ;;
-        *) echo "usage: $0 [--dry-run] [--record] [--only GROUPS] [--levels 'NAME ...']"; exit 2 ;;
+        --jobs) jobs=$2; shift ;;
+        *) echo "usage: $0 [--dry-run] [--record] [--only GROUPS] [--levels 'NAME ...'] [--jobs N]"; exit 2 ;;
     esac
     shift
 done
@@ -37,6 +39,8 @@ level_files() {
         combiner_base_eco) echo "build/combiner_base_eco/final.def build/combiner_base_eco/combiner.gds build/phase_reset/synth.v phase-reset-src signoff/combiner_base_eco.toml" ;;
         channel_111) echo "grade-src build/channel_111/final.def build/channel_111/channel.gds abstract-channel-111 signoff/channel_111.toml" ;;
         combiner_111) echo "grade-src build/combiner_111/final.def build/combiner_111/combiner.gds signoff/combiner_111.toml" ;;
+        channel_rect) echo "build/channel_eco/final.def build/channel_eco/channel.gds abstract-channel-eco signoff/channel_rect.toml partition-views-rect" ;;
+        combiner_rect) echo "phase-reset-src build/combiner_rect/final.def build/combiner_rect/combiner.gds signoff/combiner_rect.toml" ;;
         *) return 1 ;;
     esac
 }
@@ -164,6 +168,7 @@ signoff_level() {
 
 # Build every level to GDS, the partition first
 declare -A built
+parallel=()
 for level in $levels; do
     files=$(level_files $level) || { record "build-$level" FAIL 0 "unknown level"; continue; }
     if run_step build-$level make $files; then
@@ -173,18 +178,51 @@ done
 
 # Build the hand-off views of every level
 if [ "$levels" = "$all_levels" ]; then
-    run_step build-views make views views-eco views-metal-eco views-base-eco views-111
+    run_step build-views make views views-eco views-metal-eco views-base-eco views-111 views-rect
 fi
 
-# Sign off each level in order, one run at a time, and none on a level whose
-# build failed, since its files would be those of an earlier build
+# Sign off each level, in order or with --jobs several at once, and none on
+# a level whose build failed, since its files would be those of an earlier
+# build
 for level in $levels; do
     if [ -z "${built[$level]:-}" ] && [ $dry_run = 0 ]; then
         record "signoff-$level" FAIL 0 "not run: the build of $level failed"
         continue
     fi
     echo "signoff run signoff/$level.toml --out build/signoff/$level ${only:+--only $only} $record_option"
-    run_step signoff-$level signoff_level $level
+    if [ $jobs -le 1 ] || [ $dry_run = 1 ]; then
+        run_step signoff-$level signoff_level $level
+        continue
+    fi
+
+    # With --jobs, run up to that many levels at once, each in a subshell
+    # that leaves its summary line in a file, read back in level order
+    while [ $(jobs -rp | wc -l) -ge $jobs ]; do
+        wait -n
+    done
+    rm -f $logs/signoff-$level.summary
+    (
+        summary=()
+        run_step signoff-$level signoff_level $level > /dev/null
+        printf '%s\n' "${summary[@]}" > $logs/signoff-$level.summary
+    ) &
+    parallel+=(signoff-$level)
+done
+wait
+for name in ${parallel[@]+"${parallel[@]}"}; do
+    line=$(cat $logs/$name.summary 2>/dev/null)
+    verdict=$(echo "$line" | awk '{print $2}')
+    if [ -z "$line" ]; then
+        line=$(printf '%-30s %-5s %7s s  %s' "$name" FAIL 0 "no summary left by the run")
+        verdict=FAIL
+    fi
+    summary+=("$line")
+    echo "$line"
+    if [ "$verdict" = OPEN ]; then
+        opens=$((opens + 1))
+    elif [ "$verdict" != PASS ]; then
+        failures=$((failures + 1))
+    fi
 done
 
 # Own checks of each level
