@@ -12,9 +12,13 @@ release 1.2, the base-layer ECO with its own reset branch, local tie cells
 and spare cells, was reviewed by a reader who had only the specification
 and that plan, and added cases B1 to B13. The plan of release 2.0, the
 111 MHz speed grade of both levels, was reviewed by a reader who had only
-the specification and that plan, and added cases G1 to G15. Every finding
-below was accepted, and the specification carries its fix, except where M1,
-B1, B3, B9, B10, G2, G3, G4, G7 and G13 say otherwise. The last column names the test or run
+the specification and that plan, and added cases G1 to G15. The plan of
+release 3.0, the rectangular derivative of the top level, carried three
+cases of its own, D1 to D3, and was reviewed by a reader who had only the
+statement of work and the specification with that plan, who added cases D4
+to D16. Every finding below was accepted, and the specification carries its
+fix, except where M1, B1, B3, B9, B10, G2, G3, G4, G7, G13, D6, D9, D12,
+D13, D14 and D15 say otherwise. The last column names the test or run
 that covers it. The state of each test is in the README.
 
 .. list-table::
@@ -623,3 +627,136 @@ that covers it. The state of each test is in the README.
      - low
      - The specification's section on the grade gives these figures.
      - Documents of the release.
+   * - D1
+     - Release 1.2's partition budget of 4.5 ns on the ADC stream cannot be
+       met by any top: the stream has 3.5 ns at the block's port and needs
+       about 1.4 ns of hold buffers at the slow corner besides its route.
+     - high
+     - The unchanged partition is timed again under a configuration of its
+       own against budgets derived from the derivative's top: ADC 6.0 ns.
+     - ``signoff/channel_rect.toml``, ``make partition-budgets-rect`` and
+       ``make flat-timing-rect``.
+   * - D2
+     - Release 1.2's partition budget of 4.0 ns on the scan inputs cannot
+       be met: the tester's 4.0 ns already stands at the block's port.
+     - high
+     - The same configuration gives the scan inputs 5.0 ns and the scan
+       outputs 38.0 ns in scan shift.
+     - ``signoff/channel_rect.toml`` in scan shift, ``make
+       partition-budgets-rect`` in both modes and ``make
+       scan-shift-combiner-rect`` through every chain.
+   * - D3
+     - Release 2.0 missed both layout aims: ``cfg_clk`` read 0.18 and
+       0.14 ns early on sign-off's parasitics, and 9 of 256 SRAM outputs
+       were over 100 um from their registers.
+     - high
+     - The layout's estimates price the vias as sign-off's extraction does,
+       every SRAM output register is placed under its pin and fixed, and the
+       offset is read on sign-off's parasitics.
+     - ``make clock-arrival-rect`` and ``make sram-registers-rect`` on the
+       routed top.
+   * - D4
+     - Between 352 and 571 um each channel between partitions carries one
+       partition's links and the next one's ADC bus, up to 144 upright nets
+       on about 120 tracks.
+     - high
+     - The derivative offers the router more of Metal2 (0.15 for 0.3), and
+       the flow stops on any overflow of either global route. The
+       specification gives the demand.
+     - The route stage's overflow report, 0 tracks after both routes
+       (run 23).
+   * - D5
+     - The band under the SRAM pairs carries the outer partitions' links and
+       the SRAM buses, 500 or more nets across one cut, and the outline's
+       goal leaves no room for a 21st row.
+     - high
+     - The logic is kept out of the band under the pairs and the band keeps
+       the die's routing settings. The lengthwise nets may use Metal5 and
+       TopMetal2 over the SRAMs. The overflow report decides.
+     - The route stage's overflow report (run 23).
+   * - D6
+     - A delay chain at ``cfg_clk``'s pin tuned on the flow's extraction at
+       one corner missed 0.1 ns in releases 1.2 and 2.0, and here the two
+       trees differ more, ``cfg_clk`` entering on the left edge.
+     - high
+     - The estimates now price vias as sign-off does, and the offset is read
+       on sign-off's parasitics at both corners. The pin stays on the short
+       edge with the AXI4-Lite port that it clocks, as the plan asks.
+     - ``make clock-arrival-rect``.
+   * - D7
+     - The SRAMs' early clock is defined at the fast corner only, and no
+       target bounds the hold buffers it is meant to save.
+     - medium
+     - The specification states that input hold binds at the fast corner,
+       that hold is repaired at both corners, and that the route stage
+       reports the buffers it took (561 in run 23).
+     - Sign-off's hold check at both corners and the route stage's log.
+   * - D8
+     - The status routes from channels 0 and 3 are about 3.1 mm, not 2.6 mm,
+       on the lower metals.
+     - medium
+     - The specification gives 3.1 mm, within the line drivers' 3.4 mm, and
+       sign-off's capacitance and slew checks cover those nets.
+     - Sign-off's ``electrical`` check.
+   * - D9
+     - Release 1.2's top, already signed off, also misses its partition's
+       ADC budget by the hold buffers, and that is not listed.
+     - medium
+     - Not changed here: the released levels stay as built, and the README
+       lists the miss (0.51 and 0.35 ns) among the earlier open items.
+     - README, open items of release 1.2.
+   * - D10
+     - The outline leaves 23,118 um2 of the goal, and the figures said
+       0.3% and a die width "as in the L", whose last channel is a site
+       narrower.
+     - medium
+     - The specification gives 0.25%, states that die and core coincide
+       with no offset and that the SRAMs stand on the top die edge.
+     - Sign-off's ``die_area_um2`` goal, its DRC and ``make targets-rect``.
+   * - D11
+     - The SRAM places were not given, and the sketch put SRAMs 2 and 3 at
+       the right die edge.
+     - medium
+     - A table of macro origins, orientations and halos, and the sketch
+       corrected, with the unused rows right of SRAM 3.
+     - ``make macro-places-rect`` and ``make targets-rect``, each seen to
+       fail on a moved or turned macro.
+   * - D12
+     - The statement of work describes one design with an L-shaped outline,
+       and names neither the derivative nor its limits.
+     - medium
+     - Not a fault of the plan: the derivative is a second top level beside
+       the L, for a second chip, and both of its levels have locked limits
+       in the project (``combiner_rect.limits.toml`` and the partition's
+       own). The released L is not changed.
+     - Sign-off's ``lock`` check at both levels.
+   * - D13
+     - The SRAM register aim of 100 um and one buffer is looser than the
+       placement, two rows under the pin.
+     - low
+     - Not changed: the aim is the one set for the derivative. The check
+       reports the largest distance (31.2 um in run 23).
+     - ``make sram-registers-rect``.
+   * - D14
+     - ``make equivalence-rect`` repeats sign-off's rtl check.
+     - low
+     - Not changed: sign-off's rtl check leaves 107 multiplier points of
+       this top to random runs, and the equivalence checker proves them,
+       as for the grade (G12).
+     - ``make equivalence-rect`` and its fault.
+   * - D15
+     - The grid of spare groups spans the whole band, under the SRAM pairs
+       as well as the logic.
+     - low
+     - Not changed: the band under the pairs holds the SRAM interfaces and
+       the outer partitions' links, which an ECO may need to reach, and a
+       third of the groups fall within the logic.
+     - ``make spare-cells-rect``.
+   * - D16
+     - The partitions' reset arrival is checked on the flow's extraction
+       only.
+     - low
+     - The partition budget check times ``rst_n`` at every partition with
+       its 4.0 ns budget. It reads the flow's extraction, which now prices
+       vias as sign-off does.
+     - The final stage's reset report and ``make partition-budgets-rect``.

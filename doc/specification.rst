@@ -1183,13 +1183,13 @@ Outline
 The data flows upwards through the rectangle: the ADC edge at the bottom,
 the four partitions in a row, the top logic, and the phase edge at the top::
 
-   +------+------+----------------------+------+------+  phase_* on the top edge
-   |SRAM 0|SRAM 1|      top logic       |SRAM 2|SRAM 3|  (between SRAM 1 and 2)
-   +------+------+----------------------+------+------+
-   |        band of 20 rows, across the whole die       |
-   +----------------------------------------------------+  37.8 um channel
-   | u_ch0      | u_ch1      | u_ch2      | u_ch3      |  four partitions, R0
-   +------------+------------+------------+------------+
+   +------+------+-----------------+------+------+------------+  phase_* on the top edge,
+   |SRAM 0|SRAM 1|    top logic    |SRAM 2|SRAM 3|  (unused)  |  between SRAM 1 and 2
+   +------+------+-----------------+------+------+------------+
+   |          band of 20 rows, across the whole die           |
+   +----------------------------------------------------------+  37.8 um channel
+   | u_ch0         | u_ch1         | u_ch2        | u_ch3     |  four partitions, R0
+   +---------------+---------------+--------------+-----------+
    axi_*, cfg_clk, resets, scan on the left edge; adc0..3 and clk on the bottom edge
 
 The floorplan script derives every size from the netlists by query.
@@ -1199,7 +1199,7 @@ Size                       Derivation                                      Value
 =========================  ==============================================  ==============
 Channels                   40 um at most, in whole sites across and whole  39.84 um across,
                            rows up                                         37.80 um up
-Die width                  four partitions and five channels, as in the L  6,796.32 um
+Die width                  four partitions and five full channels          6,796.32 um
 Band                       the SRAMs' pin rows, the registers and tie      20 rows,
                            cells at their pins, and the links of the       75.60 um
                            outer partitions and the SRAM buses
@@ -1214,8 +1214,9 @@ Top logic                  between the left edges of the middle two        1,809
                            beyond them                                     its rows
 =========================  ==============================================  ==============
 
-The die is 9.38 mm2, 0.3% under the outline's goal of 9.4 mm2 and 30% under
-the L's bounding box. The band is the part of the row that can grow within
+The die is 9.38 mm2, 0.25% under the outline's goal of 9.4 mm2 and 30% under
+the L's bounding box. Die and core are the same rectangle, with no offset,
+and the SRAMs stand on the top die edge. The band is the part of the row that can grow within
 the goal: each row of it adds 25,690 um2, and a 21st row would take the die
 over 9.4 mm2.
 
@@ -1227,6 +1228,22 @@ there. The prior SRAMs stand in pairs on either side of it, R0, so that
 their pins face the band, with halos that touch between the SRAMs of a pair.
 Only the links of channels 0 and 3 and the SRAM buses then run lengthwise
 under the SRAM pairs.
+
+===========  ==============================  ======  ===========================
+Macro        Origin (um)                     Orient  Halo
+===========  ==============================  ======  ===========================
+u_channel0   39.84, 0                        R0      none
+u_channel1   1,728.96, 0                     R0      none
+u_channel2   3,418.08, 0                     R0      none
+u_channel3   5,107.20, 0                     R0      none
+u_prior0     80.16, 1,043.24                 R0      6.52 um at the sides and
+u_prior1     877.92, 1,043.24                R0      below, 1 um short of the
+u_prior2     3,484.80, 1,043.24              R0      band, none at the top die
+u_prior3     4,282.56, 1,043.24              R0      edge
+===========  ==============================  ======  ===========================
+
+The rows right of SRAM 3, 1.67 mm of the top row, hold no logic: global
+placement keeps out of them, and they take only fill cells.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -1263,7 +1280,9 @@ the L, with clusters of eight sinks at most. The partitions' clock pins are
 sinks whose insertion delay comes from their views, so they are reached
 earlier than the top's registers. Each SRAM is then clocked from the branch
 of the tree that reaches it no later than the earliest register that writes
-it, less 0.2 ns, at the fast corner. Balanced with the latest sinks, the SRAMs were clocked
+it, less 0.2 ns, at the fast corner, where input hold binds. Hold is then
+repaired at both corners, with buffers alone, and the flow's route stage
+reports how many it took. Balanced with the latest sinks, the SRAMs were clocked
 0.3 ns after those registers, and their input hold, with the delay cells
 banned by the kit update, took about a thousand buffers at their pins, which
 overflowed the band. The SRAM read path, the level's worst path at 9.0 ns
@@ -1287,15 +1306,20 @@ Routes
 
 Each partition's links, status flags, configuration and reset, about 110
 nets, leave its left edge and rise in the channel left of it to the band,
-which is the tightest place in the floorplan: a 39.84 um channel has about
-120 upright tracks on Metal2 and Metal4 at the die's settings, so the
-derivative gives the router more of Metal2 (an adjustment of 0.15 where the
-L takes 0.3). The band keeps the die's settings too, where the L cut Metal2
+which is the tightest place in the floorplan. Between 352 and 571 um the
+channels right of channels 0 to 2 also carry the next partition's ADC bus
+(33 nets), up to 144 upright nets in all, and a 39.84 um channel has about
+120 upright tracks on Metal2 and Metal4 at the die's settings. The
+derivative therefore gives the router more of Metal2 (an adjustment of 0.15
+where the L takes 0.3), and the flow stops on any overflow of the global
+route. The band keeps the die's settings too, where the L cut Metal2
 and Metal3 further, because it is mostly a corridor. Those of channels 1
 and 2 enter the logic directly, and those of channels 0 and 3 run under the
 SRAM pairs, up to 1.6 mm. The status flag registers stand in the middle of
-the logic, at most 2.6 mm from any partition, within the 3.4 mm that the
-partitions' line drivers are sized for. The scan chains pass from each
+the logic, about 3.1 mm of route from channels 0 and 3 (up the channel,
+along the band and into the logic), within the 3.4 mm that the partitions'
+line drivers are sized for, and sign-off's capacitance and slew checks cover
+those nets. The scan chains pass from each
 partition's scan outputs to the next one's scan inputs across the partition
 on TopMetal2, as in the L.
 
@@ -1342,7 +1366,9 @@ Tie nets                                eight loads at most, no    the flow's fi
 Spare cells                             28 groups, 420 cells       ``make spare-cells-rect``
 Banned cells                            none                       ``make banned-rect``
 Outline, channels, pin sides,           the tables above           ``make targets-rect``
-keep-outs, macro orientation, layers
+keep-outs, macro orientation, layers,
+utilization
+Macro places                            the table above            ``make macro-places-rect``
 Antenna ratio, strict deck              220                        ``make antenna-strict-combiner-rect``
 Scan chains                             every chain shifts         ``make scan-shift-combiner-rect``
 ``phase_data`` after a core reset       known and zero             ``make xcheck-rect``
