@@ -757,6 +757,6 @@ that covers it. The state of each test is in the README.
        only.
      - low
      - The partition budget check times ``rst_n`` at every partition with
-       its 4.0 ns budget. It reads the flow's extraction, which now prices
-       vias as sign-off does.
+       its 4.0 ns budget, on the flow's extraction of the routed top. A
+       check on sign-off's parasitics is not made.
      - The final stage's reset report and ``make partition-budgets-rect``.
