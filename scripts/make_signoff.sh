@@ -184,7 +184,20 @@ fi
 # Sign off each level, in order or with --jobs several at once, and none on
 # a level whose build failed, since its files would be those of an earlier
 # build
-for level in $levels; do
+# With --jobs, the partitions go first, because a top's LVS takes a
+# partition's GDS as clean only once its own sign-off has passed
+ordered=$(for level in $levels; do case $level in channel*) echo $level ;; esac; done)
+ordered="$ordered $(for level in $levels; do case $level in channel*) ;; *) echo $level ;; esac; done)"
+partitions_running=0
+for level in $ordered; do
+    case $level in
+        channel*) partitions_running=1 ;;
+        *)
+            if [ $partitions_running = 1 ]; then
+                wait
+                partitions_running=0
+            fi ;;
+    esac
     if [ -z "${built[$level]:-}" ] && [ $dry_run = 0 ]; then
         record "signoff-$level" FAIL 0 "not run: the build of $level failed"
         continue
