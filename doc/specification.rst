@@ -612,6 +612,12 @@ the top-left corner, with the phase outputs routed over the upper SRAMs. The
 clock enters at the inner corner of the notch, which is nearly equidistant
 from the five regions. Supply enters on TopMetal2 straps across the whole L.
 
+.. figure:: images/combiner_routed.png
+   :width: 640
+
+   The frozen top level, routed, from run 17 at commit 501d03e (``make
+   images-routed``).
+
 Size and die area
 ~~~~~~~~~~~~~~~~~
 
@@ -896,6 +902,13 @@ buffered nets now carry eight loads, and the free loads left lie away from the
 output register. Release 1.2 gives the output register a branch of its own
 and brings the partitions' resets back within the budget (below).
 
+.. figure:: images/combiner_metal_eco_reset.png
+   :width: 640
+
+   Release 1.1's core reset tree (green) and its 48 output flops (yellow) on
+   the band, with every other wire hidden, from run 18 at commit 5a21d94
+   (``make image-metal-eco``).
+
 Base-layer ECO of release 1.2
 -----------------------------
 
@@ -993,6 +1006,13 @@ the groups and their places.
 The pool holds no flop. A spare flop would need the clock tree, which every
 release keeps frozen with its sinks, and it would sit on no scan chain. A
 change of state therefore needs a base-layer release.
+
+.. figure:: images/combiner_base_eco_spares.png
+   :width: 640
+
+   Release 1.2's spare cells (cyan), the output register (yellow) and its
+   own reset branch (green) on the band, from run 19 at commit e657a4b
+   (``make image-base-eco``).
 
 Antennas across the partition edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
