@@ -19,7 +19,8 @@ statement of work and the specification with that plan, who added cases D4
 to D16. Every finding below was accepted, and the specification carries its
 fix, except where M1, B1, B3, B9, B10, G2, G3, G4, G7, G13, D6, D9, D12,
 D13, D14 and D15 say otherwise. The last column names the test or run
-that covers it. The state of each test is in the README.
+that covers it. The README's targets and the open items in
+:doc:`releases` give the state of each test.
 
 .. list-table::
    :header-rows: 1
@@ -602,8 +603,8 @@ that covers it. The state of each test is in the README.
      - The equivalence checker proves the grade's placed and routed
        partition and its routed top equal to the grade's RTL in full,
        multipliers included. Sign-off's rtl check still leaves 208 points
-       of the partition and 108 of the top to random runs, as the README
-       lists.
+       of the partition and 108 of the top to random runs, as
+       :doc:`releases` lists.
      - The grade's equivalence runs and their faults.
    * - G13
      - The frozen check's ports, pins, pin order and outline leave out the
@@ -702,9 +703,10 @@ that covers it. The state of each test is in the README.
      - Release 1.2's top, already signed off, also misses its partition's
        ADC budget by the hold buffers, and that is not listed.
      - medium
-     - Not changed here: the released levels stay as built, and the README
-       lists the miss (0.51 and 0.35 ns) among the earlier open items.
-     - README, open items of release 1.2.
+     - Not changed here: the released levels stay as built, and
+       :doc:`releases` lists the miss (0.51 and 0.35 ns) among the earlier
+       open items.
+     - Open items in :doc:`releases`.
    * - D10
      - The outline leaves 23,118 um2 of the goal, and the figures said
        0.3% and a die width "as in the L", whose last channel is a site

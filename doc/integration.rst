@@ -304,7 +304,7 @@ The netlist with supplies leaves out the SRAMs' supply pins, whose names
 (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are not legal Verilog. Inside the block
 ``VDD!`` and ``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``.
 
-The sign-off state of each level is given in the README.
+The sign-off state of each release is given in :doc:`releases`.
 
 Spare cells
 -----------

@@ -1168,8 +1168,8 @@ Flat timing across the levels           met at 9.0 ns              ``make flat-t
 Partition pins against their budgets    the budgets above          ``make partition-budgets-111``
 Partitions' reset inputs                4.0 ns after the clock     the flow's final stage (stops)
 ``cfg_clk`` offset                      within 0.1 ns at both      ``make clock-arrival-111`` on
-                                        corners (not met, see the  sign-off's parasitics
-                                        README)
+                                        corners (not met, see      sign-off's parasitics
+                                        :doc:`releases`)
 Global route overflow                   none                       the flow's route stage (stops)
 Tie nets                                eight loads at most, no    the flow's final stage (stops)
                                         buffer but a port's

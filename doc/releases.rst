@@ -1,0 +1,183 @@
+Releases
+========
+
+Maupiti-SC is released by commit, because the repository carries no tags.
+Each release was rebuilt and checked by ``make signoff`` from a fresh clone
+of its commit, with ``signoff run --release`` at every level on the same
+build, and the record of that run under runs/ gives what it found. The README
+gives the figures of each release against the targets.
+
+=============  =======  ============================  ==========================================
+Release        Commit   Levels                        Sign-off run and record
+=============  =======  ============================  ==========================================
+1.0            6229585  ``channel_eco``,              run 17 at commit 501d03e,
+                        ``combiner_eco``              runs/17-make-signoff-release.rst
+1.1            5a21d94  ``combiner_metal_eco``        run 18, runs/18-metal-eco-release.rst
+1.2            6dccfb8  ``combiner_base_eco``         run 19, runs/19-base-eco-release.rst
+2.0            71bfed2  ``channel_111``,              run 22 (``MAKE SIGNOFF OPEN``),
+                        ``combiner_111``              runs/22-make-signoff-release-2.0.rst
+=============  =======  ============================  ==========================================
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 71bfed2, the 111 MHz speed grade: ``channel_111`` and
+``combiner_111``, a new implementation of both levels at a 9.0 ns core clock
+and an 18.0 ns configuration clock on the kit update, with release 1.1's
+function and every cycle count of the 100 MHz levels. It keeps release 1.2's
+outline, pins, SRAM and partition places, so that it drops into the same
+chip floorplan, and designs in what releases 1.1 and 1.2 added by ECO:
+local tie cells, the output register's own reset branch, the partitions'
+resets within 4.0 ns and spare cells at both levels. Every level, releases
+1.0 to 1.2 and the grade, passes its whole sign-off in one ``make signoff``
+run from a fresh clone of that commit (run 22), and ``signoff run
+--release`` passed at all eight levels on the same build. The run ends
+``MAKE SIGNOFF OPEN``: 88 of its 89 steps pass, and one own check of the
+grade is open and listed in signoff/pending, because some SRAM output
+registers stand more than 100 um from their pins. The grade's ``cfg_clk``
+is also 0.18 ns early on sign-off's parasitics, against an aim of 0.1 ns
+(see the open items below). Until the work on release 3.0 began, the
+commits after 71bfed2 changed records and documents only.
+
+============================  ==================================================================
+Command                       Result
+============================  ==================================================================
+``make grade``                the 111 MHz grade of both levels, synthesis to GDS, with the
+                              partition's views; ``make views-111`` its hand-off views
+``make checks-111``           the grade's own checks; ``make checks-111-faults`` their faults,
+                              and ``make flat-timing-111``, ``path-classes-111``,
+                              ``clock-arrival-111``, ``equivalence-111``,
+                              ``sram-registers-111``, ``macro-places-111``,
+                              ``partition-budgets-111`` and ``antenna-strict-111``, each with
+                              its ``-fault``
+``make images-111``           pictures of the grade's routed levels; ``make spare-table-111``
+                              the tables of its spare groups
+``make bench-111``            the testbench's runs on the 111 MHz grade's RTL at 9 ns; ``make
+                              bench-111-four-state`` in four states, ``make
+                              bench-phase-reset-111`` with release 1.1's bench
+``make equivalence-111``      the 111 MHz grade's netlists proved equal to its RTL and to
+                              release 1.1's; ``make equivalence-111-fault`` sees each proof fail
+                              on a changed gate
+============================  ==================================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6dccfb8. It is a base-layer ECO of release 1.1's top
+level that gives the output register a reset branch of its own, replaces the
+top's buffered tie nets with 461 local tie cells and adds 28 groups of spare
+cells for a later metal-only change. Every cell of release 1.1 keeps its
+master and place, 496 cells of the old tie trees and reset tree are removed,
+and the partitions' reset inputs arrive within their 4.0 ns budget again.
+Nothing changes at the ports. It was signed off at every level in run 19.
+
+==================================  ============================================================
+Command                             Result
+==================================  ============================================================
+``make base-eco``                   release 1.2, the base-layer ECO of release 1.1's top level
+``make views-base-eco``             its hand-off views
+``make checks-base-eco``            the project's own checks on its netlist
+``make antenna-strict-base-eco``    the strict antenna deck on its merged top
+``make spare-table``                the table of its spare groups in the integration notes
+``make spare-trial``                a trial metal-only edit with a spare buffer and diode
+==================================  ============================================================
+
+Releases 1.1 and 1.0
+--------------------
+
+Release 1.1 is commit 5a21d94, a metal-only ECO of release 1.0's top level
+that clears ``phase_data`` with the core reset, signed off in run 18.
+Release 1.0 is commit 6229585, the kit-update ECO of the frozen design,
+signed off in run 17 at commit 501d03e, whose design files it keeps. The
+commands of release 1.0 and the frozen design are in the README.
+
+==================================  ============================================================
+Command                             Result
+==================================  ============================================================
+``make metal-eco``                  release 1.1, the metal-only ECO of release 1.0's top level
+``make views-metal-eco``            its hand-off views
+``make checks-metal-eco``           the project's own checks on its netlist
+``make antenna-strict-metal-eco``   the strict antenna deck on its merged top
+``make bench-phase-reset``          the testbench's runs on release 1.1's patched RTL and bench
+==================================  ============================================================
+
+RTL of each release
+-------------------
+
+The RTL is frozen at commit 2d38bb0. Release 1.1's change to it and to the
+testbench lives as patches in eco/, which make applies to a copy. Release
+1.2 keeps release 1.1's RTL and testbench. The 111 MHz grade needs no RTL
+change of its own (its trial and the design review, G1, are in run 20 and
+:doc:`design_review`), so its RTL is release 1.1's, which ``make
+grade-src`` copies to build/grade_111/src. It is frozen at its first full
+pass, run 22, and runs against the locked testbench.
+
+Open items
+----------
+
+* Some SRAM output registers of the 111 MHz grade stand far from their
+  pins: 7 of 256 in the partition are more than 100 um away or behind more
+  than one buffer (197.7 um at most) and 9 of 256 at the top (632.1 um at
+  most, behind two buffers), where the timing-driven placement and the
+  repairs pull them towards their loads. Their read paths still have
+  +0.495 and +0.418 ns at the flow's timing. ``make sram-registers-111``
+  fails on them, and signoff/pending lists it with the three placements
+  that were tried and taken back (design review G7).
+* The partition of releases 1.0 to 1.2 has no spare cells. A later change
+  inside it needs a base-layer release of the partition and new views. The
+  111 MHz grade has 16 spare groups in each partition.
+* The ECO's stop on a new cell legalized far from its target is seen to
+  fail with its bound cut to 1 um, not on a planted blockage (design review
+  B10). A trial metal-only edit with a spare buffer and diode (``make
+  spare-trial``, commit 0ec4186) routes clean and changes only Metal2 to Metal5
+  and Via1 to Via4, but it is a trial on one net, not a release.
+* The incremental global route of release 1.2 reports no overflow figure.
+  Its detailed route, the router's check and sign-off routing report no
+  violation or open. The 111 MHz grade's flow reports the figure after the
+  first and the repaired global route of both levels, and stops on any.
+* Equivalence of each level with the RTL rests partly on random runs: 208
+  of 5,229 compare points in the partition's two conjugate multipliers and
+  108 of 9,040 in the top's multiplier were not proved, and sign-off's rtl
+  check covers them with 20,000 random cycles. The same 108 points rest so
+  in releases 1.1 and 1.2. Release 1.0's netlists are proved equal to the
+  frozen routed netlists in full, release 1.1's top to release 1.0's with
+  ``test_mode`` and ``rst_n`` held high (``make release-equivalence``), and
+  release 1.2's top to release 1.1's with no input held (``make
+  base-equivalence``).
+* The 111 MHz grade's netlists rest on random runs in the same way. In run
+  22 the sign-off's rtl check leaves 208 of 5,229 points in the
+  partition's conjugate multipliers and 108 of 9,040 in the top's
+  multiplier to 64 random runs of 20,000 cycles, with no difference. The
+  equivalence checker proves the grade's placed and routed partition and
+  its routed top equal to the grade's RTL, and to release 1.1's, in full,
+  multipliers included (``make equivalence-111``, run 22). An RTL patch
+  that writes the products out as Booth rows in a carry-save tree let the
+  rtl check prove every point, but the partition's half made the top's
+  global route overflow by one track, and the grade keeps release 1.1's
+  RTL, so it was not taken.
+* In test mode ``rst_n`` now clears the 48 output flops directly, as it does
+  every other core-reset flop, so the tester must hold it high in capture.
+  No pattern set is part of this project, and capture with ``rst_n`` free
+  is not simulated.
+* Four drawn mutants at the top survive (extra reads of an idle estimate
+  SRAM, a clock gate's test pin, a lost reset on a register reloaded in
+  reset, the link's drop path). No port sequence can catch them, as the
+  specification's section on mutants that cannot be killed argues. The
+  testbench checks the property that each argument rests on, and a
+  deliberate fault makes each of those checks fail. The mutant bars are met.
+* In releases 1.0 to 1.2 ``cfg_clk`` still reaches the top's registers up
+  to 0.30 ns before ``core_clk`` at the slow corner (run 16); one more
+  buffer in its chain would take off about 0.1 ns. The 111 MHz grade's top
+  reads 0.087 and 0.066 ns early at the slow and fast corners on the flow's
+  extraction, but 0.179 and 0.137 ns on sign-off's parasitics (run 22), so
+  the grade's aim of 0.1 ns at both corners is not met (design review G4).
+  The block's timing includes the offset.
+* The partitions of releases 1.0 to 1.2 were signed off with input budgets
+  (ADC 4.5 ns, scan inputs 4.0 ns) that release 1.2's top misses by up to
+  0.51 and 0.35 ns once its hold buffers are counted, as ``make
+  partition-budgets-111`` read on that layout; their timing still closes
+  flat. The grade's partition budgets are derived from the top's paths
+  (ADC 6.0 ns, scan inputs 5.0 ns, scan outputs 38.0 ns in shift), and the
+  grade's top keeps to them.
+* The netlist with supplies leaves out the SRAMs' supply pins, whose names
+  are not legal Verilog (:doc:`integration`).
