@@ -60,6 +60,7 @@ $(COMBINER_RECT)/combiner.gds: $(COMBINER_RECT)/final.odb $(CHANNEL_ECO)/channel
 # Hand-off views, with release 1.2's partition views
 $(eval $(call level_views,combiner_rect,combiner,$(COMBINER_RECT),$(ECO_RULES),$(VIEWS)/channel_eco,constraints/combiner))
 $(eval $(call generated_abstract,combiner_rect,combiner,$(VIEWS)/channel_eco))
+$(VIEWS)/combiner_rect/combiner.lef: export VIEW_OUTLINE = rectangle
 
 views-rect: $(combiner_rect_FILES)
 	@ls -l $^

@@ -10,6 +10,13 @@ if {$level eq "channel"} {
     exit 0
 }
 
+# Block every layer of a rectangular top, which has no notch
+if {[info exists ::env(VIEW_OUTLINE)] && $::env(VIEW_OUTLINE) eq "rectangle"} {
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+    puts "wrote $out/$level.lef"
+    exit 0
+}
+
 # Leave the notch open for the ADC. Its obstructions on every layer only
 # keep the top level's own router out, so they are dropped here, and the L
 # is given as the block's outline on the OVERLAP layer. The top level's
