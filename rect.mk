@@ -70,3 +70,9 @@ image-rect: doc/images/combiner_rect_routed.png
 doc/images/combiner_rect_routed.png: $(COMBINER_RECT)/final.odb $(CHANNEL_ECO)/channel.lef flow/combiner/image.tcl
 	IMAGE_DEF=$(COMBINER_RECT)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 IMAGE_PARTITION_LEF=$(CHANNEL_ECO)/channel.lef \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/combiner/image.tcl > $(COMBINER_RECT)/image.log 2>&1
+
+# Table of the derivative's spare groups for the integration notes
+.PHONY: spare-table-rect
+spare-table-rect: doc/spare_groups_combiner_rect.csv
+doc/spare_groups_combiner_rect.csv: $(COMBINER_RECT)/final.def scripts/spare_groups.py
+	python3 scripts/spare_groups.py $< $@

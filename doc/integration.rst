@@ -442,3 +442,85 @@ spare-table-111`` from the grade's routed DEFs.
 .. csv-table:: Spare groups of the top level of release 2.0
    :file: spare_groups_combiner_111.csv
    :header-rows: 1
+
+Rectangular derivative of release 3.0
+-------------------------------------
+
+Release 3.0 is a second top level, ``combiner_rect``, for a chip that
+places the ADC and its reference beside the block along one long edge. Its
+function, clocks, ports and budgets are those of release 1.2 at 100 MHz,
+so the interface (doc/interface.rst) does not change. The partitions are
+release 1.2's ``channel`` views, unchanged, and the top keeps the module and
+LEF name ``combiner``.
+
+Outline and abutment
+~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 6,796.32 by 1,379.70 um (9.38 mm2), with no
+notch. The ADC abuts the lower long edge, where its streams and ``clk``
+enter, and the phase stream leaves on the upper long edge. The left short
+edge carries AXI4-Lite, ``cfg_clk``, the resets, the test controls and the
+scan pins. The right edge carries no signal pin. Supply enters on TopMetal2
+straps across the whole block, every 240 um, which are the block's supply
+pins, as in the L.
+
+=============  ===============================================  ========  =====================================
+Edge           Pins                                             Layer     Place (um from the lower left corner)
+=============  ===============================================  ========  =====================================
+Bottom         ``adc0_*`` (33 pins, 0.96 um pitch)              Metal4    x 1,693.44 to 1,724.16
+Bottom         ``adc1_*``                                       Metal4    x 3,382.56 to 3,413.28
+Bottom         ``clk``                                          Metal4    x 3,415.20
+Bottom         ``adc2_*``                                       Metal4    x 5,071.68 to 5,102.40
+Bottom         ``adc3_*``                                       Metal4    x 6,760.80 to 6,791.52
+Top            ``phase_data[47:0]``, ``phase_valid``            Metal4    x 2,458.08 to 2,688.48, 4.80 um pitch
+Left           AXI4-Lite, ``cfg_clk``, ``cfg_rst_n``,           Metal3    y 960.54 to 1,369.62
+               ``rst_n``, ``scan_en``, ``test_mode``,
+               ``scan_out``
+Left           ``scan_in[7:0]``                                 Metal3    y 353.22 to 567.42
+=============  ===============================================  ========  =====================================
+
+Each ADC bus sits in the channel right of its partition and rises about
+0.4 to 0.6 mm inside the block to the partition's pins, so the ADC's
+drivers see the block's pins as in the L, and the 3.5 ns budget at the pins
+stands. The exact pin shapes are in the block's LEF.
+
+Clocks
+~~~~~~
+
+``clk`` and ``cfg_clk`` are as in release 1.2: 10 ns and 20 ns, ``cfg_clk``
+divided from ``clk`` with rising edges aligned, and 40 ns in scan shift.
+``cfg_clk`` passes a chain of buffers at its pin that balances it against
+``clk``. On sign-off's parasitics of the derivative's top its registers
+arrive 0.054 ns before the top's ``clk`` registers at the slow corner and
+0.075 ns before them at the fast corner (commit ebbe582), and the block's
+own timing includes that offset.
+
+Views
+~~~~~
+
+``make views-rect`` writes the derivative's views to build/views/combiner_rect,
+with the same files as the other releases (the table under Hand-off views),
+from the routed top with the released constraints and the kit update's
+rules at three RC corners. Its abstract blocks every layer in use over the
+whole rectangle. The partition's views are release 1.2's, in
+build/views/channel_eco.
+
+=======  ======================================  ==============================  =======================
+Release  Layout                                  Top level                       Partition
+=======  ======================================  ==============================  =======================
+3.0      rectangular top, release 1.2's          build/views/combiner_rect       build/views/channel_eco
+         partition
+=======  ======================================  ==============================  =======================
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds 28 spare groups of release 1.2's make, ``spare_band_xC_yR``
+for column C (0 to 7) and row R (0 to 2) of a grid over the band, and
+``spare_channelN`` beside partition N's ``rst_n`` pin. The table is written
+by ``make spare-table-rect`` from the routed DEF. The partitions' spares are
+release 1.2's.
+
+.. csv-table:: Spare groups of the rectangular top level of release 3.0
+   :file: spare_groups_combiner_rect.csv
+   :header-rows: 1
