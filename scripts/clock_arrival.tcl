@@ -154,8 +154,23 @@ if {![dict exists $means "core_clk registers"] || ![dict exists $means "cfg_clk 
     puts "FAIL arrival: a clock reaches none of the top's own registers"
     incr failures
 } else {
-    record [format "offset cfg_clk to core_clk at the registers %.3f ns" \
-        [expr {[dict get $means "core_clk registers"] - [dict get $means "cfg_clk registers"]}]]
+    set offset [expr {[dict get $means "core_clk registers"] - [dict get $means "cfg_clk registers"]}]
+    record [format "offset cfg_clk to core_clk at the registers %.3f ns" $offset]
+
+    # Judge the offset where a level sets an aim for it
+    if {[info exists ::env(CLOCK_OFFSET_AIM_NS)] && $::env(CLOCK_OFFSET_AIM_NS) ne ""} {
+        set aim $::env(CLOCK_OFFSET_AIM_NS)
+        if {![string is double -strict $aim]} {
+            puts "FAIL offset: the aim '$aim' is not a number of ns"
+            incr failures
+        } elseif {abs($offset) > $aim} {
+            puts [format "FAIL offset: cfg_clk's registers are %.3f ns %s core_clk's, over the aim of %.3f ns" \
+                [expr {abs($offset)}] [expr {$offset > 0 ? "before" : "after"}] $aim]
+            incr failures
+        } else {
+            record [format "offset within the aim of %.3f ns" $aim]
+        }
+    }
 }
 
 # Find the hold buffers, by the name that hold repair gives them

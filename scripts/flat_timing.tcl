@@ -82,23 +82,32 @@ if {[dict size $top_spef] > 0} {
     set annotation [sta::redirect_string_end]
     set bare {}
     set unconnected 0
+    set unloaded {}
     foreach line [split $annotation \n] {
         set driver [string trim $line]
         if {$driver eq "" || [string match Found* $driver]} {
             continue
         }
 
-        # Skip an output that drives no net, such as a spare cell's, because
-        # it has no wire to annotate
+        # Skip an output that drives no net, such as a spare cell's, or a net
+        # without a load, because it has no wire to annotate
         set pin [get_pins -quiet $driver]
-        if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+        set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
+        if {[llength $pin] == 1 && [llength $net] == 0} {
             incr unconnected
+        } elseif {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] == 1
+            && [llength [get_ports -quiet -of_objects $net]] == 0} {
+            lappend unloaded $driver
         } else {
             lappend bare $driver
         }
     }
     if {$unconnected > 0} {
         puts "note: $unconnected outputs drive no net and have no parasitics"
+    }
+    if {[llength $unloaded] > 0} {
+        puts "note: [llength $unloaded] outputs drive a net without a load and have no parasitics:\
+            [join $unloaded {, }]"
     }
     if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
         puts "FAIL parasitics: the annotation report could not be read"
