@@ -90,13 +90,22 @@ if {[dict size $top_spef] > 0} {
         }
 
         # Skip an output that drives no net, such as a spare cell's, or a net
-        # without a load, because it has no wire to annotate
+        # without a load, such as an unread input port's, because it has no
+        # wire to annotate
         set pin [get_pins -quiet $driver]
-        set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
+        set port [get_ports -quiet $driver]
+        set net ""
+        if {[llength $pin] == 1} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[llength $port] == 1} {
+            set net [get_nets -quiet -of_objects $port]
+        }
         if {[llength $pin] == 1 && [llength $net] == 0} {
             incr unconnected
-        } elseif {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] == 1
-            && [llength [get_ports -quiet -of_objects $net]] == 0} {
+        } elseif {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]]
+            + [llength [get_ports -quiet -of_objects $net]] == 1} {
+            lappend unloaded $driver
+        } elseif {[llength $port] == 1 && [llength $net] == 0} {
             lappend unloaded $driver
         } else {
             lappend bare $driver
@@ -106,7 +115,7 @@ if {[dict size $top_spef] > 0} {
         puts "note: $unconnected outputs drive no net and have no parasitics"
     }
     if {[llength $unloaded] > 0} {
-        puts "note: [llength $unloaded] outputs drive a net without a load and have no parasitics:\
+        puts "note: [llength $unloaded] drivers have a net without a load and no parasitics:\
             [join $unloaded {, }]"
     }
     if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
