@@ -23,9 +23,13 @@ $(CHANNEL_ECO)/final_fast.spef: $(CHANNEL_ECO)/channel_fast.lib
 # Flat timing of the routed top with release 1.2's routed partition, each
 # with its own extraction of each RC corner, in both modes of the released
 # top constraints: setup at the slow corner, hold at the fast, and in the
-# functional mode recovery and removal at the phase_data flops
+# functional mode recovery and removal at the phase_data flops. Set
+# RECT_TOP_SPEF_SLOW and _FAST to time the top on a sign-off run's
+# parasitics instead of the flow's.
+RECT_TOP_SPEF_SLOW ?= $(COMBINER_RECT)/final_slow.spef
+RECT_TOP_SPEF_FAST ?= $(COMBINER_RECT)/final_fast.spef
 RECT_FLAT_NETLISTS := $(CHANNEL_ECO)/final.v $(CHANNEL_ECO)/final_slow.spef $(CHANNEL_ECO)/final_fast.spef \
-	$(COMBINER_RECT)/final.v $(COMBINER_RECT)/final_slow.spef $(COMBINER_RECT)/final_fast.spef
+	$(COMBINER_RECT)/final.v $(RECT_TOP_SPEF_SLOW) $(RECT_TOP_SPEF_FAST)
 RECT_FLAT_ENV := FLAT_PHASE_DATA_RESET=1 FLAT_PHASE_DATA_MASTERS="sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2"
 
 # $(call flat_timing_rect,MODE,TOP_NETLIST,PARTITION_SPEF_SLOW,TOP_SPEF_SLOW,TOP_SPEF_FAST,FOLDER). Scan
@@ -37,7 +41,7 @@ flat_timing_rect = { [ "$(1)" != func ] || export $(RECT_FLAT_ENV); } && export 
 
 flat-timing-rect: $(RECT_FLAT_NETLISTS) scripts/flat_timing.tcl $(COMBINER_SDC)
 	@status=0; for mode in func shift; do \
-		( $(call flat_timing_rect,$$mode,$(COMBINER_RECT)/final.v,$(CHANNEL_ECO)/final_slow.spef,$(COMBINER_RECT)/final_slow.spef,$(COMBINER_RECT)/final_fast.spef,$(RECT_CHECKS)/flat_$$mode) ) \
+		( $(call flat_timing_rect,$$mode,$(COMBINER_RECT)/final.v,$(CHANNEL_ECO)/final_slow.spef,$(RECT_TOP_SPEF_SLOW),$(RECT_TOP_SPEF_FAST),$(RECT_CHECKS)/flat_$$mode) ) \
 			|| status=1; \
 	done; exit $$status
 
