@@ -16,7 +16,7 @@ COMBINER_RECT_ENV := FLOW_KIT=$(ECO_KIT) FLOW_BUILD=$(COMBINER_RECT) FLOW_SDC=co
 
 .PHONY: rect synth-combiner-rect $(addsuffix -combiner-rect,floorplan pdn place resize cts route final) views-rect image-rect
 
-rect: $(COMBINER_RECT)/combiner.gds
+rect: $(COMBINER_RECT)/combiner.gds abstract-channel-eco
 
 # Synthesis of release 1.1's top without the kit update's banned masters
 synth-combiner-rect: $(COMBINER_RECT)/synth.v

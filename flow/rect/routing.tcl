@@ -1,6 +1,7 @@
 # Rectangular derivative, before the global route
 
 source flow/grade/routing.tcl
+source flow/grade/steps.tcl
 
 # Offer the router more of Metal2, the lower upright layer of the channels.
 # Each partition's links, about 110 nets, rise to the band in the 40 um
@@ -31,9 +32,11 @@ set write_registers [get_cells -filter "ref_name =~ sg13g2_sdf*" {u_prior.write_
 foreach register $write_registers {
     set write_arrival [expr {min($write_arrival, [fast_arrival [get_full_name $register]/CLK])}]
 }
+set ::rect_clock_leaves {}
 foreach inst $srams {
     set clock_pin [$inst findITerm A_CLK]
     set leaf [$clock_pin getNet]
+    lappend ::rect_clock_leaves $leaf
     set net $leaf
     set levels 0
     while {[fast_arrival [$inst getName]/A_CLK] > $write_arrival - 0.2} {
