@@ -6,6 +6,13 @@ set database $::env(CHECK_DB)
 read_db $database
 puts "checking $level in $database"
 
+# Read a derivative's outline targets where its make rules name them
+set outline [env_or CHECK_OUTLINE ""]
+if {$outline ne ""} {
+    source $outline
+    puts "outline targets from $outline"
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures 0
@@ -78,6 +85,9 @@ foreach inst $srams {
     set box [$inst getBBox]
     set centre [expr {([$box yMin] + [$box yMax]) / 2}]
     set expected [expr {$centre < $rows_middle ? "MX" : "R0"}]
+    if {$outline ne ""} {
+        set expected $outline_sram_orient
+    }
     if {[$inst getOrient] ne $expected} {
         fail orientation "[$inst getName] is [$inst getOrient], $expected expected so that its pins face the band"
     } else {
@@ -96,11 +106,20 @@ foreach inst $partitions {
 set keepouts {}
 foreach inst $srams {
     set halo [$inst getHalo]
-    if {$halo eq "NULL" || [$halo xMin] <= 0 || [$halo yMin] <= 0 || [$halo xMax] <= 0 || [$halo yMax] <= 0} {
+    set box [$inst getBBox]
+    set bare {}
+    if {$halo ne "NULL"} {
+        set bare [lmap side {xMin yMin xMax yMax} {expr {[$halo $side] <= 0 ? $side : [continue]}}]
+    }
+
+    # Let a derivative's SRAM go without a halo on a side that lies on the die edge
+    if {$outline ne ""} {
+        set bare [lmap side $bare {expr {[$box $side] == [$die $side] ? [continue] : $side}}]
+    }
+    if {$halo eq "NULL" || [llength $bare] > 0} {
         fail halo "[$inst getName] has no halo on every side"
         continue
     }
-    set box [$inst getBBox]
     lappend keepouts [list [$inst getName] [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
         [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
 }
@@ -191,15 +210,22 @@ foreach inst $cells {
 set utilization [expr {100 * $cell_area / $row_area}]
 puts [format "note utilization: %.0f um2 of rows outside the macros and halos, band from %s to %s um" \
     [expr {$row_area / pow([$block getDbUnitsPerMicron], 2)}] [um $band_low] [um $band_high]]
-if {$stage eq "floorplan"} {
+set placed_limit [expr {$outline ne "" ? $outline_placed_utilization : 70}]
+if {$stage eq "floorplan" && $outline ne ""} {
+    if {$utilization > $outline_floorplan_utilization} {
+        fail utilization [format "%.1f%% at the floorplan, %s%% at most" $utilization $outline_floorplan_utilization]
+    } else {
+        pass utilization [format "%.1f%% at the floorplan" $utilization]
+    }
+} elseif {$stage eq "floorplan"} {
     lassign [expr {$level eq "channel" ? "51.5 54.5" : "55.0 60.0"}] lowest highest
     if {$utilization < $lowest || $utilization > $highest} {
         fail utilization [format "%.1f%% at the floorplan, %.1f to %.1f%% expected" $utilization $lowest $highest]
     } else {
         pass utilization [format "%.1f%% at the floorplan" $utilization]
     }
-} elseif {$utilization > 70.0} {
-    fail utilization [format "%.1f%% after placement, 70%% at most" $utilization]
+} elseif {$utilization > $placed_limit} {
+    fail utilization [format "%.1f%% after placement, %s%% at most" $utilization $placed_limit]
 } else {
     pass utilization [format "%.1f%% after placement" $utilization]
 }
@@ -207,7 +233,10 @@ if {$stage eq "floorplan"} {
 # Notch: the lower right corner of the top level, a third of the bounding
 # box, blocked for placement and on every routing layer, without rows,
 # cells or macros
-if {$level eq "combiner"} {
+if {$level eq "combiner" && $outline ne ""} {
+    set notch_x [$die xMax]
+    set notch_y [$die yMin]
+} elseif {$level eq "combiner"} {
     set notch ""
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
@@ -257,6 +286,127 @@ if {$level eq "combiner"} {
             }
         }
         pass notch "blockage on every routing layer checked, rows and instances kept out"
+    }
+}
+
+# Outline of a derivative: a rectangle within its area goal, no placement
+# blockage or routing obstruction over a corner of the die, as the L's
+# notch had
+if {$outline ne ""} {
+    set area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+    if {$area > $outline_area_um2} {
+        fail die [format "%.0f um2, %s um2 at most" $area $outline_area_um2]
+    }
+    set corners [list [list [$die xMin] [$die yMin]] [list [$die xMax] [$die yMin]] \
+        [list [$die xMin] [$die yMax]] [list [$die xMax] [$die yMax]]]
+    set shapes {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend shapes [list "placement blockage" [$blockage getBBox]]
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        lappend shapes [list "[[$box getTechLayer] getName] obstruction" $box]
+    }
+    foreach shape $shapes {
+        lassign $shape kind box
+        foreach corner $corners {
+            lassign $corner x y
+            if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+                fail die "$kind from ([um [$box xMin]], [um [$box yMin]]) to ([um [$box xMax]], [um [$box yMax]])\
+                    covers the corner ([um $x], [um $y])"
+            }
+        }
+    }
+    if {![info exists reported(die)]} {
+        pass die [format "%s x %s um, %.0f um2, a rectangle with no blockage at a corner" \
+            [um [$die dx]] [um [$die dy]] $area]
+    }
+
+    # Partitions in a row on the ADC edge, with channels of at most the
+    # limit between them and at both die edges
+    set channel_limit [ord::microns_to_dbu $outline_channel_um]
+    set in_row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+    if {[llength $in_row] != $outline_partitions} {
+        fail row "[llength $in_row] partitions, $outline_partitions expected"
+    }
+    set left [$die xMin]
+    set previous "the left die edge"
+    set widths {}
+    foreach inst $in_row {
+        set box [$inst getBBox]
+        if {[$box yMin] != [$die yMin]} {
+            fail row "[$inst getName] stands at y [um [$box yMin]] um, not on the ADC edge"
+        }
+        if {[$inst getOrient] ne $outline_partition_orient} {
+            fail row "[$inst getName] is [$inst getOrient], $outline_partition_orient expected"
+        }
+        set gap [expr {[$box xMin] - $left}]
+        if {$gap < 0 || $gap > $channel_limit} {
+            fail row "the channel from $previous to [$inst getName] is [um $gap] um, $outline_channel_um um at most"
+        }
+        lappend widths [um $gap]
+        set left [$box xMax]
+        set previous [$inst getName]
+    }
+    set gap [expr {[$die xMax] - $left}]
+    if {$gap < 0 || $gap > $channel_limit} {
+        fail row "the channel from $previous to the right die edge is [um $gap] um, $outline_channel_um um at most"
+    }
+    lappend widths [um $gap]
+    if {![info exists reported(row)]} {
+        pass row "[llength $in_row] partitions $outline_partition_orient on the ADC edge, channels [join $widths {, }] um"
+    }
+
+    # SRAMs on the phase edge, with their signal pins on the edge that faces
+    # the band below them
+    set band_top [$die yMin]
+    foreach row [$block getRows] {
+        if {[string match band_* [$row getName]]} {
+            set band_top [expr {max($band_top, [[$row getBBox] yMax])}]
+        }
+    }
+    if {[llength $srams] != $outline_srams} {
+        fail facing "[llength $srams] SRAMs, $outline_srams expected"
+    }
+    foreach inst $srams {
+        set box [$inst getBBox]
+        set pins_y {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                lappend pins_y [[$iterm getBBox] yCenter]
+            }
+        }
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        set below [llength [lmap y $pins_y {expr {$y < $middle ? $y : [continue]}}]]
+        if {[llength $pins_y] == 0 || $below != [llength $pins_y]} {
+            fail facing "[$inst getName] has $below of [llength $pins_y] signal pins on its lower half, which faces the band"
+        } elseif {[$box yMax] != [$die yMax]} {
+            fail facing "[$inst getName] ends at y [um [$box yMax]] um, not on the phase edge"
+        } elseif {$band_top == [$die yMin] || $band_top > [$box yMin]} {
+            fail facing "[$inst getName] starts at y [um [$box yMin]] um, below the band's top at [um $band_top] um"
+        } else {
+            pass facing "[$inst getName] on the phase edge, [llength $pins_y] pins facing the band at [um $band_top] um"
+        }
+    }
+
+    # No row or standard cell over a partition
+    foreach inst $partitions {
+        set box [$inst getBBox]
+        foreach row [$block getRows] {
+            if {[overlaps [$row getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                fail keepout "row [$row getName] lies over [$inst getName]"
+            }
+        }
+        foreach cell $cells {
+            if {[$cell isPlaced] && [overlaps [$cell getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                fail keepout "[$cell getName] lies over [$inst getName]"
+            }
+        }
+    }
+    if {![info exists reported(keepout)]} {
+        pass keepout "no row or cell over the [llength $partitions] partitions"
     }
 }
 
@@ -344,7 +494,15 @@ if {$level eq "combiner"} {
 
 # Pins: each port on its edge, or noted while the flow has yet to place it
 proc port_side {name} {
-    global level
+    global level outline outline_pin_edges
+    if {$outline ne ""} {
+        foreach {pattern side} $outline_pin_edges {
+            if {[regexp $pattern $name]} {
+                return $side
+            }
+        }
+        return none
+    }
     if {$level eq "channel"} {
         return [expr {[regexp {^(adc_data|adc_start|clk)} $name] ? "right" : "left"}]
     }
@@ -369,11 +527,15 @@ proc on_side {box side} {
             }
         }
         top {expr {[$box yMax] == [$die yMax]}}
+        bottom {expr {[$box yMin] == [$die yMin]}}
         notch_vertical {expr {[$box xMax] == $notch_x && [$box yMax] <= $notch_y}}
         notch_horizontal {expr {[$box yMin] == $notch_y && [$box xMin] >= $notch_x}}
     }
 }
 set top_layer_name [expr {$level eq "channel" ? "TopMetal1" : "TopMetal2"}]
+if {$outline ne ""} {
+    set top_layer_name $outline_top_layer
+}
 set top_level [[$tech findLayer $top_layer_name] getRoutingLevel]
 set unplaced 0
 set checked 0
@@ -390,6 +552,10 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set side [port_side $name]
+    if {$side eq "none"} {
+        fail pins "$name has no edge in the outline targets"
+        continue
+    }
     set pins [$bterm getBPins]
     if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
         if {$stage eq "floorplan"} {

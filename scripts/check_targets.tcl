@@ -3,7 +3,7 @@
 package require json
 
 set floorplan_logs $::env(TARGETS_FLOORPLAN_LOGS)
-set signoff_reports $::env(TARGETS_SIGNOFF)
+set outline [expr {[info exists ::env(TARGETS_OUTLINE)] ? $::env(TARGETS_OUTLINE) : ""}]
 set failures 0
 set results {}
 
@@ -17,6 +17,22 @@ proc judge {target limit measured passed} {
         puts "FAIL $target: $measured ($limit)"
         incr failures
     }
+}
+
+# Print the table and the verdict, and exit with it
+proc print_verdict {} {
+    global failures results
+    puts ""
+    puts [format "%-40s %-58s %-24s %s" Target Limit Measured Result]
+    foreach result $results {
+        puts [format "%-40s %-58s %-24s %s" {*}$result]
+    }
+    if {$failures > 0} {
+        puts "TARGETS FAIL: $failures of [llength $results] targets missed or not measured"
+        exit 1
+    }
+    puts "TARGETS PASS: [llength $results] targets met"
+    exit 0
 }
 
 # Read the floorplan check's lines of each database, by level and stage
@@ -97,6 +113,27 @@ proc rule_target {target limit rules keys {figure_pattern ""}} {
     }
 }
 
+# Targets of a derivative's outline, from the floorplan check, with the
+# limits of its outline targets. Sign-off judges its IR drop against the
+# level's share.
+if {$outline ne ""} {
+    source $outline
+    set both {combiner,floorplan combiner,placed}
+    rule_target "die" "a rectangle, at most $outline_area_um2 um2" die $both {([0-9]+ um2)}
+    rule_target "partition row" "$outline_partitions partitions $outline_partition_orient on the ADC edge" row $both
+    rule_target "channel widths" "at most $outline_channel_um um" {row channels edges} $both
+    rule_target "SRAMs" "$outline_srams SRAMs $outline_sram_orient on the phase edge, pins facing the band" \
+        {orientation facing} $both
+    rule_target "pin sides" "ADC and clk bottom, phase top, the rest left" pins {combiner,placed} {^([0-9]+ ports) checked}
+    rule_target "keep-outs" "no row or cell in a halo or over a partition" {halo keepout} $both
+    rule_target "routing layers" "up to $outline_top_layer" layers {combiner,placed} {routing levels ([0-9]+ to [0-9]+)}
+    rule_target "utilization at the floorplan" "at most $outline_floorplan_utilization%" utilization \
+        {combiner,floorplan} {^([0-9.]+%) at the floorplan}
+    rule_target "utilization after placement" "at most $outline_placed_utilization%" utilization \
+        {combiner,placed} {^([0-9.]+%) after placement}
+    print_verdict
+}
+
 # Floorplan targets, from the floorplan check
 rule_target "partition utilization at the floorplan" "53%, 51.5 to 54.5% accepted" utilization {channel,floorplan} \
     {^([0-9.]+%) at the floorplan}
@@ -113,6 +150,7 @@ rule_target "routing layers" "partition to level 6 (TopMetal1), top to 7 (TopMet
 # Static IR drop of each level, from a whole sign-off run only. Sign-off
 # holds each level to its 1.5% share; the drops of the two levels add on
 # each rail, so only their sum is judged here.
+set signoff_reports $::env(TARGETS_SIGNOFF)
 set drops [dict create]
 set unread {}
 foreach entry $signoff_reports {
@@ -159,14 +197,4 @@ if {[llength $missing] > 0} {
     judge $target "3% a rail" [format "%.3f%%" $total] [expr {$total <= 3.0}]
 }
 
-# Print the table and the verdict
-puts ""
-puts [format "%-40s %-58s %-24s %s" Target Limit Measured Result]
-foreach result $results {
-    puts [format "%-40s %-58s %-24s %s" {*}$result]
-}
-if {$failures > 0} {
-    puts "TARGETS FAIL: $failures of [llength $results] targets missed or not measured"
-    exit 1
-}
-puts "TARGETS PASS: [llength $results] targets met"
+print_verdict
