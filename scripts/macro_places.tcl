@@ -4,6 +4,8 @@ set level $::env(PLACES_LEVEL)
 set def_file $::env(PLACES_DEF)
 set list_file $::env(PLACES_LIST)
 set reference [expr {[info exists ::env(PLACES_REFERENCE)] ? $::env(PLACES_REFERENCE) : ""}]
+set supply [expr {[info exists ::env(PLACES_SUPPLY)] ? $::env(PLACES_SUPPLY) : 1}]
+set kinds [expr {$supply ? {die sram partition supply} : {die sram partition}}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram.lef]
@@ -62,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 set supply_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
+    if {!$supply || [$net getSigType] ni {POWER GROUND}} {
         continue
     }
     lappend supply_nets [$net getName]
@@ -91,15 +93,16 @@ if {[dict get $counts sram] != 4} {
 if {[dict get $counts partition] != $expected_partitions} {
     fail count "[dict get $counts partition] partitions in $def_file, $expected_partitions expected"
 }
-if {[lsort $supply_nets] ne {VDD VSS}} {
+if {$supply && [lsort $supply_nets] ne {VDD VSS}} {
     fail count "supply nets [lsort $supply_nets] in $def_file, VDD and VSS expected"
 }
-if {[dict get $counts supply] == 0} {
+if {$supply && [dict get $counts supply] == 0} {
     fail count "no supply pin shape in $def_file"
 }
-puts [format "listed %s: die %s by %s um, %d SRAMs, %d partitions, %d supply pin shapes on %s" $list_file \
-    [um [$die dx]] [um [$die dy]] [dict get $counts sram] [dict get $counts partition] [dict get $counts supply] \
-    [join [lsort $supply_nets] { and }]]
+set supply_text [expr {$supply ? "[dict get $counts supply] supply pin shapes on [join [lsort $supply_nets] { and }]" \
+    : "supply pins not listed"}]
+puts [format "listed %s: die %s by %s um, %d SRAMs, %d partitions, %s" $list_file \
+    [um [$die dx]] [um [$die dy]] [dict get $counts sram] [dict get $counts partition] $supply_text]
 
 # Describe one entry in microns
 proc describe {entry} {
@@ -153,7 +156,7 @@ if {$reference ne ""} {
             fail [lindex $entry 0] "[describe $entry] here, not in the reference"
         }
     }
-    foreach kind {die sram partition supply} {
+    foreach kind $kinds {
         set here [llength [lsearch -all -index 0 $entries $kind]]
         set there [llength [lsearch -all -index 0 $expected $kind]]
         set changed [expr {[info exists reported($kind)] ? $reported($kind) : 0}]
@@ -171,7 +174,8 @@ if {$failures > 0} {
     exit 1
 }
 if {$reference ne ""} {
-    puts "MACRO PLACES PASS: $level, $def_file has the die, macro places and supply pins of $source"
+    set listed [expr {$supply ? "die, macro places and supply pins" : "die and macro places"}]
+    puts "MACRO PLACES PASS: $level, $def_file has the $listed of $source"
 } else {
     puts "macro places listed: $level, $list_file"
 }
