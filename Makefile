@@ -224,3 +224,6 @@ include partition_views.mk
 
 # Release 3.0: the rectangular derivative of the top level
 include rect.mk
+
+# Release 3.0 own checks of the rectangular top
+-include tools/rect_checks.mk

@@ -145,3 +145,36 @@ antenna-strict-111-fault: antenna-strict-fault $(ANTENNA_111_CHANNEL)/antenna.ly
 		echo "the check passed the top's report against the partition"; exit 1; fi
 	@tail -1 $(ANTENNA_111_FAULT)/swapped.txt
 	@echo "strict antenna fault of the grade: the check failed on the cut and the swapped report"
+
+# Release 3.0, the rectangular top, merged with release 1.2's partition
+ANTENNA_RECT := $(ANTENNA)/combiner_rect
+ANTENNA_RECT_LAYOUT := $(BUILD)/combiner_rect
+
+.PHONY: antenna-strict-combiner-rect antenna-strict-combiner-rect-fault
+
+$(ANTENNA_RECT)/antenna.sum: $(ANTENNA_RECT_LAYOUT)/combiner.gds $(ANTENNA)/strict.drc FORCE
+	$(antenna_sum)
+$(ANTENNA_RECT)/antenna.lyrdb: $(ANTENNA_RECT)/antenna.sum
+	$(call antenna_run,$(ANTENNA_RECT_LAYOUT)/combiner.gds,combiner,$(ANTENNA_RECT))
+
+antenna-strict-combiner-rect: SHELL := /bin/bash
+antenna-strict-combiner-rect: $(ANTENNA_RECT)/antenna.lyrdb scripts/antenna_strict.py
+	@$(call antenna_check,$(ANTENNA_RECT_LAYOUT)/combiner.gds,combiner,$(ANTENNA_RECT),$(ANTENNA_RECT_LAYOUT)/final.def)
+
+# The reading of the top's report must fail when the report is cut short
+# and when it is read against the partition's layout, beside the deck's own
+# fault on planted long wires
+ANTENNA_RECT_FAULT := $(BUILD)/faults/antenna_strict_rect
+antenna-strict-combiner-rect-fault: antenna-strict-fault $(ANTENNA_RECT)/antenna.lyrdb scripts/antenna_strict.py
+	rm -rf $(ANTENNA_RECT_FAULT)
+	mkdir -p $(ANTENNA_RECT_FAULT)
+	head -c $$(( $$(stat -c %s $(ANTENNA_RECT)/antenna.lyrdb) / 2 )) $(ANTENNA_RECT)/antenna.lyrdb > $(ANTENNA_RECT_FAULT)/cut.lyrdb
+	@if $(ANTENNA_PYTHON) scripts/antenna_strict.py --report $(ANTENNA_RECT_FAULT)/cut.lyrdb --gds $(ANTENNA_RECT_LAYOUT)/combiner.gds \
+		--top combiner --time-log $(ANTENNA_RECT)/time.log --def $(ANTENNA_RECT_LAYOUT)/final.def > $(ANTENNA_RECT_FAULT)/cut.txt; then \
+		echo "the check passed the top's report cut short"; exit 1; fi
+	@tail -1 $(ANTENNA_RECT_FAULT)/cut.txt
+	@if $(ANTENNA_PYTHON) scripts/antenna_strict.py --report $(ANTENNA_RECT)/antenna.lyrdb --gds $(CHANNEL_ECO)/channel.gds \
+		--top channel --time-log $(ANTENNA_RECT)/time.log > $(ANTENNA_RECT_FAULT)/swapped.txt; then \
+		echo "the check passed the top's report against the partition"; exit 1; fi
+	@tail -1 $(ANTENNA_RECT_FAULT)/swapped.txt
+	@echo "strict antenna fault of the rectangle: the check failed on the cut and the swapped report"
