@@ -227,3 +227,6 @@ include rect.mk
 
 # Release 3.0: timing and equivalence of the rectangular top
 -include tools/rect_timing.mk
+
+# Release 3.0 own checks of the rectangular top
+-include tools/rect_checks.mk
