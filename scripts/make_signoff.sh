@@ -57,6 +57,8 @@ level_checks() {
         combiner_base_eco) echo "scan-shift-combiner-base-eco xcheck-base-eco flat-timing-base-eco targets-base-eco banned-base-eco spare-cells-base-eco spare-connections-base-eco xcheck-base-eco-fault flat-timing-base-eco-fault spare-cells-base-eco-fault spare-connections-base-eco-fault base-eco-fault masks-base-eco base-equivalence base-equivalence-fault antenna-strict-base-eco antenna-strict-fault antenna-strict-metal-eco" ;;
         channel_111) echo "scan-shift-channel-111 bench-111 bench-phase-reset-111" ;;
         combiner_111) echo "scan-shift-combiner-111 scan-shift-111-fault xcheck-111 xcheck-111-fault flat-timing-111 flat-timing-111-fault path-classes-111 path-classes-111-fault clock-arrival-111 clock-arrival-111-fault targets-111 targets-111-fault banned-111 banned-111-fault spare-cells-111 spare-cells-111-fault spare-connections-111 spare-connections-111-fault sram-registers-111 sram-registers-111-fault macro-places-111 macro-places-111-fault partition-budgets-111 partition-budgets-111-fault antenna-strict-channel-111 antenna-strict-combiner-111 antenna-strict-111-fault equivalence-111 equivalence-111-fault" ;;
+        channel_rect) echo "partition-views-rect partition-views-rect-fault" ;;
+        combiner_rect) echo "scan-shift-combiner-rect scan-shift-combiner-rect-fault xcheck-rect xcheck-rect-fault flat-timing-rect flat-timing-rect-fault path-classes-rect path-classes-rect-fault partition-budgets-rect partition-budgets-rect-fault clock-arrival-rect clock-arrival-rect-fault targets-rect targets-rect-fault banned-rect banned-rect-fault spare-cells-rect spare-cells-rect-fault spare-connections-rect spare-connections-rect-fault sram-registers-rect sram-registers-rect-fault macro-places-rect macro-places-rect-fault antenna-strict-combiner-rect antenna-strict-combiner-rect-fault equivalence-rect equivalence-rect-fault" ;;
     esac
 }
 
@@ -99,7 +101,7 @@ figure_of() {
             grep -h '^FAIL\|^XCHECK FAIL\|^FLOW CHECK FAIL' "$log" | head -1 | cut -c1-90 | sed 's/^/caught /' ;;
         masks-*)
             grep -h '^masks changed' "$log" ;;
-        release-equivalence|base-equivalence|equivalence-111)
+        release-equivalence|base-equivalence|equivalence-111|equivalence-rect)
             grep -ho 'Verdict: [A-Z-]*' "$log" | tail -1 ;;
         antenna-strict-*)
             grep -h '^strict antenna check' "$log" | tail -1 ;;
