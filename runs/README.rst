@@ -424,3 +424,26 @@ the record says otherwise.
      - 0 (grade: 0 after repair)
      - 0 (DRC deck and router)
      - 212,530, 337,836, 216,585, 343,116, 343,116, 346,614, 219,599, 348,579
+   * - :doc:`23-rect-trial`
+     - 77c2e9f
+     - combiner_rect
+     - whole sign-off of the trial layout (FAIL: setup -0.206 ns through
+       the word multiplexer, LVS without the partition's own run)
+     - -0.206
+     - n/a
+     - n/a
+     - 0 (0 after repair)
+     - 0 (router)
+     - n/a
+   * - :doc:`23-rect-trial`
+     - bc1573e to a4cae9c
+     - combiner_rect
+     - whole sign-off runs of the layouts that followed (FAIL: slew
+       2.62 ns on one pin, then load 308 and 380 fF on two, then LVS
+       without the partition's own run); the flow's figures at a4cae9c
+     - 0.560 (flow)
+     - 0.000
+     - 0.053 (flow)
+     - 0 (0 after repair)
+     - 0 (router)
+     - n/a
