@@ -74,6 +74,33 @@ edge, 4.6 mm from channel 3's status outputs. The flow then reads setup
 error, because the partition's GDS had not been signed off in that build
 folder. A whole run signs the partition off first.
 
+Three more sign-off runs, each on the layout before the next fix, found
+what the flow's estimates did not show:
+
+* Commit bc1573e: one pin's slew at 2.62 ns, over its limit of 2.51 ns.
+  The net runs 2.57 mm through 118 vias between Metal3 and Metal5, and the
+  kit update's layer RC prices a via at 2 ohm, where sign-off's extraction
+  takes 20 ohm (4 and 2.2 ohm on the top vias). The layout's estimates now
+  price the vias as sign-off does (commit 9e83943).
+* Commit 9e83943: two repeaters over their load limit of 300 fF (308 and
+  380 fF), for 120 and 240 fF on the global routes. Load and slew are now
+  repaired once more with 60% in hand after the route's repairs (commit
+  ebbe582). That run passed slack and every electrical check, and read
+  ``cfg_clk`` 0.054 ns (slow) and 0.075 ns (fast) early on its parasitics.
+* The partition budget check then found the configuration reaching
+  channel 3 at 6.4 ns against 4.0 ns, and a status flag at 8.3 ns against
+  7.0 ns, through chains of the smallest buffers at 0.7 ns a stage. Those
+  buffers and inverters are now made the strongest of their kind (commit
+  a4cae9c), which also removes the 13 clock buffers that the SRAMs' move
+  up the tree left without a load.
+
+The LVS check of each of these runs stopped on the partition, whose own
+sign-off had not run in that build folder. With the partition's run
+present, LVS passed (``signoff run ... --only lvs``). The flow's figures at
+commit a4cae9c are setup +0.560 ns and hold +0.053 ns, no overflow after any
+of the four global routes, no detailed-route violation, and the partition
+budgets met in both modes.
+
 Worst setup path of each class at placement, commit bc1573e, with the kit
 update's layer RC and ideal clocks (``scripts/path_classes.tcl`` on
 ``resize.odb``):
