@@ -16,7 +16,46 @@ Release        Commit   Levels                        Sign-off run and record
 1.2            6dccfb8  ``combiner_base_eco``         run 19, runs/19-base-eco-release.rst
 2.0            71bfed2  ``channel_111``,              run 22 (``MAKE SIGNOFF OPEN``),
                         ``combiner_111``              runs/22-make-signoff-release-2.0.rst
+3.0            29ef96c  ``channel_rect``,             run 24, runs/24-make-signoff-release-3.0.rst
+                        ``combiner_rect``
 =============  =======  ============================  ==========================================
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 29ef96c, the rectangular derivative of the top level
+for a chip that places the ADC beside the block along one long edge:
+``combiner_rect``, a new top level in a rectangle of 6,796.32 by 1,379.70 um
+(9.38 mm2, against a goal of 9.4 mm2), with release 1.1's function, the
+released constraints at 100 MHz and the kit update. It reads release 1.2's
+partition unchanged (``make partition-views-rect``), which ``channel_rect``
+times again against the budgets that this top can deliver (ADC 6.0 ns, scan
+inputs 5.0 ns, scan outputs 38.0 ns in scan shift). It designs in the local
+tie cells, the output register's own reset branch, the partitions' reset
+trunk and spare cells of releases 1.2 and 2.0, and meets the two aims that
+release 2.0 missed: ``cfg_clk`` within 0.1 ns of ``core_clk`` at both
+corners on sign-off's parasitics, and every SRAM output within 100 um of
+its register through one buffer at most. Run 24 rebuilt and signed off
+every level of releases 1.0 to 3.0 from a fresh clone of that commit; its
+record gives the result and the comparison with release 1.2's top. The
+released levels rebuild byte-identical with the release 3.0 flow changes
+(``scripts/compare_builds.py``, 263 layout and 96 view files against a
+build of commit e5ea674).
+
+============================  ==================================================================
+Command                       Result
+============================  ==================================================================
+``make rect``                 the rectangular top, synthesis to GDS, with release 1.2's
+                              partition and its views; ``make views-rect`` its hand-off views
+``make checks-rect``          the derivative's own checks; ``make checks-rect-faults`` their
+                              faults, with ``flat-timing-rect``, ``path-classes-rect``,
+                              ``partition-budgets-rect``, ``clock-arrival-rect``,
+                              ``equivalence-rect`` and ``antenna-strict-combiner-rect``, each
+                              with its ``-fault``
+``make partition-views-rect`` the partition's files against release 1.2's
+``make image-rect``           the routed top's picture; ``make spare-table-rect`` the table of
+                              its spare groups
+============================  ==================================================================
 
 Release 2.0
 -----------

@@ -1070,6 +1070,12 @@ Because a bin lasts one core cycle, its length follows the ADC's rate. At
 and a gauge of eight bins is about 7.3 m, where the 100 MHz grade gives
 1.02 m, 8.4 km and 8.2 m.
 
+.. image:: images/combiner_111_routed.png
+   :width: 100%
+
+The routed top level of the 111 MHz grade, from run 20 with the flow of
+commit 14805ea (``make images-111``).
+
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
 
@@ -1211,6 +1217,11 @@ the four partitions in a row, the top logic, and the phase edge at the top::
    | u_ch0         | u_ch1         | u_ch2        | u_ch3     |  four partitions, R0
    +---------------+---------------+--------------+-----------+
    axi_*, cfg_clk, resets, scan on the left edge; adc0..3 and clk on the bottom edge
+
+.. image:: images/combiner_rect_routed.png
+   :width: 100%
+
+The routed rectangular top level, from run 24 (``make image-rect``).
 
 The floorplan script derives every size from the netlists by query.
 
