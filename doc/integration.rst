@@ -491,9 +491,9 @@ Clocks
 divided from ``clk`` with rising edges aligned, and 40 ns in scan shift.
 ``cfg_clk`` passes a chain of buffers at its pin that balances it against
 ``clk``. On sign-off's parasitics of the derivative's top its registers
-arrive 0.054 ns before the top's ``clk`` registers at the slow corner and
-0.075 ns before them at the fast corner (commit ebbe582), and the block's
-own timing includes that offset.
+arrive 0.060 ns before the top's ``clk`` registers at the slow corner and
+0.079 ns before them at the fast corner (run 24, commit 29ef96c), and the
+block's own timing includes that offset.
 
 Views
 ~~~~~
