@@ -154,6 +154,22 @@ pass, run 22, and runs against the locked testbench.
 Open items
 ----------
 
+* Release 3.0 leaves these weaknesses, none of which fails a check: the
+  configuration reaches channel 3 with 0.31 ns of its 4.0 ns budget left,
+  the smallest margin of any partition pin, and only because the flow makes
+  the buffers on those routes the strongest after the route's repairs;
+  the flow's reset arrival check and the partition budget check read the
+  flow's extraction, not sign-off's; the outline targets bound the
+  utilization from above only (17% of the open rows at the floorplan), and
+  the rows right of SRAM 3, 1.67 mm of the top row, hold only fill cells;
+  ``make macro-places-rect`` compares the die and the macros but not the
+  supply pins; sign-off's rtl check leaves 107 multiplier points of the
+  rectangular top to random runs, which the equivalence checker proves.
+* The layout's own estimates price vias at a tenth of what sign-off's
+  extraction takes, so only the rectangular top, which corrects them in
+  its own layer RC, has estimates that match sign-off on long via-heavy
+  nets. The released levels keep the kit's figures so that they rebuild
+  unchanged.
 * Some SRAM output registers of the 111 MHz grade stand far from their
   pins: 7 of 256 in the partition are more than 100 um away or behind more
   than one buffer (197.7 um at most) and 9 of 256 at the top (632.1 um at

@@ -447,3 +447,17 @@ the record says otherwise.
      - 0 (0 after repair)
      - 0 (router)
      - n/a
+   * - :doc:`24-make-signoff-release-3.0`
+     - 29ef96c
+     - channel, combiner, channel_eco, combiner_eco, combiner_metal_eco,
+       combiner_base_eco, channel_111, combiner_111, channel_rect,
+       combiner_rect (figures of the last two)
+     - make signoff from a fresh clone (MAKE SIGNOFF OPEN: every level
+       signed off, one check of release 2.0 listed), then --release:
+       SIGNOFF PASS at every level
+     - 0.870, 0.843
+     - 0.000
+     - 0.062, 0.064
+     - 0 after each of the four global routes
+     - 0 (DRC deck and router)
+     - 216,585, 354,345

@@ -134,3 +134,20 @@ combiner_metal_eco,setup_slack_ns,0.583815
 combiner_metal_eco,synth_cells,15552
 combiner_metal_eco,timed_endpoints,11624
 combiner_metal_eco,wire_length_um,2.11778e+06
+combiner_rect,bench_latency_cycles,27
+combiner_rect,bench_reset_first_words,1
+combiner_rect,bench_reset_zero_cycles,16516
+combiner_rect,bench_words_per_shot,4096
+combiner_rect,cell_area_um2,354345
+combiner_rect,core_area_um2,9.37688e+06
+combiner_rect,die_area_um2,9.37688e+06
+combiner_rect,excepted_endpoints,314
+combiner_rect,exceptions,4
+combiner_rect,hold_slack_ns,0.063639
+combiner_rect,max_delays_ns,50
+combiner_rect,period_ns,10
+combiner_rect,power_mw,90.664
+combiner_rect,setup_slack_ns,0.842894
+combiner_rect,synth_cells,15644
+combiner_rect,timed_endpoints,11624
+combiner_rect,wire_length_um,2.49938e+06
