@@ -42,20 +42,20 @@ released levels rebuild byte-identical with the release 3.0 flow changes
 (``scripts/compare_builds.py``, 263 layout and 96 view files against a
 build of commit e5ea674).
 
-============================  ==================================================================
-Command                       Result
-============================  ==================================================================
-``make rect``                 the rectangular top, synthesis to GDS, with release 1.2's
-                              partition and its views; ``make views-rect`` its hand-off views
-``make checks-rect``          the derivative's own checks; ``make checks-rect-faults`` their
-                              faults, with ``flat-timing-rect``, ``path-classes-rect``,
-                              ``partition-budgets-rect``, ``clock-arrival-rect``,
-                              ``equivalence-rect`` and ``antenna-strict-combiner-rect``, each
-                              with its ``-fault``
-``make partition-views-rect`` the partition's files against release 1.2's
-``make image-rect``           the routed top's picture; ``make spare-table-rect`` the table of
-                              its spare groups
-============================  ==================================================================
+==============================  ==================================================================
+Command                         Result
+==============================  ==================================================================
+``make rect``                   the rectangular top, synthesis to GDS, with release 1.2's
+                                partition and its views; ``make views-rect`` its hand-off views
+``make checks-rect``            the derivative's own checks; ``make checks-rect-faults`` their
+                                faults, with ``flat-timing-rect``, ``path-classes-rect``,
+                                ``partition-budgets-rect``, ``clock-arrival-rect``,
+                                ``equivalence-rect`` and ``antenna-strict-combiner-rect``, each
+                                with its ``-fault``
+``make partition-views-rect``   the partition's files against release 1.2's
+``make image-rect``             the routed top's picture; ``make spare-table-rect`` the table of
+                                its spare groups
+==============================  ==================================================================
 
 Release 2.0
 -----------
