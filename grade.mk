@@ -17,7 +17,7 @@ CHANNEL_111 := $(BUILD)/channel_$(GRADE)
 COMBINER_111 := $(BUILD)/combiner_$(GRADE)
 CHANNEL_111_SDC := $(wildcard constraints/channel_$(GRADE)/*.sdc) $(CHANNEL_SDC)
 COMBINER_111_SDC := $(wildcard constraints/combiner_$(GRADE)/*.sdc) $(COMBINER_SDC)
-GRADE_STEPS := $(wildcard flow/grade/*.tcl) flow/eco/steps.tcl flow/eco/metal_steps.tcl flow/eco/base_steps.tcl
+GRADE_STEPS := $(wildcard flow/grade/*.tcl) flow/rect/steps.tcl flow/rect/layer_rc.tcl flow/eco/steps.tcl flow/eco/metal_steps.tcl flow/eco/base_steps.tcl
 GRADE_CHANNEL_RTL = $(addprefix $(GRADE_SRC)/,$(CHANNEL_RTL))
 GRADE_COMBINER_RTL = $(addprefix $(GRADE_SRC)/,$(COMBINER_RTL))
 

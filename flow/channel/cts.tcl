@@ -15,6 +15,7 @@ report_clock_skew
 # Read the constraints again with the tree built
 constrain_with_tree
 estimate_parasitics -placement
+grade_step clocked
 
 # Repair setup, then hold at both corners
 repair_setup

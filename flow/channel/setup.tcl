@@ -39,3 +39,4 @@ source flow/common/steps.tcl
 # Bar cells that repair must not pick
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 bar_kit_update_cells
+grade_step setup

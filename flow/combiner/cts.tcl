@@ -23,6 +23,7 @@ if {[info commands forecast_extraction] ne ""} {
 # Read the constraints again with the tree built
 constrain_with_tree
 estimate_parasitics -placement
+grade_step clocked
 
 # Delay cfg_clk at its root until its registers' mean arrival at the slow
 # corner meets that of the core_clk registers. The core_clk tree is balanced
@@ -30,13 +31,15 @@ estimate_parasitics -placement
 # without the chain every path between the two clocks loses the difference,
 # setup one way and hold the other. Each buffer goes between the port and
 # the one before, and is placed before the next measurement, because the
-# chain's wires count.
+# chain's wires count. A grade may aim past zero (::cfg_clk_target_offset)
+# for what the routes add to core_clk's tree.
 set delay_cell sg13g2_buf_2
 set offset [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
 puts [format "cfg_clk registers %.3f ns before core_clk at the slow corner" $offset]
+set target [expr {[info exists ::cfg_clk_target_offset] ? $::cfg_clk_target_offset : 0.0}]
 set step 0.0
 set delay_buffers {}
-while {$offset > $step / 2} {
+while {$offset - $target > $step / 2} {
     if {[llength $delay_buffers] >= 40} {
         flow_check_failed clocks [format "cfg_clk still %.3f ns early after 40 delay buffers" $offset]
     }

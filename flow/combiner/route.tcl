@@ -31,9 +31,11 @@ foreach row [$block getRows] {
     }
 }
 # A derivative whose band is mostly a corridor for the links and the SRAM
-# buses keeps the die's settings there
+# buses keeps the die's settings there. A grade may keep them in the band's
+# edge rows too (::band_route_inset), where the SRAM pins rise into the band.
 if {[env_or FLOW_FLOORPLAN ""] eq ""} {
-    set band_region [list 0 $band_low $band_right $band_high]
+    set band_inset [expr {[info exists ::band_route_inset] ? $::band_route_inset : 0}]
+    set band_region [list 0 [expr {$band_low + $band_inset}] $band_right [expr {$band_high - $band_inset}]]
     set_global_routing_region_adjustment $band_region -layer Metal2 -adjustment 0.5
     set_global_routing_region_adjustment $band_region -layer Metal3 -adjustment 0.4
 }

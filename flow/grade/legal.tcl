@@ -15,3 +15,6 @@ localize_ties
 detailed_placement
 fix_spares
 check_placement -verbose
+
+# Fix the SRAM output registers
+fix_sram_registers [expr {$::level eq "combiner" ? {u_prior.g_sram_output*} : {u_access.gen_bank*}}]

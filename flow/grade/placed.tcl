@@ -105,3 +105,6 @@ dict for {name point} $::target_points {
     puts $targets "$name $point"
 }
 close $targets
+
+# Place the SRAM output registers under their pins
+place_sram_registers [expr {$::level eq "combiner" ? "band_*" : "*"}]

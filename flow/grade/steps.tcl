@@ -9,6 +9,9 @@ if {[info commands add_spare_group] eq ""} {
     source flow/eco/metal_steps.tcl
     source flow/eco/base_steps.tcl
 }
+if {[info commands place_sram_registers] eq ""} {
+    source flow/rect/steps.tcl
+}
 
 # The kit's fanout limit, which tie nets keep, and the gates of a spare
 # group: their inputs are tied low by the group's own tie cells

@@ -1,17 +1,7 @@
 # Rectangular derivative, after the global route and its repairs
 
-# Repair load and slew once more with 60% in hand, on the routes that the
-# detailed router will follow. At sign-off two buffers that drive 1.1 and
-# 1.4 mm of Metal5 between repeaters read 308 and 380 fF, over their
-# limit of 300 fF, for 120 and 240 fF on the global routes.
-global_route -start_incremental
-estimate_parasitics -global_routing
-set_dont_touch [partition_link_nets]
-repair_design -slew_margin 60 -cap_margin 60
-unset_dont_touch [partition_link_nets]
-detailed_placement
-global_route -end_incremental
-set ::route_overflow [report_route_overflow margin]
+# Repair load and slew once more, with the partitions' links left alone
+repair_routed_load [partition_link_nets]
 
 # Make every buffer and inverter on the way between a register and a
 # partition's configuration, link_ready or status pin a sg13g2_buf_8 or
@@ -71,20 +61,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 set ::route_overflow [report_route_overflow strong_buffers]
-
-# Remove the clock buffers that the SRAMs' move up the tree left without a
-# load, with their nets, now that the global routes are final
-set removed 0
-foreach leaf $::rect_clock_leaves {
-    while {[llength [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
-        set driver [[net_driver $leaf] getInst]
-        set input [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $leaf
-        incr removed
-        set leaf $input
-    }
-}
-puts "removed $removed clock buffers left without a load"
+remove_unloaded_clock_buffers
 
 source flow/grade/routed.tcl
