@@ -85,27 +85,36 @@ flat-timing-111-fault: $(CHANNEL_111)/final.odb $(COMBINER_111)/final.odb tests/
 	@grep "^FAIL reset: 1 of 48 phase_data flops are not on the core reset" $(FLAT_111)_fault/tied/timing.log
 	@echo "flat timing failed on each of the three faults"
 
-# Clock arrival at the grade's routed top, on the flow's extraction of each
-# corner or on a sign-off run's parasitics (CLOCK_111_SPEF_SLOW and _FAST)
-CLOCK_111_SPEF_SLOW ?= $(COMBINER_111)/final_slow.spef
-CLOCK_111_SPEF_FAST ?= $(COMBINER_111)/final_fast.spef
+# Clock arrival at the grade's routed top on sign-off's parasitics of the
+# slow and fast corners, with the aim of cfg_clk's registers within 0.1 ns
+# of core_clk's
+GRADE_SIGNOFF ?= $(BUILD)/signoff/combiner_$(GRADE)
+CLOCK_111_SPEF_SLOW ?= $(GRADE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CLOCK_111_SPEF_FAST ?= $(GRADE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 CLOCK_111_ENV := FLOW_KIT=$(ECO_KIT) FLOW_BUILD=$(COMBINER_111) FLOW_PARTITION_BUILD=$(CHANNEL_111) \
 	CLOCK_SDC_DIR=constraints/combiner_$(GRADE) CLOCK_DB=$(COMBINER_111)/final.odb
+# $(call clock_arrival_111,CORNER,SPEF,FOLDER[,AIM])
 clock_arrival_111 = echo "clock arrival of $(COMBINER_111)/final.odb at the $(1) corner with $(2)" && \
-	$(CLOCK_111_ENV) CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) CLOCK_REPORT=$(CHECKS)/clock_$(GRADE)/$(1).txt \
-	$(call check_layout,scripts/clock_arrival.tcl,$(CHECKS)/clock_$(GRADE)/$(1).log,$(CLOCK_PATTERN))
+	$(CLOCK_111_ENV) CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) CLOCK_REPORT=$(3)/$(1).txt CLOCK_OFFSET_AIM_NS=$(or $(4),0.1) \
+	$(call check_layout,scripts/clock_arrival.tcl,$(3)/$(1).log,$(CLOCK_PATTERN))
 
 .PHONY: clock-arrival-111 clock-arrival-111-fault
-clock-arrival-111: $(COMBINER_111)/final.odb $(CLOCK_111_SPEF_SLOW) $(CLOCK_111_SPEF_FAST) $(CHANNEL_111_VIEWS)
+clock-arrival-111: $(COMBINER_111)/final.odb $(CHANNEL_111_VIEWS) scripts/clock_arrival.tcl
 	@mkdir -p $(CHECKS)/clock_$(GRADE)
-	@$(call clock_arrival_111,slow,$(CLOCK_111_SPEF_SLOW))
-	@$(call clock_arrival_111,fast,$(CLOCK_111_SPEF_FAST))
+	@status=0; \
+		( $(call clock_arrival_111,slow,$(CLOCK_111_SPEF_SLOW),$(CHECKS)/clock_$(GRADE)) ) || status=1; \
+		( $(call clock_arrival_111,fast,$(CLOCK_111_SPEF_FAST),$(CHECKS)/clock_$(GRADE)) ) || status=1; \
+		exit $$status
 
-# The same run must fail when the top's parasitics are missing
-clock-arrival-111-fault: $(COMBINER_111)/final.odb $(CHANNEL_111_VIEWS)
-	@mkdir -p $(CHECKS)/clock_$(GRADE)_fault
-	@if $(CLOCK_111_ENV) CLOCK_CORNER=slow CLOCK_SPEF=$(CHECKS)/clock_$(GRADE)_fault/missing.spef \
-		CLOCK_REPORT=$(CHECKS)/clock_$(GRADE)_fault/slow.txt \
-		$(call check_layout,scripts/clock_arrival.tcl,$(CHECKS)/clock_$(GRADE)_fault/slow.log,^CLOCK); then \
-		echo "clock arrival passed without the top's parasitics"; exit 1; fi
-	@grep "^CLOCK ARRIVAL FAIL: .*missing.spef is missing" $(CHECKS)/clock_$(GRADE)_fault/slow.log
+# The same run must fail when the top's parasitics are missing, and with
+# the flow's slow extraction under an aim of 0.0 ns
+clock-arrival-111-fault: $(COMBINER_111)/final.odb $(COMBINER_111)/final_slow.spef $(CHANNEL_111_VIEWS) scripts/clock_arrival.tcl
+	@rm -rf $(CHECKS)/clock_$(GRADE)_fault
+	@mkdir -p $(CHECKS)/clock_$(GRADE)_fault/missing $(CHECKS)/clock_$(GRADE)_fault/aim
+	@if ( $(call clock_arrival_111,slow,$(CHECKS)/clock_$(GRADE)_fault/missing.spef,$(CHECKS)/clock_$(GRADE)_fault/missing) ) \
+		> /dev/null; then echo "clock arrival passed without the top's parasitics"; exit 1; fi
+	@grep "^CLOCK ARRIVAL FAIL: .*missing.spef is missing" $(CHECKS)/clock_$(GRADE)_fault/missing/slow.log
+	@if ( $(call clock_arrival_111,slow,$(COMBINER_111)/final_slow.spef,$(CHECKS)/clock_$(GRADE)_fault/aim,0.0) ) \
+		> /dev/null; then echo "clock arrival passed an offset over an aim of 0.0 ns"; exit 1; fi
+	@grep "^FAIL offset: .* over the aim of 0.000 ns" $(CHECKS)/clock_$(GRADE)_fault/aim/slow.log
+	@echo "clock arrival failed on each of the two faults"
