@@ -1,6 +1,25 @@
 # Maupiti-SC build
 
 BUILD := build
+
+# Refuse a second make in this clone while one runs, because both would
+# rewrite the same input sums. The first make takes an exclusive lock that
+# a helper process holds until that make ends or is killed. Every make and
+# script below it finds BUILD_LOCK naming the lock and goes on.
+# The helper polls for the end of its make every 0.2 s, so a make waits up
+# to 3 s for the lock, to avoid refusing the next make of a script.
+MAKE_LOCK := $(CURDIR)/$(BUILD)/make.lock
+ifneq ($(BUILD_LOCK),$(MAKE_LOCK))
+ifeq ($(MAKE_RESTARTS),)
+make_lock_state := $(shell mkdir -p $(BUILD) && exec 9>> $(MAKE_LOCK) && if flock -w 3 9; then echo $$PPID > $(MAKE_LOCK); \
+	tail --pid=$$PPID -s 0.2 -f /dev/null < /dev/null > /dev/null 2>&1 & echo held; else echo busy; fi)
+ifneq ($(make_lock_state),held)
+$(error another make is running in $(CURDIR) (process $(shell cat $(MAKE_LOCK) 2> /dev/null), lock $(MAKE_LOCK)): wait until it ends, because two makes would corrupt the stage input sums)
+endif
+endif
+export BUILD_LOCK := $(MAKE_LOCK)
+endif
+
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
@@ -18,7 +37,7 @@ COMBINER_SDC := $(wildcard constraints/combiner/*.sdc)
 
 .PHONY: all synth-channel synth-combiner floorplan-channel pdn-channel place-channel cts-channel route-channel final-channel gds-channel views-channel \
 	image-channel congestion-map-channel congestion-map-combiner early early-channel early-combiner check-floorplan check-floorplan-fault \
-	equivalence-channel flow-faults FORCE
+	equivalence-channel flow-faults make-lock-fault FORCE
 .DELETE_ON_ERROR:
 
 all: views-channel views-combiner
@@ -177,6 +196,11 @@ flow-faults:
 	done; \
 	echo "$$(( $(words $(FLOW_FAULTS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# A second make in this clone must stop while a first one holds the lock,
+# and the lock must come free once the holder is killed
+make-lock-fault:
+	scripts/make_lock_fault.sh
 
 # Equivalence of the placed netlist with the RTL
 equivalence-channel: $(CHANNEL)/detail.v

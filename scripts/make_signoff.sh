@@ -4,6 +4,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Hold the clone's make lock for the whole run when no make above holds it,
+# so that the makes below go on and no other make starts beside them. The
+# wait lets the lock of a make that has just ended come free.
+lock=$(pwd -P)/build/make.lock
+if [ "${BUILD_LOCK:-}" != "$lock" ]; then
+    mkdir -p build
+    exec 9>> "$lock"
+    if ! flock -w 3 9; then
+        echo "another make is running in $(pwd -P) (process $(cat "$lock" 2> /dev/null), lock $lock): wait until it ends"
+        exit 1
+    fi
+    echo $$ > "$lock"
+    export BUILD_LOCK=$lock
+fi
+
 all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco combiner_base_eco channel_111 combiner_111 channel_rect combiner_rect"
 levels=$all_levels
 only=""
