@@ -31,32 +31,13 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
 read_liberty $partition_views/${partition}_slow.lib
 source flow/common/checks.tcl
+source scripts/parasitics.tcl
 read_db $database
 read_spef $spef
 
 # Stop on any driver that the parasitics leave out, since its wire would
-# count as ideal. An input port that drives nothing is passed over.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set bare {}
-foreach line [split $annotation \n] {
-    set driver [string trim $line]
-    if {$driver eq "" || [string match Found* $driver]} {
-        continue
-    }
-    set port [get_ports -quiet $driver]
-    if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
-        continue
-    }
-    lappend bare $driver
-}
-set problem ""
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
-    set problem "the annotation report could not be read"
-} elseif {[llength $bare] > 0} {
-    set problem "[llength $bare] drivers have no parasitics in $spef, first [join [lrange $bare 0 3] {, }]"
-}
+# count as ideal
+set problem [dict get [unannotated_drivers $spef] problem]
 if {$problem ne ""} {
     puts "FAIL parasitics: $problem"
     puts "AXI PATHS FAIL: no parasitics to time with"

@@ -25,6 +25,7 @@ foreach input [list $database $spef [expr {[info exists ::env(CLOCK_SDC_DIR)] ? 
 # Read one corner's views, the routed top and its parasitics
 set corners [list $corner]
 source flow/combiner/setup.tcl
+source scripts/parasitics.tcl
 read_db $database
 read_spef $spef
 
@@ -37,38 +38,11 @@ set file [open $report w]
 record "clock arrival at the $corner corner in $mode mode: $database with $spef"
 
 # Fail on any driver that the parasitics leave out, since its wire would
-# count as ideal. An input port that drives nothing has no wire and is
-# passed over.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set bare {}
-set unloaded 0
-foreach line [split $annotation \n] {
-    set driver [string trim $line]
-    if {$driver eq "" || [string match Found* $driver]} {
-        continue
-    }
-    set port [get_ports -quiet $driver]
-    if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
-        incr unloaded
-        continue
-    }
-
-    # Skip an output that drives nothing, such as a spare cell's
-    set pin [get_pins -quiet $driver]
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $pin] == 1 && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] <= 1)} {
-        incr unloaded
-        continue
-    }
-    lappend bare $driver
-}
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
-    puts "FAIL parasitics: the annotation report could not be read"
-    incr failures
-} elseif {[llength $bare] > 0} {
-    puts "FAIL parasitics: [llength $bare] drivers have no parasitics in $spef, first [join [lrange $bare 0 3] {, }]"
+# count as ideal
+set annotation [unannotated_drivers $spef]
+set unloaded [dict get $annotation passed_over]
+if {[dict get $annotation problem] ne ""} {
+    puts "FAIL parasitics: [dict get $annotation problem]"
     incr failures
 } else {
     puts "every driver has parasitics"

@@ -21,6 +21,7 @@ set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 set path_count 3
 
 # Read both corners' views and the netlists of both levels, linked flat
+source scripts/parasitics.tcl
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram.lef
@@ -77,52 +78,18 @@ if {[dict size $top_spef] > 0} {
 # annotation is not judged.
 set failures 0
 if {[dict size $top_spef] > 0} {
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [sta::redirect_string_end]
-    set bare {}
-    set unconnected 0
-    set unloaded {}
-    foreach line [split $annotation \n] {
-        set driver [string trim $line]
-        if {$driver eq "" || [string match Found* $driver]} {
-            continue
-        }
-
-        # Skip an output that drives no net, such as a spare cell's, or a net
-        # without a load, such as an unread input port's, because it has no
-        # wire to annotate
-        set pin [get_pins -quiet $driver]
-        set port [get_ports -quiet $driver]
-        set net ""
-        if {[llength $pin] == 1} {
-            set net [get_nets -quiet -of_objects $pin]
-        } elseif {[llength $port] == 1} {
-            set net [get_nets -quiet -of_objects $port]
-        }
-        if {[llength $pin] == 1 && [llength $net] == 0} {
-            incr unconnected
-        } elseif {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]]
-            + [llength [get_ports -quiet -of_objects $net]] == 1} {
-            lappend unloaded $driver
-        } elseif {[llength $port] == 1 && [llength $net] == 0} {
-            lappend unloaded $driver
-        } else {
-            lappend bare $driver
-        }
-    }
-    if {$unconnected > 0} {
-        puts "note: $unconnected outputs drive no net and have no parasitics"
+    set annotation [unannotated_drivers]
+    set unconnected [dict get $annotation unconnected]
+    set unloaded [dict get $annotation unloaded]
+    if {[llength $unconnected] > 0} {
+        puts "note: [llength $unconnected] outputs drive no net and have no parasitics"
     }
     if {[llength $unloaded] > 0} {
         puts "note: [llength $unloaded] drivers have a net without a load and no parasitics:\
             [join $unloaded {, }]"
     }
-    if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
-        puts "FAIL parasitics: the annotation report could not be read"
-        incr failures
-    } elseif {[llength $bare] > 0} {
-        puts "FAIL parasitics: [llength $bare] drivers have no parasitics, first [join [lrange $bare 0 3] {, }]"
+    if {[dict get $annotation problem] ne ""} {
+        puts "FAIL parasitics: [dict get $annotation problem]"
         incr failures
     } else {
         puts "every driver has parasitics"

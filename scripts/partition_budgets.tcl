@@ -49,6 +49,7 @@ puts "budgets from $budget_file: [join [lmap budget $budgets {join $budget { }}]
 # Read the slow corner's views, the routed top and its extracted wires
 set corners slow
 source flow/combiner/setup.tcl
+source scripts/parasitics.tcl
 read_def $def_file
 source $layer_rc
 read_spef $spef
@@ -58,36 +59,11 @@ set_propagated_clock [all_clocks]
 puts "timing $def_file with $spef and $partition_build/${partition}_slow.lib in $sdc"
 
 # Fail on any driver that the parasitics leave out, since its wire would
-# count as ideal. A driver with no load, an unused input port or a spare
-# gate's output, has no wire and is passed over.
-set block [ord::get_db_block]
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set bare {}
-set unloaded 0
-foreach line [split $annotation \n] {
-    set driver [string trim $line]
-    if {$driver eq "" || [string match Found* $driver]} {
-        continue
-    }
-    set term [$block findBTerm $driver]
-    if {$term eq "NULL"} {
-        set term [$block findITerm $driver]
-    }
-    if {$term ne "NULL"} {
-        set net [$term getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
-            incr unloaded
-            continue
-        }
-    }
-    lappend bare $driver
-}
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
-    fail parasitics "the annotation report could not be read"
-} elseif {[llength $bare] > 0} {
-    fail parasitics "[llength $bare] drivers have no parasitics in $spef, first [join [lrange $bare 0 3] {, }]"
+# count as ideal
+set annotation [unannotated_drivers $spef]
+set unloaded [dict get $annotation passed_over]
+if {[dict get $annotation problem] ne ""} {
+    fail parasitics [dict get $annotation problem]
 } else {
     puts "every driver with a load has parasitics, $unloaded drive nothing"
 }

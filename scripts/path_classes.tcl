@@ -130,6 +130,7 @@ if {$level eq "combiner"} {
     read_liberty $partition_views/${partition}_slow.lib
 }
 source flow/common/checks.tcl
+source scripts/parasitics.tcl
 read_db $database
 
 # Estimate the placed wires with the layer RC. The clocks stay ideal, since
@@ -142,53 +143,16 @@ if {$stage eq "placed"} {
 }
 
 # Read the routed wires' parasitics, and fail on any driver that they leave
-# out, since its wire would count as ideal. A driver with no load, such as
-# an unused input port or a spare cell's output, has no wire and is passed
-# over.
+# out, since its wire would count as ideal
 if {$stage eq "routed"} {
     read_spef $spef
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [sta::redirect_string_end]
-    set bare {}
-    set unloaded 0
-    foreach line [split $annotation \n] {
-        set driver [string trim $line]
-        if {$driver eq "" || [string match Found* $driver]} {
-            continue
-        }
-        set object [get_ports -quiet $driver]
-        if {$object eq ""} {
-            set object [get_pins -quiet $driver]
-        }
-        if {$object eq ""} {
-            lappend bare $driver
-            continue
-        }
-
-        # Count the loads of the driver's net, if it has one: the layout
-        # tool names a missing net NULL
-        set loads 0
-        set net [get_nets -quiet -of_objects $object]
-        if {$net ne "" && $net ne "NULL"} {
-            set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
-        }
-        if {$loads == 0} {
-            incr unloaded
-            continue
-        }
-        lappend bare $driver
-    }
-    if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
-        puts "FAIL parasitics: the annotation report could not be read"
+    set annotation [unannotated_drivers $spef]
+    if {[dict get $annotation problem] ne ""} {
+        puts "FAIL parasitics: [dict get $annotation problem]"
         puts "PATH CLASSES FAIL: no parasitics to time with"
         exit 1
     }
-    if {[llength $bare] > 0} {
-        puts "FAIL parasitics: [llength $bare] drivers have no parasitics in $spef, first [join [lrange $bare 0 3] {, }]"
-        puts "PATH CLASSES FAIL: no parasitics to time with"
-        exit 1
-    }
+    set unloaded [dict get $annotation passed_over]
     puts "every driver has parasitics, $unloaded drivers without a load passed over"
 
     # Read the constraints with the tree built, so that the port budgets
