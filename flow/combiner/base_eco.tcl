@@ -175,17 +175,6 @@ foreach tree $tie_trees {
 # Place the spare groups on a grid over the band, eight across and three
 # up, and one beside each partition's reset input, 20 um to its left in the
 # channel between partitions
-set spare_gates {
-    nand2 sg13g2_nand2_1 2
-    nor2 sg13g2_nor2_1 2
-    inv sg13g2_inv_1 2
-    buf2 sg13g2_buf_2 1
-    buf8 sg13g2_buf_8 1
-    mux2 sg13g2_mux2_1 1
-    a21oi sg13g2_a21oi_1 1
-    o21ai sg13g2_o21ai_1 1
-    diode sg13g2_antennanp 1
-}
 set band_rows [lmap row [$block getRows] {expr {[string match band_* [$row getName]] ? [$row getBBox] : [continue]}}]
 set band_x0 [tcl::mathfunc::min {*}[lmap box $band_rows {$box xMin}]]
 set band_x1 [tcl::mathfunc::max {*}[lmap box $band_rows {$box xMax}]]

@@ -114,6 +114,19 @@ proc signal_inputs {inst} {
     return $inputs
 }
 
+# Gates of every spare group, by name, master and count
+set ::spare_gates {
+    nand2 sg13g2_nand2_1 2
+    nor2 sg13g2_nor2_1 2
+    inv sg13g2_inv_1 2
+    buf2 sg13g2_buf_2 1
+    buf8 sg13g2_buf_8 1
+    mux2 sg13g2_mux2_1 1
+    a21oi sg13g2_a21oi_1 1
+    o21ai sg13g2_o21ai_1 1
+    diode sg13g2_antennanp 1
+}
+
 # Add one group of spare gates at a point, their inputs tied low by the
 # group's own tie cells, outputs and the diode's pin open
 proc add_spare_group {prefix x y gates fanout_limit} {

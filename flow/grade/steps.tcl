@@ -13,17 +13,7 @@ if {[info commands add_spare_group] eq ""} {
 # The kit's fanout limit, which tie nets keep, and the gates of a spare
 # group: their inputs are tied low by the group's own tie cells
 set ::grade_fanout_limit 8
-set ::grade_spare_gates {
-    nand2 sg13g2_nand2_1 2
-    nor2 sg13g2_nor2_1 2
-    inv sg13g2_inv_1 2
-    buf2 sg13g2_buf_2 1
-    buf8 sg13g2_buf_8 1
-    mux2 sg13g2_mux2_1 1
-    a21oi sg13g2_a21oi_1 1
-    o21ai sg13g2_o21ai_1 1
-    diode sg13g2_antennanp 1
-}
+set ::grade_spare_gates $::spare_gates
 
 # Return the output pin of a cell
 proc output_pin {inst} {
