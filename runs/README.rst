@@ -461,3 +461,26 @@ the record says otherwise.
      - 0 after each of the four global routes
      - 0 (DRC deck and router)
      - 216,585, 354,345
+   * - :doc:`25-grade-trial`
+     - f5ede97 without the via pricing (trial copy)
+     - channel_111, combiner_111 (figures in that order)
+     - detailed route, GDS, views, with the overflow check waived (the
+       partition's route stage stopped on 1 track after repair); sign-off
+       slack and electrical checks (PASS, setup 0.235 and 0.734)
+     - 0.150, 0.477 (flow)
+     - 0.000
+     - 0.067, 0.050 (flow)
+     - 5 and 1 (1 and 1 after repair)
+     - 0 (router)
+     - n/a
+   * - :doc:`25-grade-trial`
+     - f5ede97
+     - channel_111, combiner_111 (figures in that order)
+     - detailed route, GDS, views; sign-off slack and electrical checks
+       (PASS, setup 0.775 and 0.519)
+     - 0.699, 0.207 (flow)
+     - 0.000
+     - 0.052, 0.048 (flow)
+     - 0 (0 after repair)
+     - 0 (router)
+     - n/a
