@@ -484,3 +484,47 @@ the record says otherwise.
      - 0 (0 after repair)
      - 0 (router)
      - n/a
+   * - :doc:`26-grade-closure`
+     - 98a0cdf, partition not priced yet
+     - channel_111
+     - whole sign-off, FAIL only on the record row (setup 0.716, hold
+       0.057)
+     - 0.716
+     - 0.000
+     - 0.057
+     - 0 (0 after repair)
+     - 0 (DRC deck and router)
+     - 218,240
+   * - :doc:`26-grade-closure`
+     - 98a0cdf with the partition priced
+     - channel_111, combiner_111
+     - partition: whole sign-off, FAIL only on the record row; top: global
+       route, stopped on the overflow check
+     - 0.723 (partition)
+     - 0.000
+     - 0.064 (partition)
+     - top: 0, then 3 after repair
+     - 0 (DRC deck and router, partition)
+     - 218,180 (partition)
+   * - :doc:`26-grade-closure`
+     - band edge rows at the die's settings (trial copy)
+     - combiner_111
+     - detailed route, GDS; sign-off slack and electrical checks (PASS);
+       cfg_clk 0.127 and 0.112 ns early, over the aim
+     - 0.630
+     - 0.000
+     - 0.059
+     - 0 (0 after repair)
+     - 0 (router)
+     - n/a
+   * - :doc:`26-grade-closure`
+     - SRAMs clocked at the tree stage, chain aimed past zero (trial copy)
+     - combiner_111
+     - detailed route, GDS; sign-off slack PASS, electrical FAIL (one
+       link's slew 2.688 ns against 2.507 ns)
+     - 0.515
+     - 0.000
+     - 0.047
+     - 0 (0 after repair)
+     - 0 (router)
+     - n/a
