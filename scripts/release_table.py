@@ -58,4 +58,5 @@ def main():
     print(rule)
 
 
-main()
+if __name__ == "__main__":
+    main()
