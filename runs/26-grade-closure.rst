@@ -57,19 +57,19 @@ Four things had to be mended at the top, each found on the layout before:
   hand, as the rectangle repairs, 281 buffers went in and the route
   overflowed by 62 tracks; with 20% in hand, 30 buffers and no overflow.
 
-=========================================  =========  =========  =========  ==================
-Top level                                  Overflow   Setup      Hold       ``cfg_clk`` early,
-                                           (repaired  (sign-off) (sign-off) slow and fast
-                                           route)                           (sign-off)
-=========================================  =========  =========  =========  ==================
-Release 2.0, run 22                        0          +0.380     +0.067     0.179, 0.137
-First layout, partition not yet priced     0          not run    not run    not run
-Partition priced                           3          stopped    stopped    stopped
-Band edge rows at the die's settings       0          +0.630     +0.059     0.127, 0.112
-Chain aimed 0.1 ns past zero               1          stopped    stopped    stopped
-SRAMs clocked early at the tree stage      0          +0.515     +0.047     0.070, 0.051
-Links repaired once more, 20% (f5ede97)    0          +0.519     +0.047     0.070, 0.051
-=========================================  =========  =========  =========  ==================
+=========================================  ==========  ==========  ==========  ==================
+Top level                                  Overflow    Setup       Hold        ``cfg_clk`` early,
+                                           (repaired   (sign-off)  (sign-off)  slow and fast
+                                           route)                              (sign-off)
+=========================================  ==========  ==========  ==========  ==================
+Release 2.0, run 22                        0           +0.380      +0.067      0.179, 0.137
+First layout, partition not yet priced     0           not run     not run     not run
+Partition priced                           3           stopped     stopped     stopped
+Band edge rows at the die's settings       0           +0.630      +0.059      0.127, 0.112
+Chain aimed 0.1 ns past zero               1           stopped     stopped     stopped
+SRAMs clocked early at the tree stage      0           +0.515      +0.047      0.070, 0.051
+Links repaired once more, 20% (f5ede97)    0           +0.519      +0.047      0.070, 0.051
+=========================================  ==========  ==========  ==========  ==================
 
 The layout of the SRAMs clocked early failed sign-off's electrical check
 (the slew above), and its other figures passed. The flow's own final

@@ -528,3 +528,16 @@ the record says otherwise.
      - 0 (0 after repair)
      - 0 (router)
      - n/a
+   * - :doc:`27-make-signoff-release-2.1`
+     - f5ede97
+     - channel, combiner, channel_eco, combiner_eco, combiner_metal_eco,
+       combiner_base_eco, channel_111, combiner_111, channel_rect,
+       combiner_rect (figures of channel_111 and combiner_111)
+     - make signoff from a fresh clone (MAKE SIGNOFF PASS, 123 steps),
+       then --release: SIGNOFF PASS at every level
+     - 0.775, 0.519
+     - 0.000
+     - 0.060, 0.047
+     - 0 after each global route, both levels
+     - 0 (DRC deck and router)
+     - 215,999, 347,830

@@ -15,18 +15,18 @@ channel,timed_endpoints,6276
 channel,wire_length_um,803887
 channel_111,bench_latency_cycles,27
 channel_111,bench_words_per_shot,4096
-channel_111,cell_area_um2,219599
+channel_111,cell_area_um2,215999
 channel_111,core_area_um2,1.5043e+06
 channel_111,die_area_um2,1.52116e+06
 channel_111,excepted_endpoints,0
 channel_111,exceptions,2
-channel_111,hold_slack_ns,0.061211
+channel_111,hold_slack_ns,0.059863
 channel_111,period_ns,9
-channel_111,power_mw,21.1493
-channel_111,setup_slack_ns,0.449346
+channel_111,power_mw,21.1448
+channel_111,setup_slack_ns,0.775355
 channel_111,synth_cells,12367
 channel_111,timed_endpoints,6276
-channel_111,wire_length_um,812321
+channel_111,wire_length_um,819349
 channel_eco,bench_latency_cycles,27
 channel_eco,bench_words_per_shot,4096
 channel_eco,cell_area_um2,216585
@@ -72,19 +72,19 @@ combiner,timed_endpoints,11528
 combiner,wire_length_um,2.09411e+06
 combiner_111,bench_latency_cycles,27
 combiner_111,bench_words_per_shot,4096
-combiner_111,cell_area_um2,348579
+combiner_111,cell_area_um2,347830
 combiner_111,core_area_um2,1.33836e+07
 combiner_111,die_area_um2,1.33836e+07
 combiner_111,excepted_endpoints,314
 combiner_111,exceptions,4
-combiner_111,hold_slack_ns,0.067087
+combiner_111,hold_slack_ns,0.046974
 combiner_111,max_delays_ns,49
 combiner_111,period_ns,9
-combiner_111,power_mw,99.7776
-combiner_111,setup_slack_ns,0.379766
+combiner_111,power_mw,99.6728
+combiner_111,setup_slack_ns,0.518765
 combiner_111,synth_cells,15721
 combiner_111,timed_endpoints,11624
-combiner_111,wire_length_um,2.09717e+06
+combiner_111,wire_length_um,2.0908e+06
 combiner_base_eco,bench_latency_cycles,27
 combiner_base_eco,bench_reset_first_words,1
 combiner_base_eco,bench_reset_zero_cycles,16516
