@@ -531,7 +531,8 @@ that covers it. The README's targets and the open items in
        both corners, and on sign-off's parasitics, and the balance is
        judged there. Not met in full: run 22's top reads 0.087 and 0.066 ns
        early on the flow's extraction but 0.179 and 0.137 ns on sign-off's
-       parasitics, against 0.30 and 0.17 ns in release 1.2.
+       parasitics, against 0.30 and 0.17 ns in release 1.2. Release 2.1
+       meets it: 0.070 and 0.051 ns on sign-off's parasitics (run 27).
      - The final stage's clock offset report and ``make clock-arrival-111``
        on sign-off's parasitics.
    * - G5
@@ -559,8 +560,11 @@ that covers it. The README's targets and the open items in
        the partition and 9 at the top, whose read paths still have 0.4 ns or
        more. Placing the registers at their pins after global placement,
        again after the first repairs with the registers fixed, and one row
-       further in were tried and taken back, and signoff/pending lists it.
-     - ``make sram-registers-111`` (fails, listed) and its fault.
+       further in were tried and taken back in release 2.0. Release 2.1 meets
+       it at both levels (31.6 and 30.8 um at most, one buffer), with
+       the vias priced as sign-off prices them and the SRAMs clocked early
+       before hold repair.
+     - ``make sram-registers-111`` and its fault (runs 22 and 27).
    * - G8
      - A 9.0 ns netlist 5% larger than the 100 MHz one fills the released
        band above its 53% target.

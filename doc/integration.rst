@@ -369,12 +369,13 @@ Flat timing across both levels gives setup and hold slack of 0.651 ns and
 0.058 ns for the frozen design, and 0.639 ns and 0.030 ns for the ECO. The
 ECO's ports, pins, outline and clock trees are those of the frozen design, so the clock insertion and offsets given under Clocks hold for both.
 
-Speed grade of release 2.0
---------------------------
+Speed grade of releases 2.0 and 2.1
+-----------------------------------
 
 Release 2.0 is the 111 MHz grade of the block, ``combiner_111`` with four
 ``channel_111`` partitions, a new implementation of both levels on the kit
-update. Its outline, pins, ports, SRAM places and partition places are
+update. Release 2.1 lays both levels out again and replaces release 2.0's
+views. Its outline, pins, ports, SRAM places and partition places are
 release 1.2's, so you can exchange its views without changing the chip's
 floorplan, and its function is release 1.1's. Inside the block the
 partitions keep the module and LEF name ``channel``, and the top keeps
@@ -392,11 +393,11 @@ one ``clk`` cycle, so at 111 MHz it is about 0.92 m and a shot of 8,192 bins
 reaches about 7.5 km.
 
 ``cfg_clk`` passes a chain of buffers at its pin that balances it against
-``clk``. On sign-off's parasitics of the grade's top level (run 22) its
-registers' late arrival is 0.179 ns before that of the top's ``clk``
-registers at the slow corner and 0.137 ns before it at the fast corner
-(release 1.2: 0.30 ns and 0.17 ns), and the block's own timing includes
-that offset.
+``clk``. On sign-off's parasitics of release 2.1's top level (run 27) its
+registers' late arrival is 0.070 ns before that of the top's ``clk``
+registers at the slow corner and 0.051 ns before it at the fast corner,
+within the grade's aim of 0.1 ns (release 2.0: 0.179 and 0.137 ns, release
+1.2: 0.30 and 0.17 ns). The block's own timing includes that offset.
 
 Views
 ~~~~~
@@ -412,8 +413,18 @@ kit-update ECO.
 =======  ======================================  ==============================  =======================
 Release  Layout                                  Top level                       Partition
 =======  ======================================  ==============================  =======================
-2.0      111 MHz grade, both levels new          build/views/combiner_111        build/views/channel_111
+2.1      111 MHz grade, both levels new          build/views/combiner_111        build/views/channel_111
 =======  ======================================  ==============================  =======================
+
+Release 2.1's views have the same files and names as release 2.0's. The
+partition's abstract keeps its size, pins, pin shapes and obstructions,
+and only the antenna figures of its pins change, because they come from
+the new routes inside it. Its Liberty views and every level's SPEF are new:
+the partition's clock insertion and its pins' timing arcs follow the new
+clock tree, in which the SRAMs are clocked earlier, and the top's SPEF
+follows its new routes. A chip that took release 2.0's views must take
+release 2.1's again, and needs no change to its floorplan. Release 2.0's
+views can be rebuilt from its commit (:doc:`releases`).
 
 Resets
 ~~~~~~
@@ -435,11 +446,11 @@ group's place as the box round its cells' origins, in um from the lower
 left corner of the level's die. They are written by ``make
 spare-table-111`` from the grade's routed DEFs.
 
-.. csv-table:: Spare groups of each partition of release 2.0
+.. csv-table:: Spare groups of each partition of release 2.1
    :file: spare_groups_channel_111.csv
    :header-rows: 1
 
-.. csv-table:: Spare groups of the top level of release 2.0
+.. csv-table:: Spare groups of the top level of release 2.1
    :file: spare_groups_combiner_111.csv
    :header-rows: 1
 

@@ -16,9 +16,36 @@ Release        Commit   Levels                        Sign-off run and record
 1.2            6dccfb8  ``combiner_base_eco``         run 19, runs/19-base-eco-release.rst
 2.0            71bfed2  ``channel_111``,              run 22 (``MAKE SIGNOFF OPEN``),
                         ``combiner_111``              runs/22-make-signoff-release-2.0.rst
+2.1            f5ede97  ``channel_111``,              run 27, runs/27-make-signoff-release-2.1.rst
+                        ``combiner_111``
 3.0            29ef96c  ``channel_rect``,             run 24, runs/24-make-signoff-release-3.0.rst
                         ``combiner_rect``
 =============  =======  ============================  ==========================================
+
+Release 2.1
+-----------
+
+Release 2.1 is commit f5ede97, the 111 MHz grade laid out again. Its levels,
+``channel_111`` and ``combiner_111``, keep release 2.0's names, locked
+limits, RTL (release 1.1's), constraints, outline, pins, partition and SRAM
+places and all that release 2.0 designed in, so its views drop into the
+same chip floorplan. Only placement, the clock trees, routing and what
+follows change: the flow prices vias as sign-off's extraction does, puts
+every SRAM output register under its pin and fixes it, clocks the SRAMs
+early right after the tree, aims the top's ``cfg_clk`` chain 0.1 ns past
+zero, keeps the die's routing settings in the band's SRAM edge rows and
+repairs the top's load and slew once more on the routes (runs 25 and 26).
+Both aims that release 2.0 missed are met at both levels: every SRAM output
+reaches its register within 100 um through one buffer at most (31.6
+and 30.8 um at most), and ``cfg_clk`` reaches the top's registers
+0.070 and 0.051 ns before ``core_clk`` at the slow and fast corners on
+sign-off's parasitics. The worst sign-off setup slack rises from +0.449 to
++0.775 ns in the partition and from +0.380 to +0.519 ns at the
+top. Run 27 rebuilt and signed off every level of releases 1.0 to 3.0 from a
+fresh clone of that commit, and every level of releases 1.0 to 1.2 and 3.0
+rebuilt byte-identical to run 24's build (``scripts/compare_builds.py``).
+The commands are release 2.0's (below), with ``make make-lock-fault`` added,
+which sees a second make in one clone refused.
 
 Release 3.0
 -----------
@@ -77,6 +104,47 @@ registers stand more than 100 um from their pins. The grade's ``cfg_clk``
 is also 0.18 ns early on sign-off's parasitics, against an aim of 0.1 ns
 (see the open items below). Until the work on release 3.0 began, the
 commits after 71bfed2 changed records and documents only.
+
+Release 2.1 replaces the grade's layout. To rebuild release 2.0 itself,
+clone the repository at its commit and run the whole sign-off there::
+
+    git clone REPOSITORY maupiti20 && cd maupiti20 && git checkout 71bfed2
+    mkdir -p /var/cache/maupiti20-build && ln -s /var/cache/maupiti20-build build
+    make signoff SIGNOFF_OPTIONS=--record
+
+Its figures, from run 22 unless the source says otherwise, timed at 9.0 ns
+and 18.0 ns:
+
+===================================  ==============================================  ==============================
+Figure                               Release 2.0                                     Source
+===================================  ==============================================  ==============================
+Setup, partition and top level       +0.449 ns, +0.380 ns                            sign-off slack
+Hold, partition and top level        +0.061 ns, +0.067 ns                            sign-off slack
+Recovery and removal at the          +3.650 ns, +1.032 ns                            flat timing
+``phase_data`` flops
+Flat timing across the levels        +0.303 ns setup, +0.059 ns hold                 ``make flat-timing-111``
+Partitions' reset inputs             1.59 to 1.60 ns after the clock                 the flow's final stage
+``phase_data`` after reset           0, 48 of 48 known                               ``make xcheck-111``
+Throughput and latency               4,096 words a shot, 27 cycles                   sign-off bench
+Static IR drop                       0.125% partition, 0.342% top level              sign-off ir
+Placed cells                         16,161 a partition, 22,529 at the top, 87,173   sign-off placement
+                                     in the block
+Standard-cell area, top level        348,579 um2                                     sign-off placement
+Leakage, top level's cells           7.60 uW                                         sign-off power (typical)
+``cfg_clk`` early                    0.179 ns slow, 0.137 ns fast                    ``make clock-arrival-111``
+SRAM outputs beyond 100 um or one    7 of 256 a partition (197.7 um at most), 9 of   ``make sram-registers-111``
+buffer                               256 at the top (632.1 um at most)
+Global route overflow                0 after the first and the repaired route, both  the flow's route stage
+                                     levels
+Tie nets                             886 a partition, 1,370 at the top, no buffer    the flow's final stage
+                                     but the ports'
+Spare cells                          192 in 16 groups a partition, 336 in 28 groups  ``make spare-cells-111``
+                                     at the top
+Banned cells, DRC, LVS, router       none, clean, clean, 0                           sign-off, ``make banned-111``
+violations
+Strict antenna deck, scan chains,    0 nets above 200, 8 of 8 each level, 18 of 18   ``make antenna-strict-111``,
+control outputs after reset          known                                           ``scan-shift-*``, ``xcheck-111``
+===================================  ==============================================  ==============================
 
 ============================  ==================================================================
 Command                       Result
@@ -166,18 +234,21 @@ Open items
   supply pins; sign-off's rtl check leaves 107 multiplier points of the
   rectangular top to random runs, which the equivalence checker proves.
 * The layout's own estimates price vias at a tenth of what sign-off's
-  extraction takes, so only the rectangular top, which corrects them in
-  its own layer RC, has estimates that match sign-off on long via-heavy
-  nets. The released levels keep the kit's figures so that they rebuild
-  unchanged.
-* Some SRAM output registers of the 111 MHz grade stand far from their
-  pins: 7 of 256 in the partition are more than 100 um away or behind more
-  than one buffer (197.7 um at most) and 9 of 256 at the top (632.1 um at
-  most, behind two buffers), where the timing-driven placement and the
-  repairs pull them towards their loads. Their read paths still have
-  +0.495 and +0.418 ns at the flow's timing. ``make sram-registers-111``
-  fails on them, and signoff/pending lists it with the three placements
-  that were tried and taken back (design review G7).
+  extraction takes, so only the rectangular top and release 2.1's grade,
+  which correct them in their own layer RC, have estimates that match
+  sign-off on long via-heavy nets. The released levels keep the kit's
+  figures so that they rebuild unchanged.
+* Release 2.1 leaves these weaknesses, none of which fails a check: the
+  top's ``cfg_clk`` chain is aimed 0.1 ns past zero on the placement
+  estimates, a figure taken from sign-off's reading of an earlier layout,
+  so a layout change that moves the routes' share of ``core_clk``'s tree
+  needs the aim read again; the flow reads the top's worst path, the
+  AXI4-Lite feed-through, about 0.3 ns below sign-off's figure and its
+  cause was not traced; hold slack at the top is +0.047 ns, below
+  release 2.0's +0.067 ns; without the via pricing the partition's global
+  route overflows by one track (run 25), so the grade's routability rests
+  on it. Release 2.0's layout, in which some SRAM output registers stand
+  up to 632.1 um from their pins, remains only at its commit.
 * The partition of releases 1.0 to 1.2 has no spare cells. A later change
   inside it needs a base-layer release of the partition and new views. The
   111 MHz grade has 16 spare groups in each partition.
@@ -222,10 +293,9 @@ Open items
   deliberate fault makes each of those checks fail. The mutant bars are met.
 * In releases 1.0 to 1.2 ``cfg_clk`` still reaches the top's registers up
   to 0.30 ns before ``core_clk`` at the slow corner (run 16); one more
-  buffer in its chain would take off about 0.1 ns. The 111 MHz grade's top
-  reads 0.087 and 0.066 ns early at the slow and fast corners on the flow's
-  extraction, but 0.179 and 0.137 ns on sign-off's parasitics (run 22), so
-  the grade's aim of 0.1 ns at both corners is not met (design review G4).
+  buffer in its chain would take off about 0.1 ns. Release 2.0's grade read
+  0.179 and 0.137 ns on sign-off's parasitics (run 22), over its aim of
+  0.1 ns. Release 2.1 meets the aim (0.070 and 0.051 ns, run 27).
   The block's timing includes the offset.
 * The partitions of releases 1.0 to 1.2 were signed off with input budgets
   (ADC 4.5 ns, scan inputs 4.0 ns) that release 1.2's top misses by up to

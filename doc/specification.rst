@@ -1051,8 +1051,8 @@ Equal to release 1.1                   no input held               ``make base-e
 Masks that change                      recorded                    ``make masks-base-eco``
 =====================================  ==========================  ==============================
 
-Speed grade of release 2.0
---------------------------
+Speed grade of releases 2.0 and 2.1
+-----------------------------------
 
 Release 2.0 adds a faster speed grade for a faster ADC. Its levels are
 ``channel_111`` (the partition, four copies) and ``combiner_111`` (the top),
@@ -1063,7 +1063,10 @@ and 4,096 phase words a shot, the estimate memory's cadence of two bins to
 a word, and at most 32 cycles from the last bin of a gauge to its phase
 word (27 for an 18-bin run, as at 100 MHz). The grade keeps release 1.2's
 outline, partition footprint, pins and SRAM places, so that it drops into
-the same chip floorplan, and nothing changes at the ports.
+the same chip floorplan, and nothing changes at the ports. Release 2.1 lays
+both levels out again with the same RTL, constraints, outline, pins and
+places. Only placement, the clock trees, routing and what follows change
+(see "Layout of release 2.1" below).
 
 Because a bin lasts one core cycle, its length follows the ADC's rate. At
 111 MHz a bin is about 0.92 m, a shot of 8,192 bins reaches about 7.5 km
@@ -1073,8 +1076,8 @@ and a gauge of eight bins is about 7.3 m, where the 100 MHz grade gives
 .. image:: images/combiner_111_routed.png
    :width: 100%
 
-The routed top level of the 111 MHz grade, from run 20 with the flow of
-commit 14805ea (``make images-111``).
+The routed top level of the 111 MHz grade, release 2.1, from run 27
+(``make images-111``).
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1160,6 +1163,38 @@ both levels:
   stage, for the hold buffers at the SRAMs' pins, which must be built from
   buffers now that the delay cells are banned.
 
+Layout of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 met every limit but left two aims open: some SRAM outputs
+reached their registers more than 100 um away, and ``cfg_clk`` reached its
+registers 0.18 and 0.14 ns before ``core_clk`` at the slow and fast corners
+on sign-off's parasitics. Release 2.1 uses the rectangular derivative's
+steps at both levels:
+
+* The flow's layer RC prices each via cut as sign-off's extraction does
+  (20 ohm on Via1 to Via4, 4 ohm on TopVia1, 2.2 ohm on TopVia2), about ten
+  times the kit update's figures, so that placement, the tree and the
+  repairs see the route delays that sign-off sees.
+* After global placement every SRAM output register is put under its pin,
+  in the two rows of the logic next to the SRAM, and the buffers between
+  pin and register are dropped. After the first repairs the registers are
+  fixed where legalization put them, and the flow stops if one moved more
+  than 40 um.
+* Right after the tree is built, and before hold repair, each SRAM's clock
+  pin moves up its branch of the tree until the SRAM is clocked at least
+  0.2 ns before the earliest register that writes it, at the fast corner.
+  Hold repair then leaves the SRAM inputs alone, and the read path gains
+  the same time.
+* At the top the chain at ``cfg_clk``'s pin is built until its registers
+  are 0.1 ns after ``core_clk``'s at the slow corner on the placement
+  estimates, because the routes add about 0.12 ns to ``core_clk``'s tree
+  against ``cfg_clk``'s. The offset is judged on sign-off's parasitics.
+* At the top the band's two rows next to each SRAM row keep the die's
+  global routing settings, and after the repairs on the global routes the
+  load and slew are repaired once more with 20% in hand, the partitions'
+  links included.
+
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1174,14 +1209,14 @@ Flat timing across the levels           met at 9.0 ns              ``make flat-t
 Partition pins against their budgets    the budgets above          ``make partition-budgets-111``
 Partitions' reset inputs                4.0 ns after the clock     the flow's final stage (stops)
 ``cfg_clk`` offset                      within 0.1 ns at both      ``make clock-arrival-111`` on
-                                        corners (not met, see      sign-off's parasitics
-                                        :doc:`releases`)
+                                        corners                    sign-off's parasitics
 Global route overflow                   none                       the flow's route stage (stops)
 Tie nets                                eight loads at most, no    the flow's final stage (stops)
                                         buffer but a port's
 Spare cells                             16 groups a partition, 28  ``make spare-cells-111``
                                         at the top
-SRAM output registers                   beside the pins            ``make sram-registers-111``
+SRAM output registers                   within 100 um of the pin,  ``make sram-registers-111``
+                                        one buffer at most
 Banned cells                            none                       ``make banned-111``
 Antenna ratio, strict deck              220                        ``make antenna-strict-111``
 Scan chains                             every chain shifts         ``make scan-shift-channel-111``,
