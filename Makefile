@@ -249,6 +249,9 @@ include partition_views.mk
 # Release 3.0: the rectangular derivative of the top level
 include rect.mk
 
+# Release 4.0: the power revision of the 100 MHz block
+include lp.mk
+
 # Release 3.0: timing and equivalence of the rectangular top
 -include tools/rect_timing.mk
 

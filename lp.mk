@@ -1,0 +1,27 @@
+# Release 4.0: the power revision of the 100 MHz block
+#
+# Included at the end of the Makefile, after phase_reset.mk and grade.mk,
+# whose variables it uses. The revision is a new implementation of both
+# levels on the kit update, with the 100 MHz constraints and limits. Its
+# RTL changes are patches applied to a copy of release 1.1's sources, so
+# the released RTL stays as it is.
+
+LP_DIR := $(BUILD)/lp
+LP_SRC := $(LP_DIR)/src
+LP_PATCHES := $(sort $(wildcard lp/rtl/*.patch))
+
+.PHONY: lp-src
+
+# Copy release 1.1's sources, then apply the revision's patches in name
+# order. The marker holds the sums of the copied files, so that synthesis
+# reruns when a patch changes them.
+lp-src: $(LP_DIR)/src.done
+$(LP_DIR)/src.sum: $(PHASE_RESET_INPUTS) $(LP_PATCHES) FORCE
+	$(sum_inputs)
+$(LP_DIR)/src.done: $(LP_DIR)/src.sum
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb model $(LP_SRC)/
+	patch -s -p1 -d $(LP_SRC) < eco/phase_reset.patch
+	for file in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$file || exit 1; done
+	cd $(LP_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum > $(abspath $@)
