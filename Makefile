@@ -252,6 +252,9 @@ include rect.mk
 # Release 4.0: the power revision of the 100 MHz block
 include lp.mk
 
+# Release 4.0 testbench runs
+-include tools/lp_bench.mk
+
 # Release 3.0: timing and equivalence of the rectangular top
 -include tools/rect_timing.mk
 
