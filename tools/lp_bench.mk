@@ -1,7 +1,7 @@
 # Release 4.0 testbench runs
 #
-# Included at the end of the Makefile, after phase_reset.mk, sim.mk and
-# lp.mk, whose sources and macros it uses. The revision's RTL comes from
+# Included at the end of the Makefile, after phase_reset.mk, sim.mk,
+# checks.mk and lp.mk, whose sources and macros it uses. The revision's RTL comes from
 # build/lp/src, release 1.1's from build/phase_reset/src.
 
 LP_BENCH_RTL = $(addprefix $(LP_SRC)/,$(BENCH_RTL))
@@ -72,17 +72,15 @@ bench-lp-four-state: lp-src
 	@$(call four_state_runs,$(SIM_BUILD)/four_state_lp,$(LP_BENCH_RTL) $(BENCH_SOURCES))
 
 # Locked testbench on the revision's routed netlists of both levels, every
-# test, in four states from X with the cells' models and without delays.
-# Give other netlists in LP_NETLISTS.
+# test, in four states from X with the cells' models and without delays, as
+# the four-state netlist checks run. Give other netlists in LP_NETLISTS.
 LP_NETLISTS ?= $(BUILD)/channel_lp/final.v $(BUILD)/combiner_lp/final.v
-LP_NETLIST_SIM := poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify --timescale 1ns/1ps \
-	-DFUNCTIONAL
 
 bench-lp-netlist: $(LP_NETLISTS)
 	@mkdir -p $(SIM_BUILD)/netlist_lp
 	@echo "locked testbench on $^"
 	@failed=0; for test in $(BENCH_TESTS); do \
-		$(LP_NETLIST_SIM) $(BENCH_KIT) $^ $(BENCH_SOURCES) --top combiner_tb \
+		$(CHECK_SIM) $(BENCH_KIT) $^ $(BENCH_SOURCES) --top combiner_tb \
 			+test=$$test +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/netlist_lp/$$test.log 2>&1; \
 		status=$$?; verdict=$$(grep -v "^- " $(SIM_BUILD)/netlist_lp/$$test.log | tail -1); \
 		{ test $$status -eq 0 && test "$$verdict" = "BENCH PASS"; } || failed=$$((failed + 1)); \
