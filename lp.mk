@@ -25,3 +25,13 @@ $(LP_DIR)/src.done: $(LP_DIR)/src.sum
 	patch -s -p1 -d $(LP_SRC) < eco/phase_reset.patch
 	for file in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$file || exit 1; done
 	cd $(LP_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum > $(abspath $@)
+
+# Both levels, with the 100 MHz constraints and the revision's own steps
+LP_STEPS := $(wildcard flow/lp/*.tcl)
+$(eval $(call derivative_levels,LP,lp,$(LP_DIR),constraints/channel,constraints/combiner,flow/lp))
+
+.PHONY: lp views-lp
+lp: $(CHANNEL_LP)/channel.gds abstract-channel-lp $(COMBINER_LP)/combiner.gds
+
+views-lp: $(channel_lp_FILES) $(combiner_lp_FILES)
+	@ls -l $^

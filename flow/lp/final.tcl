@@ -1,0 +1,3 @@
+# Power revision, final step
+
+source flow/grade/final.tcl

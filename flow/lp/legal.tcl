@@ -1,0 +1,3 @@
+# Power revision, legal step
+
+source flow/grade/legal.tcl

@@ -1,0 +1,3 @@
+# Power revision, pins step
+
+source flow/grade/pins.tcl

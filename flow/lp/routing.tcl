@@ -1,0 +1,3 @@
+# Power revision, routing step
+
+source flow/grade/routing.tcl
