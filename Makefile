@@ -99,15 +99,35 @@ $(CHANNEL)/detail.v: $(CHANNEL)/detail.odb
 # GDS of the routed partition, merged with the cells' and SRAMs' layouts
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+KIT_LAYOUT_FILES := $(KIT)/sg13g2.map $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef \
+	$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds
+MERGE_INPUTS := flow/common/gds.py $(KIT_LAYOUT_FILES)
+
+# A merge reruns only when the DEF, a partition's LEF or GDS, the script, a
+# kit file or the reader's version changes. The GDS holds the date of its
+# writing, so a merge of the same layout never gives the same file.
+define merge_sum
+	@mkdir -p $(@D)
+	@{ klayout -v; sha256sum $(filter-out FORCE,$^); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
+endef
+
+# $(call merge_gds,LAYOUT,GDS,PARTITION): merge LAYOUT/final.def into GDS,
+# with the partition's LEF and GDS from the folder PARTITION at a top level.
+# The partition's files are named by their full path, because the merge
+# reads LEF paths from the DEF's folder.
+merge_gds = klayout -zz -r flow/common/gds.py -rd def_file=$(1)/final.def -rd out_file=$(2) -rd map_file=$(KIT)/sg13g2.map \
+	-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef$(if $(3), $(abspath $(3))/channel.lef)" \
+	-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds$(if $(3), $(abspath $(3))/channel.gds)" \
+	> $(1)/gds.log 2>&1 || { tail -5 $(1)/gds.log; exit 1; }; tail -1 $(1)/gds.log
+
 gds-channel: $(CHANNEL)/channel.gds
 $(CHANNEL)/final.def $(CHANNEL)/final.v $(CHANNEL)/final.spef: $(CHANNEL)/final.odb
 
-$(CHANNEL)/channel.gds: $(CHANNEL)/final.odb flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(CHANNEL)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds" > $(CHANNEL)/gds.log 2>&1 \
-		|| { tail -5 $(CHANNEL)/gds.log; exit 1; }
-	tail -1 $(CHANNEL)/gds.log
+$(CHANNEL)/gds.sum: $(CHANNEL)/final.def $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(CHANNEL)/channel.gds: $(CHANNEL)/gds.sum
+	$(call merge_gds,$(CHANNEL),$@)
 
 # Hand-off views of the routed partition
 views-channel: $(CHANNEL)/channel.gds abstract-channel $(CHANNEL)/final.odb

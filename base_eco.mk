@@ -24,13 +24,10 @@ $(COMBINER_BASE_ECO)/final.odb: $(COMBINER_BASE_ECO)/final.sum
 		$(COMBINER_BASE_ECO)/eco.log
 $(COMBINER_BASE_ECO)/final.def $(COMBINER_BASE_ECO)/final.v $(COMBINER_BASE_ECO)/final.spef: $(COMBINER_BASE_ECO)/final.odb
 
-$(COMBINER_BASE_ECO)/combiner.gds: $(COMBINER_BASE_ECO)/final.odb $(CHANNEL_ECO)/channel.gds $(CHANNEL_ECO)/channel.lef \
-	flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(COMBINER_BASE_ECO)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL_ECO))/channel.lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
-		> $(COMBINER_BASE_ECO)/gds.log 2>&1 || { tail -5 $(COMBINER_BASE_ECO)/gds.log; exit 1; }
-	tail -1 $(COMBINER_BASE_ECO)/gds.log
+$(COMBINER_BASE_ECO)/gds.sum: $(COMBINER_BASE_ECO)/final.def $(CHANNEL_ECO)/channel.lef $(CHANNEL_ECO)/channel.gds $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(COMBINER_BASE_ECO)/combiner.gds: $(COMBINER_BASE_ECO)/gds.sum
+	$(call merge_gds,$(COMBINER_BASE_ECO),$@,$(CHANNEL_ECO))
 
 # Picture of the spare groups and the output register's reset branch on the
 # band of the top level
@@ -112,11 +109,7 @@ spare-trial: $(COMBINER_BASE_ECO)/final.odb $(COMBINER_BASE_ECO)/combiner.gds fl
 	mkdir -p $(SPARE_TRIAL)
 	$(call lay_out,flow/combiner/spare_trial.tcl,$(SPARE_TRIAL)/trial.log)
 	grep -h "^moved\|^flow check\|^timed\|reset at" $(SPARE_TRIAL)/trial.log
-	klayout -zz -r flow/common/gds.py -rd def_file=$(SPARE_TRIAL)/final.def -rd out_file=$(SPARE_TRIAL)/combiner.gds \
-		-rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL_ECO))/channel.lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
-		> $(SPARE_TRIAL)/gds.log 2>&1 || { tail -5 $(SPARE_TRIAL)/gds.log; exit 1; }
+	$(call merge_gds,$(SPARE_TRIAL),$(SPARE_TRIAL)/combiner.gds,$(CHANNEL_ECO))
 	klayout -zz -r scripts/compare_masks.py -rd before=$(COMBINER_BASE_ECO)/combiner.gds \
 		-rd after=$(SPARE_TRIAL)/combiner.gds -rd map_file=$(KIT)/sg13g2.map > $(SPARE_TRIAL)/masks.txt
 	grep -v " 0.000$$" $(SPARE_TRIAL)/masks.txt

@@ -33,12 +33,10 @@ $(CHANNEL_ECO)/final.odb: $(CHANNEL_ECO)/final.sum
 	grep -h "^split\|^swapped\|^destroyed\|^timed" $(CHANNEL_ECO)/eco.log
 $(CHANNEL_ECO)/final.def $(CHANNEL_ECO)/final.v $(CHANNEL_ECO)/final.spef: $(CHANNEL_ECO)/final.odb
 
-$(CHANNEL_ECO)/channel.gds: $(CHANNEL_ECO)/final.odb flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(CHANNEL_ECO)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds" > $(CHANNEL_ECO)/gds.log 2>&1 \
-		|| { tail -5 $(CHANNEL_ECO)/gds.log; exit 1; }
-	tail -1 $(CHANNEL_ECO)/gds.log
+$(CHANNEL_ECO)/gds.sum: $(CHANNEL_ECO)/final.def $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(CHANNEL_ECO)/channel.gds: $(CHANNEL_ECO)/gds.sum
+	$(call merge_gds,$(CHANNEL_ECO),$@)
 
 # Abstract and timing views of the partition after the ECO, one session a
 # corner, each corner timed with its own extraction rules
@@ -105,12 +103,10 @@ $(COMBINER_ECO)/final.odb: $(COMBINER_ECO)/final.sum
 	grep -h "^split\|^swapped\|^destroyed\|^timed" $(COMBINER_ECO)/eco.log
 $(COMBINER_ECO)/final.def $(COMBINER_ECO)/final.v $(COMBINER_ECO)/final.spef: $(COMBINER_ECO)/final.odb
 
-$(COMBINER_ECO)/combiner.gds: $(COMBINER_ECO)/final.odb $(CHANNEL_ECO)/channel.gds $(CHANNEL_ECO)/channel.lef flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(COMBINER_ECO)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL_ECO))/channel.lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
-		> $(COMBINER_ECO)/gds.log 2>&1 || { tail -5 $(COMBINER_ECO)/gds.log; exit 1; }
-	tail -1 $(COMBINER_ECO)/gds.log
+$(COMBINER_ECO)/gds.sum: $(COMBINER_ECO)/final.def $(CHANNEL_ECO)/channel.lef $(CHANNEL_ECO)/channel.gds $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(COMBINER_ECO)/combiner.gds: $(COMBINER_ECO)/gds.sum
+	$(call merge_gds,$(COMBINER_ECO),$@,$(CHANNEL_ECO))
 
 eco-combiner: $(COMBINER_ECO)/combiner.gds
 	$(BANNED_CHECK) $(COMBINER_ECO)/final.v

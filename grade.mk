@@ -102,12 +102,10 @@ $(CHANNEL_111)/%.odb: $(CHANNEL_111)/%.sum
 $(CHANNEL_111)/detail.v $(CHANNEL_111)/detail.def: $(CHANNEL_111)/detail.odb
 $(CHANNEL_111)/final.def $(CHANNEL_111)/final.v $(CHANNEL_111)/final.spef: $(CHANNEL_111)/final.odb
 
-$(CHANNEL_111)/channel.gds: $(CHANNEL_111)/final.odb flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(CHANNEL_111)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds" > $(CHANNEL_111)/gds.log 2>&1 \
-		|| { tail -5 $(CHANNEL_111)/gds.log; exit 1; }
-	tail -1 $(CHANNEL_111)/gds.log
+$(CHANNEL_111)/gds.sum: $(CHANNEL_111)/final.def $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(CHANNEL_111)/channel.gds: $(CHANNEL_111)/gds.sum
+	$(call merge_gds,$(CHANNEL_111),$@)
 
 # Abstract and timing views of the partition, one session a corner, each
 # corner extracted with the kit update's rules of its RC corner
@@ -149,12 +147,10 @@ $(COMBINER_111)/%.odb: $(COMBINER_111)/%.sum
 $(COMBINER_111)/place.def: $(COMBINER_111)/place.odb
 $(COMBINER_111)/final.def $(COMBINER_111)/final.v $(COMBINER_111)/final.spef: $(COMBINER_111)/final.odb
 
-$(COMBINER_111)/combiner.gds: $(COMBINER_111)/final.odb $(CHANNEL_111)/channel.gds $(CHANNEL_111)/channel.lef flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(COMBINER_111)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL_111))/channel.lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_111))/channel.gds" \
-		> $(COMBINER_111)/gds.log 2>&1 || { tail -5 $(COMBINER_111)/gds.log; exit 1; }
-	tail -1 $(COMBINER_111)/gds.log
+$(COMBINER_111)/gds.sum: $(COMBINER_111)/final.def $(CHANNEL_111)/channel.lef $(CHANNEL_111)/channel.gds $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(COMBINER_111)/combiner.gds: $(COMBINER_111)/gds.sum
+	$(call merge_gds,$(COMBINER_111),$@,$(CHANNEL_111))
 
 # Hand-off views of the grade's levels, extracted with the kit update's
 # rules, with the grade's constraints

@@ -43,13 +43,10 @@ $(COMBINER_METAL_ECO)/final.odb: $(COMBINER_METAL_ECO)/final.sum
 		$(COMBINER_METAL_ECO)/final.log
 $(COMBINER_METAL_ECO)/final.def $(COMBINER_METAL_ECO)/final.v $(COMBINER_METAL_ECO)/final.spef: $(COMBINER_METAL_ECO)/final.odb
 
-$(COMBINER_METAL_ECO)/combiner.gds: $(COMBINER_METAL_ECO)/final.odb $(CHANNEL_ECO)/channel.gds $(CHANNEL_ECO)/channel.lef \
-	flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(COMBINER_METAL_ECO)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL_ECO))/channel.lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
-		> $(COMBINER_METAL_ECO)/gds.log 2>&1 || { tail -5 $(COMBINER_METAL_ECO)/gds.log; exit 1; }
-	tail -1 $(COMBINER_METAL_ECO)/gds.log
+$(COMBINER_METAL_ECO)/gds.sum: $(COMBINER_METAL_ECO)/final.def $(CHANNEL_ECO)/channel.lef $(CHANNEL_ECO)/channel.gds $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(COMBINER_METAL_ECO)/combiner.gds: $(COMBINER_METAL_ECO)/gds.sum
+	$(call merge_gds,$(COMBINER_METAL_ECO),$@,$(CHANNEL_ECO))
 
 # The upper-layer check must stop a copy of the ECO that routes the nets
 # with upper metal whole on Metal2 to Metal4 instead of joining branches

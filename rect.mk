@@ -50,12 +50,10 @@ $(COMBINER_RECT)/%.odb: $(COMBINER_RECT)/%.sum
 $(COMBINER_RECT)/place.def: $(COMBINER_RECT)/place.odb
 $(COMBINER_RECT)/final.def $(COMBINER_RECT)/final.v $(COMBINER_RECT)/final.spef: $(COMBINER_RECT)/final.odb
 
-$(COMBINER_RECT)/combiner.gds: $(COMBINER_RECT)/final.odb $(CHANNEL_ECO)/channel.gds $(CHANNEL_ECO)/channel.lef flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(COMBINER_RECT)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL_ECO))/channel.lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL_ECO))/channel.gds" \
-		> $(COMBINER_RECT)/gds.log 2>&1 || { tail -5 $(COMBINER_RECT)/gds.log; exit 1; }
-	tail -1 $(COMBINER_RECT)/gds.log
+$(COMBINER_RECT)/gds.sum: $(COMBINER_RECT)/final.def $(CHANNEL_ECO)/channel.lef $(CHANNEL_ECO)/channel.gds $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(COMBINER_RECT)/combiner.gds: $(COMBINER_RECT)/gds.sum
+	$(call merge_gds,$(COMBINER_RECT),$@,$(CHANNEL_ECO))
 
 # Hand-off views, with release 1.2's partition views
 $(eval $(call level_views,combiner_rect,combiner,$(COMBINER_RECT),$(ECO_RULES),$(VIEWS)/channel_eco,constraints/combiner))
