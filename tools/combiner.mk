@@ -55,15 +55,12 @@ $(COMBINER)/place.def: $(COMBINER)/place.odb
 $(COMBINER)/final.def $(COMBINER)/final.v $(COMBINER)/final.spef: $(COMBINER)/final.odb
 
 # GDS of the routed top level, merged with the cells', the SRAMs' and the
-# partition's layouts. The partition's files are named by their full path,
-# because the merge reads LEF paths from the DEF's folder.
+# partition's layouts
 gds-combiner: $(COMBINER)/combiner.gds
-$(COMBINER)/combiner.gds: $(COMBINER)/final.odb $(CHANNEL)/channel.gds $(CHANNEL)/channel.lef flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(COMBINER)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef $(abspath $(CHANNEL))/channel.lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds $(abspath $(CHANNEL))/channel.gds" > $(COMBINER)/gds.log 2>&1 \
-		|| { tail -5 $(COMBINER)/gds.log; exit 1; }
-	tail -1 $(COMBINER)/gds.log
+$(COMBINER)/gds.sum: $(COMBINER)/final.def $(CHANNEL)/channel.lef $(CHANNEL)/channel.gds $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(COMBINER)/combiner.gds: $(COMBINER)/gds.sum
+	$(call merge_gds,$(COMBINER),$@,$(CHANNEL))
 
 # Hand-off views of the routed top level: GDS, netlist, SPEF and the SDC of
 # each mode
