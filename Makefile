@@ -4,17 +4,23 @@ BUILD := build
 
 # Refuse a second make in this clone while one runs, because both would
 # rewrite the same input sums. The first make takes an exclusive lock that
-# a helper process holds until that make ends or is killed. Every make and
-# script below it finds BUILD_LOCK naming the lock and goes on.
-# The helper polls for the end of its make every 0.2 s, so a make waits up
-# to 3 s for the lock, to avoid refusing the next make of a script.
+# a helper process holds until that make has ended and no process that its
+# recipes started is left, since a killed make leaves them running. Every
+# make and script below it finds BUILD_LOCK naming the lock and goes on,
+# and the helper finds their processes by that variable.
+# The helper polls every 0.2 s, so a make waits up to 3 s for the lock, to
+# avoid refusing the next make of a script.
 MAKE_LOCK := $(CURDIR)/$(BUILD)/make.lock
 ifneq ($(BUILD_LOCK),$(MAKE_LOCK))
 ifeq ($(MAKE_RESTARTS),)
-make_lock_state := $(shell mkdir -p $(BUILD) && exec 9>> $(MAKE_LOCK) && if flock -w 3 9; then echo $$PPID > $(MAKE_LOCK); \
-	tail --pid=$$PPID -s 0.2 -f /dev/null < /dev/null > /dev/null 2>&1 & echo held; else echo busy; fi)
+make_lock_state := $(shell [ -x scripts/hold_make_lock.sh ] || { echo missing; exit; }; mkdir -p $(BUILD) && exec 9>> $(MAKE_LOCK) \
+	&& if flock -w 3 9; then echo "make process $$PPID" > $(MAKE_LOCK); \
+	scripts/hold_make_lock.sh $$PPID $(MAKE_LOCK) < /dev/null > /dev/null 2>&1 & echo held; else echo busy; fi)
+ifeq ($(make_lock_state),missing)
+$(error the make lock's holder scripts/hold_make_lock.sh is missing in $(CURDIR))
+endif
 ifneq ($(make_lock_state),held)
-$(error another make is running in $(CURDIR) (process $(shell cat $(MAKE_LOCK) 2> /dev/null), lock $(MAKE_LOCK)): wait until it ends, because two makes would corrupt the stage input sums)
+$(error another make is running in $(CURDIR) ($(shell cat $(MAKE_LOCK) 2> /dev/null), lock $(MAKE_LOCK)): wait until it ends, because two makes would corrupt the stage input sums)
 endif
 endif
 export BUILD_LOCK := $(MAKE_LOCK)

@@ -39,14 +39,13 @@ copy=build/make_lock
 rm -rf $copy
 mkdir -p $copy/scripts $copy/stand_in
 cp -r Makefile *.mk tools $copy/
-cp scripts/make_signoff.sh $copy/scripts/
+cp scripts/make_signoff.sh scripts/hold_make_lock.sh $copy/scripts/
 cat > $copy/probe.mk << 'EOF'
 .PHONY: hold probe
 hold:
 	@$(MAKE) --no-print-directory -f Makefile -f probe.mk probe > nested.log 2>&1; echo $$? > nested.status
 	@scripts/make_signoff.sh --dry-run --levels channel > nested_signoff.log 2>&1; echo $$? > nested_signoff.status
-	@touch ready
-	@while [ ! -e release ]; do sleep 0.2; done
+	@echo $$$$ > recipe.pid; touch ready; while [ ! -e release ]; do sleep 0.2; done
 probe:
 	@echo probe ran
 EOF
@@ -110,22 +109,32 @@ sed 's/^/  /' $copy/second_driver.log | head -3
     && ! grep -q "^dry run: nothing was run" $copy/second_driver.log
 result $? "sign-off driver beside the holder: refused (exit $status)"
 
-# Kill the holder and see the lock come free within 5 s
-echo "killing the holder, process $holder"
+# Kill the holder alone, as a make is killed whose recipe still runs, and
+# see a second make refused while that recipe lives
+recipe=$(cat $copy/recipe.pid)
+echo "killing the holder, process $holder, with its recipe, process $recipe, running"
 kill -KILL $holder
 wait $holder 2> /dev/null
+kill -0 $recipe 2> /dev/null
+result $? "holder's recipe: runs on after the holder was killed"
+echo "starting a second make while the killed holder's recipe runs"
+refused orphan "second make beside the killed holder's recipe"
+
+# End the recipe and see the lock come free within 5 s
+echo "ending the holder's recipe"
 touch $copy/release
 start=$SECONDS
 status=1
 while [ $((SECONDS - start)) -lt 5 ]; do
-    if "${fresh[@]}" "${probe[@]}" > $copy/after_holder.log 2>&1; then
+    if ! kill -0 $recipe 2> /dev/null \
+        && "${fresh[@]}" "${probe[@]}" > $copy/after_holder.log 2>&1; then
         status=0
         break
     fi
     sleep 0.2
 done
 grep -q "^probe ran" $copy/after_holder.log
-result $((status | $?)) "lock released after the holder was killed (within $((SECONDS - start + 1)) s)"
+result $((status | $?)) "lock released once the killed holder's recipe ended (within $((SECONDS - start + 1)) s)"
 
 # Start the driver on its own, which must hold the lock for its makes
 echo "starting the sign-off driver on its own"

@@ -6,16 +6,18 @@ cd "$(dirname "$0")/.."
 
 # Hold the clone's make lock for the whole run when no make above holds it,
 # so that the makes below go on and no other make starts beside them. The
-# wait lets the lock of a make that has just ended come free.
+# wait lets the lock of a make that has just ended come free. Every process
+# below inherits the lock's descriptor, so the lock stays held until the
+# last of them ends, also when the driver is killed.
 lock=$(pwd -P)/build/make.lock
 if [ "${BUILD_LOCK:-}" != "$lock" ]; then
     mkdir -p build
     exec 9>> "$lock"
     if ! flock -w 3 9; then
-        echo "another make is running in $(pwd -P) (process $(cat "$lock" 2> /dev/null), lock $lock): wait until it ends"
+        echo "another make is running in $(pwd -P) ($(cat "$lock" 2> /dev/null), lock $lock): wait until it ends"
         exit 1
     fi
-    echo $$ > "$lock"
+    echo "sign-off driver process $$" > "$lock"
     export BUILD_LOCK=$lock
 fi
 
