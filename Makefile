@@ -4,17 +4,23 @@ BUILD := build
 
 # Refuse a second make in this clone while one runs, because both would
 # rewrite the same input sums. The first make takes an exclusive lock that
-# a helper process holds until that make ends or is killed. Every make and
-# script below it finds BUILD_LOCK naming the lock and goes on.
-# The helper polls for the end of its make every 0.2 s, so a make waits up
-# to 3 s for the lock, to avoid refusing the next make of a script.
+# a helper process holds until that make has ended and no process that its
+# recipes started is left, since a killed make leaves them running. Every
+# make and script below it finds BUILD_LOCK naming the lock and goes on,
+# and the helper finds their processes by that variable.
+# The helper polls every 0.2 s, so a make waits up to 3 s for the lock, to
+# avoid refusing the next make of a script.
 MAKE_LOCK := $(CURDIR)/$(BUILD)/make.lock
 ifneq ($(BUILD_LOCK),$(MAKE_LOCK))
 ifeq ($(MAKE_RESTARTS),)
-make_lock_state := $(shell mkdir -p $(BUILD) && exec 9>> $(MAKE_LOCK) && if flock -w 3 9; then echo $$PPID > $(MAKE_LOCK); \
-	tail --pid=$$PPID -s 0.2 -f /dev/null < /dev/null > /dev/null 2>&1 & echo held; else echo busy; fi)
+make_lock_state := $(shell [ -x scripts/hold_make_lock.sh ] || { echo missing; exit; }; mkdir -p $(BUILD) && exec 9>> $(MAKE_LOCK) \
+	&& if flock -w 3 9; then echo "make process $$PPID" > $(MAKE_LOCK); \
+	scripts/hold_make_lock.sh $$PPID $(MAKE_LOCK) < /dev/null > /dev/null 2>&1 & echo held; else echo busy; fi)
+ifeq ($(make_lock_state),missing)
+$(error the make lock's holder scripts/hold_make_lock.sh is missing in $(CURDIR))
+endif
 ifneq ($(make_lock_state),held)
-$(error another make is running in $(CURDIR) (process $(shell cat $(MAKE_LOCK) 2> /dev/null), lock $(MAKE_LOCK)): wait until it ends, because two makes would corrupt the stage input sums)
+$(error another make is running in $(CURDIR) ($(shell cat $(MAKE_LOCK) 2> /dev/null), lock $(MAKE_LOCK)): wait until it ends, because two makes would corrupt the stage input sums)
 endif
 endif
 export BUILD_LOCK := $(MAKE_LOCK)
@@ -99,15 +105,35 @@ $(CHANNEL)/detail.v: $(CHANNEL)/detail.odb
 # GDS of the routed partition, merged with the cells' and SRAMs' layouts
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+KIT_LAYOUT_FILES := $(KIT)/sg13g2.map $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef \
+	$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds
+MERGE_INPUTS := flow/common/gds.py $(KIT_LAYOUT_FILES)
+
+# A merge reruns only when the DEF, a partition's LEF or GDS, the script, a
+# kit file or the reader's version changes. The GDS holds the date of its
+# writing, so a merge of the same layout never gives the same file.
+define merge_sum
+	@mkdir -p $(@D)
+	@{ klayout -v; sha256sum $(filter-out FORCE,$^); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
+endef
+
+# $(call merge_gds,LAYOUT,GDS,PARTITION): merge LAYOUT/final.def into GDS,
+# with the partition's LEF and GDS from the folder PARTITION at a top level.
+# The partition's files are named by their full path, because the merge
+# reads LEF paths from the DEF's folder.
+merge_gds = klayout -zz -r flow/common/gds.py -rd def_file=$(1)/final.def -rd out_file=$(2) -rd map_file=$(KIT)/sg13g2.map \
+	-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef$(if $(3), $(abspath $(3))/channel.lef)" \
+	-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds$(if $(3), $(abspath $(3))/channel.gds)" \
+	> $(1)/gds.log 2>&1 || { tail -5 $(1)/gds.log; exit 1; }; tail -1 $(1)/gds.log
+
 gds-channel: $(CHANNEL)/channel.gds
 $(CHANNEL)/final.def $(CHANNEL)/final.v $(CHANNEL)/final.spef: $(CHANNEL)/final.odb
 
-$(CHANNEL)/channel.gds: $(CHANNEL)/final.odb flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$(CHANNEL)/final.def -rd out_file=$@ -rd map_file=$(KIT)/sg13g2.map \
-		-rd lef_files="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
-		-rd gds_files="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds" > $(CHANNEL)/gds.log 2>&1 \
-		|| { tail -5 $(CHANNEL)/gds.log; exit 1; }
-	tail -1 $(CHANNEL)/gds.log
+$(CHANNEL)/gds.sum: $(CHANNEL)/final.def $(MERGE_INPUTS) FORCE
+	$(merge_sum)
+$(CHANNEL)/channel.gds: $(CHANNEL)/gds.sum
+	$(call merge_gds,$(CHANNEL),$@)
 
 # Hand-off views of the routed partition
 views-channel: $(CHANNEL)/channel.gds abstract-channel $(CHANNEL)/final.odb

@@ -83,12 +83,10 @@ $$(CHANNEL_$(1))/%.odb: $$(CHANNEL_$(1))/%.sum
 $$(CHANNEL_$(1))/detail.v $$(CHANNEL_$(1))/detail.def: $$(CHANNEL_$(1))/detail.odb
 $$(CHANNEL_$(1))/final.def $$(CHANNEL_$(1))/final.v $$(CHANNEL_$(1))/final.spef: $$(CHANNEL_$(1))/final.odb
 
-$$(CHANNEL_$(1))/channel.gds: $$(CHANNEL_$(1))/final.odb flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$$(CHANNEL_$(1))/final.def -rd out_file=$$@ -rd map_file=$$(KIT)/sg13g2.map \
-		-rd lef_files="$$(KIT)/lef/sg13g2_tech.lef $$(KIT)/lef/sg13g2_stdcell.lef $$(KIT)/lef/$$(SRAM).lef" \
-		-rd gds_files="$$(KIT)/gds/sg13g2_stdcell.gds $$(KIT)/gds/$$(SRAM).gds" > $$(CHANNEL_$(1))/gds.log 2>&1 \
-		|| { tail -5 $$(CHANNEL_$(1))/gds.log; exit 1; }
-	tail -1 $$(CHANNEL_$(1))/gds.log
+$$(CHANNEL_$(1))/gds.sum: $$(CHANNEL_$(1))/final.def $$(MERGE_INPUTS) FORCE
+	$$(merge_sum)
+$$(CHANNEL_$(1))/channel.gds: $$(CHANNEL_$(1))/gds.sum
+	$$(call merge_gds,$$(CHANNEL_$(1)),$$@)
 
 # Abstract and timing views of the partition, one session a corner, each
 # corner extracted with the kit update's rules of its RC corner
@@ -130,12 +128,10 @@ $$(COMBINER_$(1))/%.odb: $$(COMBINER_$(1))/%.sum
 $$(COMBINER_$(1))/place.def: $$(COMBINER_$(1))/place.odb
 $$(COMBINER_$(1))/final.def $$(COMBINER_$(1))/final.v $$(COMBINER_$(1))/final.spef: $$(COMBINER_$(1))/final.odb
 
-$$(COMBINER_$(1))/combiner.gds: $$(COMBINER_$(1))/final.odb $$(CHANNEL_$(1))/channel.gds $$(CHANNEL_$(1))/channel.lef flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$$(COMBINER_$(1))/final.def -rd out_file=$$@ -rd map_file=$$(KIT)/sg13g2.map \
-		-rd lef_files="$$(KIT)/lef/sg13g2_tech.lef $$(KIT)/lef/sg13g2_stdcell.lef $$(KIT)/lef/$$(SRAM).lef $$(abspath $$(CHANNEL_$(1)))/channel.lef" \
-		-rd gds_files="$$(KIT)/gds/sg13g2_stdcell.gds $$(KIT)/gds/$$(SRAM).gds $$(abspath $$(CHANNEL_$(1)))/channel.gds" \
-		> $$(COMBINER_$(1))/gds.log 2>&1 || { tail -5 $$(COMBINER_$(1))/gds.log; exit 1; }
-	tail -1 $$(COMBINER_$(1))/gds.log
+$$(COMBINER_$(1))/gds.sum: $$(COMBINER_$(1))/final.def $$(CHANNEL_$(1))/channel.lef $$(CHANNEL_$(1))/channel.gds $$(MERGE_INPUTS) FORCE
+	$$(merge_sum)
+$$(COMBINER_$(1))/combiner.gds: $$(COMBINER_$(1))/gds.sum
+	$$(call merge_gds,$$(COMBINER_$(1)),$$@,$$(CHANNEL_$(1)))
 
 # Hand-off views, extracted with the kit update's rules
 $$(eval $$(call level_views,channel_$(2),channel,$$(CHANNEL_$(1)),$$(ECO_RULES),,$(4)))
