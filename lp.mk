@@ -35,3 +35,20 @@ lp: $(CHANNEL_LP)/channel.gds abstract-channel-lp $(COMBINER_LP)/combiner.gds
 
 views-lp: $(channel_lp_FILES) $(combiner_lp_FILES)
 	@ls -l $^
+
+# Power of a signed-off level by unit, cell class and net class, from its
+# sign-off run's power folder (make power-breakdown-channel_eco)
+.PHONY: power-breakdown-%
+power-breakdown-%: $(BUILD)/signoff/%/report.json
+	python3 scripts/power_breakdown.py $(if $(filter channel%,$*),channel,combiner) $(BUILD)/$*/final.v \
+		$(BUILD)/signoff/$* --json $(BUILD)/signoff/$*/power_breakdown.json
+
+# The flow's estimate of release 1.2's partition power on its extracted
+# wires, with the workload's activity at the registers from its sign-off
+# run, for comparison with sign-off's figure
+.PHONY: power-estimate-channel-eco
+power-estimate-channel-eco: $(CHANNEL_ECO)/final.odb $(BUILD)/signoff/channel_eco/activity/activity.tcl
+	FLOW_KIT=$(ECO_KIT) FLOW_BUILD=$(CHANNEL_ECO) ESTIMATE_LEVEL=channel ESTIMATE_STAGE=final \
+		ESTIMATE_ACTIVITY=$(BUILD)/signoff/channel_eco/activity/activity.tcl \
+		$(call lay_out,scripts/power_estimate.tcl,$(CHANNEL_ECO)/power_estimate.log)
+	grep "^annotated\|^power estimate" $(CHANNEL_ECO)/power_estimate.log
