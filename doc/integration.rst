@@ -142,11 +142,14 @@ Release 1.0, build/combiner_eco        kit update, slow      0.800 ns      0.641
 Release 1.1, build/combiner_metal_eco  kit update, slow      0.800 ns      0.641 ns  18.641 ns
 =====================================  ====================  ============  ========  ============
 
-In release 1.0 the 20 ns period is shared out as below. Both port budgets
-count from a ``cfg_clk`` register's clock pin, so the 5% derates act on
-about 2.4 ns of clock latency at each end. The launch clock arrives
-2.537 ns after the edge (late, with the input's drive) and the capture
-clock 2.278 ns after it (early).
+In release 1.0 the 20 ns period is shared out as below, as the flow's
+timer reads it. Both port budgets count from a ``cfg_clk`` register's clock
+pin, and the flow's timer takes that pin's arrival late at the launch
+(2.537 ns after the edge, with the input's drive) and early at the capture
+(2.278 ns), so the 5% derates act on about 2.4 ns of clock latency at each
+end. Sign-off takes one arrival at both ends, so the launch clock less the
+capture clock is zero there and its slack is about 0.24 ns higher (run
+30).
 
 =========================================  =========
 Share                                      Time

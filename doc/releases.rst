@@ -243,8 +243,11 @@ Open items
   estimates, a figure taken from sign-off's reading of an earlier layout,
   so a layout change that moves the routes' share of ``core_clk``'s tree
   needs the aim read again; the flow reads the top's worst path, the
-  AXI4-Lite feed-through, about 0.3 ns below sign-off's figure and its
-  cause was not traced; hold slack at the top is +0.047 ns, below
+  AXI4-Lite feed-through, about 0.3 ns below sign-off's figure, because
+  the layout's timer takes the reference register's clock late at the
+  input and early at the output without reconvergence credit where
+  sign-off takes one arrival (run 30, no constraint differs from the
+  specification); hold slack at the top is +0.047 ns, below
   release 2.0's +0.067 ns; without the via pricing the partition's global
   route overflows by one track (run 25), so the grade's routability rests
   on it. Release 2.0's layout, in which some SRAM output registers stand

@@ -426,12 +426,14 @@ slow         0.111 ns            0.296 ns
 fast         0.168 ns            0.172 ns
 ===========  ==================  ===================
 
-The AXI4-Lite budgets count from a ``cfg_clk`` register, so the 5% derates
-now act on about 2 ns of clock latency at both ends of a port path, with
-no reconvergence credit between them. At sign-off this took about 0.2 ns
-from the feed-through from the AXI4-Lite valid inputs to the ready outputs,
-which became the top's worst setup path, and the AXI4-Lite inputs now hold
-the worst hold slack.
+The AXI4-Lite budgets count from a ``cfg_clk`` register, so a port path
+starts and ends at that register's clock arrival. The layout's timer takes
+the arrival late at the input and early at the output, with no
+reconvergence credit, so in the flow the 5% derates act on about 2 ns of
+clock latency and take about 0.2 to 0.3 ns from the feed-through from the
+AXI4-Lite valid inputs to the ready outputs, which is the top's worst setup
+path in the flow. Sign-off takes one arrival at both ends, so the latency
+cancels there (run 30). The AXI4-Lite inputs hold the worst hold slack.
 
 Each reset has its own synchronizer behind a wrapper. It asserts at once and
 releases on the second rising edge of its clock, and it is bypassed in test
