@@ -39,16 +39,16 @@ The 0.300 ns is 10% of the reference register's clock latency (twice the
 5% derate). The remaining 11 ps between +0.207 and +0.218 ns is the flow's
 extraction against sign-off's.
 
-======================================================  ============  =======================
-Path, same constraints                                  Layout tool   OpenROAD and sign-off
-======================================================  ============  =======================
-Feed-through setup, slow, flow parasitics               +0.207 ns     not run
-Feed-through setup, slow, sign-off's parasitics         +0.218 ns     +0.519 ns
-Feed-through hold, fast, sign-off's parasitics          +0.053 ns     +0.180 ns
-Register to ``phase_*`` setup, slow                     +1.494 ns     +1.573 ns
-Input ports to registers                                equal         equal
-Release 1.2's feed-through setup, slow, flow parasitics  +0.641 ns     +0.881 ns (sign-off +0.885)
-======================================================  ============  =======================
+========================================================  ============  =======================
+Path, same constraints                                    Layout tool   OpenROAD and sign-off
+========================================================  ============  =======================
+Feed-through setup, slow, flow parasitics                 +0.207 ns     not run
+Feed-through setup, slow, sign-off's parasitics           +0.218 ns     +0.519 ns
+Feed-through hold, fast, sign-off's parasitics            +0.053 ns     +0.180 ns
+Register to ``phase_*`` setup, slow                       +1.494 ns     +1.573 ns
+Input ports to registers                                  equal         equal
+Release 1.2's feed-through setup, slow, flow parasitics   +0.641 ns     +0.881 ns (sign-off +0.885)
+========================================================  ============  =======================
 
 No constraint or script differs from the specification, so no release
 misses anything and no released output changes. The flow's figures for

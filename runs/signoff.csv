@@ -41,6 +41,20 @@ channel_eco,setup_slack_ns,0.86971
 channel_eco,synth_cells,14941
 channel_eco,timed_endpoints,6276
 channel_eco,wire_length_um,814070
+channel_lp,bench_latency_cycles,27
+channel_lp,bench_words_per_shot,4096
+channel_lp,cell_area_um2,212856
+channel_lp,core_area_um2,1.5043e+06
+channel_lp,die_area_um2,1.52116e+06
+channel_lp,excepted_endpoints,0
+channel_lp,exceptions,2
+channel_lp,hold_slack_ns,0.056031
+channel_lp,period_ns,10
+channel_lp,power_mw,16.6996
+channel_lp,setup_slack_ns,0.405044
+channel_lp,synth_cells,12503
+channel_lp,timed_endpoints,6276
+channel_lp,wire_length_um,861720
 channel_rect,bench_latency_cycles,27
 channel_rect,bench_words_per_shot,4096
 channel_rect,cell_area_um2,216585
