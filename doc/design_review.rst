@@ -16,7 +16,10 @@ the specification and that plan, and added cases G1 to G15. The plan of
 release 3.0, the rectangular derivative of the top level, carried three
 cases of its own, D1 to D3, and was reviewed by a reader who had only the
 statement of work and the specification with that plan, who added cases D4
-to D16. Every finding below was accepted, and the specification carries its
+to D16. The plan of release 4.0, the power revision of the 100 MHz block,
+was read by one reader with the requirements, the plan, the released
+specification, the RTL and the recorded sign-off figures, who added cases
+P1 to P3. Every finding below was accepted, and the specification carries its
 fix, except where M1, B1, B3, B9, B10, G2, G3, G4, G7, G13, D6, D9, D12,
 D13, D14 and D15 say otherwise. The last column names the test or run
 that covers it. The README's targets and the open items in
@@ -766,3 +769,45 @@ that covers it. The README's targets and the open items in
        its 4.0 ns budget, on the flow's extraction of the routed top. A
        check on sign-off's parasitics is not made.
      - The final stage's reset report and ``make partition-budgets-rect``.
+   * - P1
+     - The classes that the plan named first are already gated in release
+       1.2, while the 64-bit write data toggles about half its bits in every
+       cycle at the ``A_DIN`` pins of all four SRAMs, which the Liberty
+       charges enabled or not (about 2 mW a partition). The power on a
+       macro's pins is caused by the logic that drives them.
+     - high
+     - The breakdown of release 1.2 by unit, cell class and net class, with
+       the SRAMs' pin power separated and traced to its registers, chose
+       the changes. The data pins drew 2.108 mW a partition and 0.646 mW at
+       the top, all from the write data registers, and the revision's RTL
+       holds each SRAM's data pins low outside its own write. The partition
+       reads 16.700 mW against 18.946 mW.
+     - Runs 28 (breakdown) and 29 (trial), and the comparison tables of
+       release 1.2 and 4.0 by class and unit.
+   * - P2
+     - At each bank change, and when a shot starts an odd number of cycles
+       after a whole shot, one bank is written while another is read.
+       Quieting keyed to the bank being read freezes those writes, and the
+       locked testbench's whole shots are followed by even gaps.
+     - medium
+     - Each SRAM's data pins are quieted by its own write enable in that
+       cycle. A testbench run of its own starts shots 1, 3 and 5 cycles
+       after whole shots and cuts shots across bank boundaries, so that an
+       SRAM is written while another is read in 34 cycles, and compares
+       every SRAM access, estimate and phase word with the model. Release
+       1.1's RTL and the revision's pass it in two and four states, so no
+       release misses it. Keyed to the bank being read, the data pins fail
+       it at shot cycle 8,193.
+     - ``make bank-overlap-phase-reset``, ``bank-overlap-lp`` and
+       ``bank-overlap-lp-fault``, in CI.
+   * - P3
+     - Gating the write data registers on alternate cycles breaks the
+       function after a shot cut after an odd number of bins, because the
+       loads then fall on the old shot's odd cycles.
+     - medium
+     - No register is gated anew. The only new enable is each SRAM's own
+       write enable, which comes from the bin-index pipeline.
+     - The locked testbench on the revision's RTL in two and four states,
+       with cuts after 1, 3, 5, 7 and 1,001 bins (``make bench-lp``,
+       ``bench-lp-four-state``), and on its routed netlists (``make
+       bench-lp-netlist``).

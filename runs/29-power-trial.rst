@@ -81,21 +81,27 @@ constraints again after each estimate. That added hold buffers (489 at
 the clock tree, 526 at the route) and was dropped: its probe had read the
 top's slow Liberty in place of the fast one.
 
-========================================  ========  ==========  =====  ======  =====  =====  ===========================
-Layout (top level's own cells, mW)        Total     Flip-flops  SRAMs  Repair  Clock  Hold   Kept
-========================================  ========  ==========  =====  ======  =====  =====  ===========================
-Release 1.2                               13.597    5.735       2.054  2.739   0.965  0.301
-A: grade flow and the RTL patch           13.571    5.758       1.731  2.736   1.095  0.458  yes
-B: A, hold margin at the SRAMs only       12.862    5.742       1.731  2.696   0.904  0.020  yes
-C: B, D and E, power recovery at the top  no route                                           recovery dropped at the top
-========================================  ========  ==========  =====  ======  =====  =====  ===========================
+=============================================  ========  ==========  =====  ======  =====  =====  ==============================
+Layout (top level's own cells, mW)             Total     Flip-flops  SRAMs  Repair  Clock  Hold   Kept
+=============================================  ========  ==========  =====  ======  =====  =====  ==============================
+Release 1.2                                    13.597    5.735       2.054  2.739   0.965  0.301
+A: grade flow and the RTL patch                13.571    5.758       1.731  2.736   1.095  0.458  yes
+B: A, hold margin at the SRAMs only            12.862    5.742       1.731  2.696   0.904  0.020  yes
+C: B, D and E, power recovery at the top       no route                                           recovery dropped at the top
+D: C without the top's power recovery          13.107    5.737       1.731  2.747   0.951  0.082  gates moved at the top dropped
+E: D, the top's data gates left to the placer  12.904    5.743       1.731  2.488   0.907  0.210  yes
+=============================================  ========  ==========  =====  ======  =====  =====  ==============================
 
 Layout C stopped at its route stage: the power recovery took out 370
 buffers and put in 237 elsewhere, and the global route overflowed by 39
-tracks. Layout B's quick sign-off read +0.685 ns of setup and +0.042 ns of hold at
-the top. The layout that follows C, with the data gates and the clock
-leaves at both levels and the power recovery in the partition alone, is
-the release candidate, and run 31 signs it off whole.
+tracks. Layout B's quick sign-off read +0.685 ns of setup and +0.042 ns of
+hold at the top. Layout D, with the data gates and the clock leaves at both
+levels and the power recovery in the partition alone, passed its whole
+sign-off at 79.905 mW for the block (13.107 mW of the top's own with the
+partitions' 16.700 mW each). The top's write data register loads only with
+a valid word, so its gates gain nothing near it, and their four longer
+wires took 0.259 mW more in buffers. Layout E leaves them to the placer
+and is the release candidate, which run 31 signs off whole.
 
 What was not done
 -----------------
