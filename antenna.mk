@@ -99,52 +99,59 @@ antenna-strict-fault: $(ANTENNA)/strict.drc tests/faults/antenna_long_wire.py sc
 	done
 	@echo "strict antenna fault: the check failed on the long wire, and on the empty and cut reports"
 
-# Release 2.0, the 111 MHz speed grade: the merged top and the partition
-ANTENNA_111_CHANNEL := $(ANTENNA)/channel_111
-ANTENNA_111_COMBINER := $(ANTENNA)/combiner_111
-ANTENNA_111_CHANNEL_LAYOUT := $(BUILD)/channel_111
-ANTENNA_111_COMBINER_LAYOUT := $(BUILD)/combiner_111
+# $(call antenna_levels,NAME,SUFFIX,DESCRIPTION): the strict antenna check
+# of the merged partition and top of a new implementation of the L block,
+# the levels CHANNEL_NAME and COMBINER_NAME of derivative.mk, and its fault
+define antenna_levels
+ANTENNA_$(1)_CHANNEL := $$(ANTENNA)/channel_$(2)
+ANTENNA_$(1)_COMBINER := $$(ANTENNA)/combiner_$(2)
+ANTENNA_$(1)_CHANNEL_LAYOUT := $$(BUILD)/channel_$(2)
+ANTENNA_$(1)_COMBINER_LAYOUT := $$(BUILD)/combiner_$(2)
 
-.PHONY: antenna-strict-111 antenna-strict-channel-111 antenna-strict-combiner-111 antenna-strict-111-fault
+.PHONY: antenna-strict-$(2) antenna-strict-channel-$(2) antenna-strict-combiner-$(2) antenna-strict-$(2)-fault
 
-antenna-strict-111: antenna-strict-channel-111 antenna-strict-combiner-111
+antenna-strict-$(2): antenna-strict-channel-$(2) antenna-strict-combiner-$(2)
 
-$(ANTENNA_111_CHANNEL)/antenna.sum: $(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds $(ANTENNA)/strict.drc FORCE
-	$(antenna_sum)
-$(ANTENNA_111_CHANNEL)/antenna.lyrdb: $(ANTENNA_111_CHANNEL)/antenna.sum
-	$(call antenna_run,$(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds,channel,$(ANTENNA_111_CHANNEL))
+$$(ANTENNA_$(1)_CHANNEL)/antenna.sum: $$(ANTENNA_$(1)_CHANNEL_LAYOUT)/channel.gds $$(ANTENNA)/strict.drc FORCE
+	$$(antenna_sum)
+$$(ANTENNA_$(1)_CHANNEL)/antenna.lyrdb: $$(ANTENNA_$(1)_CHANNEL)/antenna.sum
+	$$(call antenna_run,$$(ANTENNA_$(1)_CHANNEL_LAYOUT)/channel.gds,channel,$$(ANTENNA_$(1)_CHANNEL))
 
-antenna-strict-channel-111: SHELL := /bin/bash
-antenna-strict-channel-111: $(ANTENNA_111_CHANNEL)/antenna.lyrdb scripts/antenna_strict.py
-	@$(call antenna_check,$(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds,channel,$(ANTENNA_111_CHANNEL))
+antenna-strict-channel-$(2): SHELL := /bin/bash
+antenna-strict-channel-$(2): $$(ANTENNA_$(1)_CHANNEL)/antenna.lyrdb scripts/antenna_strict.py
+	@$$(call antenna_check,$$(ANTENNA_$(1)_CHANNEL_LAYOUT)/channel.gds,channel,$$(ANTENNA_$(1)_CHANNEL))
 
-$(ANTENNA_111_COMBINER)/antenna.sum: $(ANTENNA_111_COMBINER_LAYOUT)/combiner.gds $(ANTENNA)/strict.drc FORCE
-	$(antenna_sum)
-$(ANTENNA_111_COMBINER)/antenna.lyrdb: $(ANTENNA_111_COMBINER)/antenna.sum
-	$(call antenna_run,$(ANTENNA_111_COMBINER_LAYOUT)/combiner.gds,combiner,$(ANTENNA_111_COMBINER))
+$$(ANTENNA_$(1)_COMBINER)/antenna.sum: $$(ANTENNA_$(1)_COMBINER_LAYOUT)/combiner.gds $$(ANTENNA)/strict.drc FORCE
+	$$(antenna_sum)
+$$(ANTENNA_$(1)_COMBINER)/antenna.lyrdb: $$(ANTENNA_$(1)_COMBINER)/antenna.sum
+	$$(call antenna_run,$$(ANTENNA_$(1)_COMBINER_LAYOUT)/combiner.gds,combiner,$$(ANTENNA_$(1)_COMBINER))
 
-antenna-strict-combiner-111: SHELL := /bin/bash
-antenna-strict-combiner-111: $(ANTENNA_111_COMBINER)/antenna.lyrdb scripts/antenna_strict.py
-	@$(call antenna_check,$(ANTENNA_111_COMBINER_LAYOUT)/combiner.gds,combiner,$(ANTENNA_111_COMBINER),$(ANTENNA_111_COMBINER_LAYOUT)/final.def)
+antenna-strict-combiner-$(2): SHELL := /bin/bash
+antenna-strict-combiner-$(2): $$(ANTENNA_$(1)_COMBINER)/antenna.lyrdb scripts/antenna_strict.py
+	@$$(call antenna_check,$$(ANTENNA_$(1)_COMBINER_LAYOUT)/combiner.gds,combiner,$$(ANTENNA_$(1)_COMBINER),$$(ANTENNA_$(1)_COMBINER_LAYOUT)/final.def)
 
-# The grade's reading of its reports must fail on the partition's report
-# cut short and on the top's report read against the partition's layout,
-# beside the deck's own fault on planted long wires
-ANTENNA_111_FAULT := $(BUILD)/faults/antenna_strict_111
-antenna-strict-111-fault: antenna-strict-fault $(ANTENNA_111_CHANNEL)/antenna.lyrdb $(ANTENNA_111_COMBINER)/antenna.lyrdb \
+# The reading of the reports must fail on the partition's report cut short
+# and on the top's report read against the partition's layout, beside the
+# deck's own fault on planted long wires
+ANTENNA_$(1)_FAULT := $$(BUILD)/faults/antenna_strict_$(2)
+antenna-strict-$(2)-fault: antenna-strict-fault $$(ANTENNA_$(1)_CHANNEL)/antenna.lyrdb $$(ANTENNA_$(1)_COMBINER)/antenna.lyrdb \
 	scripts/antenna_strict.py
-	rm -rf $(ANTENNA_111_FAULT)
-	mkdir -p $(ANTENNA_111_FAULT)
-	head -c $$(( $$(stat -c %s $(ANTENNA_111_CHANNEL)/antenna.lyrdb) / 2 )) $(ANTENNA_111_CHANNEL)/antenna.lyrdb > $(ANTENNA_111_FAULT)/cut.lyrdb
-	@if $(ANTENNA_PYTHON) scripts/antenna_strict.py --report $(ANTENNA_111_FAULT)/cut.lyrdb --gds $(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds \
-		--top channel --time-log $(ANTENNA_111_CHANNEL)/time.log > $(ANTENNA_111_FAULT)/cut.txt; then \
+	rm -rf $$(ANTENNA_$(1)_FAULT)
+	mkdir -p $$(ANTENNA_$(1)_FAULT)
+	head -c $$$$(( $$$$(stat -c %s $$(ANTENNA_$(1)_CHANNEL)/antenna.lyrdb) / 2 )) $$(ANTENNA_$(1)_CHANNEL)/antenna.lyrdb > $$(ANTENNA_$(1)_FAULT)/cut.lyrdb
+	@if $$(ANTENNA_PYTHON) scripts/antenna_strict.py --report $$(ANTENNA_$(1)_FAULT)/cut.lyrdb --gds $$(ANTENNA_$(1)_CHANNEL_LAYOUT)/channel.gds \
+		--top channel --time-log $$(ANTENNA_$(1)_CHANNEL)/time.log > $$(ANTENNA_$(1)_FAULT)/cut.txt; then \
 		echo "the check passed the partition's report cut short"; exit 1; fi
-	@tail -1 $(ANTENNA_111_FAULT)/cut.txt
-	@if $(ANTENNA_PYTHON) scripts/antenna_strict.py --report $(ANTENNA_111_COMBINER)/antenna.lyrdb --gds $(ANTENNA_111_CHANNEL_LAYOUT)/channel.gds \
-		--top channel --time-log $(ANTENNA_111_COMBINER)/time.log > $(ANTENNA_111_FAULT)/swapped.txt; then \
+	@tail -1 $$(ANTENNA_$(1)_FAULT)/cut.txt
+	@if $$(ANTENNA_PYTHON) scripts/antenna_strict.py --report $$(ANTENNA_$(1)_COMBINER)/antenna.lyrdb --gds $$(ANTENNA_$(1)_CHANNEL_LAYOUT)/channel.gds \
+		--top channel --time-log $$(ANTENNA_$(1)_COMBINER)/time.log > $$(ANTENNA_$(1)_FAULT)/swapped.txt; then \
 		echo "the check passed the top's report against the partition"; exit 1; fi
-	@tail -1 $(ANTENNA_111_FAULT)/swapped.txt
-	@echo "strict antenna fault of the grade: the check failed on the cut and the swapped report"
+	@tail -1 $$(ANTENNA_$(1)_FAULT)/swapped.txt
+	@echo "strict antenna fault of $(3): the check failed on the cut and the swapped report"
+endef
+
+# Release 2.0, the 111 MHz speed grade: the merged top and the partition
+$(eval $(call antenna_levels,111,111,the grade))
 
 # Release 3.0, the rectangular top, merged with release 1.2's partition
 ANTENNA_RECT := $(ANTENNA)/combiner_rect
