@@ -11,11 +11,12 @@ floorplan_check = echo "floorplan check of $(2) at $(3): $(4)"; \
 	$(1) CHECK_LEVEL=$(2) CHECK_DB=$(4) FLOW_HOOKS=$(TOOL_HOOKS) laypnr -threads $(TOOL_THREADS) -no_splash -exit \
 	scripts/check_floorplan.tcl > $(5)/$(2)_$(3).log 2>&1; true
 
-# $(call derivative_checks,NAME,SUFFIX,SOURCES) defines checks-SUFFIX,
-# checks-SUFFIX-faults and each of their targets for the levels
-# CHANNEL_NAME and COMBINER_NAME of derivative.mk, whose RTL is in
+# $(call derivative_checks,NAME,SUFFIX,SOURCES,TIED_PIN) defines
+# checks-SUFFIX, checks-SUFFIX-faults and each of their targets for the
+# levels CHANNEL_NAME and COMBINER_NAME of derivative.mk, whose RTL is in
 # SOURCES/src. The spare cells are counted against
-# tests/cases/spare_cells_LEVEL_SUFFIX.txt.
+# tests/cases/spare_cells_LEVEL_SUFFIX.txt. TIED_PIN is an input pin that a
+# tie-high net reaches at both levels.
 define derivative_checks
 CHANNEL_$(1)_NETLIST := $$(CHANNEL_$(1))/final.v
 COMBINER_$(1)_NETLIST := $$(COMBINER_$(1))/final.v
@@ -176,7 +177,7 @@ spare-connections-$(2): $$(CHANNEL_$(1)_NETLIST) $$(COMBINER_$(1)_NETLIST) scrip
 	python3 scripts/spare_connections.py $$(COMBINER_$(1)_NETLIST) combiner
 
 # The check must fail at each level on a spare output joined to the core
-# reset input, and on a cell's tie-high reset moved onto a spare tie-low net
+# reset input, and on a cell's tie-high input moved onto a spare tie-low net
 SPARE_CONNECTIONS_$(1)_FAULT := $$(CHECKS)/fault_spare_connections_$(2)
 spare-connections-$(2)-fault: $$(CHANNEL_$(1)_NETLIST) $$(COMBINER_$(1)_NETLIST) scripts/spare_connections.py
 	@rm -rf $$(SPARE_CONNECTIONS_$(1)_FAULT)
@@ -184,7 +185,7 @@ spare-connections-$(2)-fault: $$(CHANNEL_$(1)_NETLIST) $$(COMBINER_$(1)_NETLIST)
 	@for level in channel combiner; do \
 		netlist=$$(BUILD)/$$$${level}_$(2)/final.v; folder=$$(SPARE_CONNECTIONS_$(1)_FAULT)/$$$$level; mkdir -p $$$$folder; \
 		sed 's/\( spare_band_x0_y0_buf2_0 (.A([a-z0-9_]*)\));/\1, .X(rst_n));/' $$$$netlist > $$$$folder/output.v; \
-		sed '0,/.RESET_B(tie_high_[0-9]*_net)/s//.RESET_B(spare_band_x0_y0_tie_0_net)/' $$$$netlist > $$$$folder/input.v; \
+		sed '0,/.$(4)(tie_high_[0-9]*_net)/s//.$(4)(spare_band_x0_y0_tie_0_net)/' $$$$netlist > $$$$folder/input.v; \
 		for fault in output input; do \
 			if cmp -s $$$$netlist $$$$folder/$$$$fault.v; then echo "the $$$$fault fault changed nothing in $$$$netlist"; exit 1; fi; \
 			if python3 scripts/spare_connections.py $$$$folder/$$$$fault.v $$$$level > $$$$folder/$$$$fault.log; then \
@@ -195,4 +196,4 @@ spare-connections-$(2)-fault: $$(CHANNEL_$(1)_NETLIST) $$(COMBINER_$(1)_NETLIST)
 endef
 
 # Release 2.0: the 111 MHz grade
-$(eval $(call derivative_checks,111,$(GRADE),$(GRADE_DIR)))
+$(eval $(call derivative_checks,111,$(GRADE),$(GRADE_DIR),RESET_B))
