@@ -281,6 +281,9 @@ include lp.mk
 # Release 4.0 testbench runs
 -include tools/lp_bench.mk
 
+# Release 4.0 own checks and equivalence
+-include tools/lp_checks.mk
+
 # Release 3.0: timing and equivalence of the rectangular top
 -include tools/rect_timing.mk
 

@@ -153,6 +153,9 @@ endef
 # Release 2.0, the 111 MHz speed grade: the merged top and the partition
 $(eval $(call antenna_levels,111,111,the grade))
 
+# Release 4.0, the power revision: the merged top and the partition
+$(eval $(call antenna_levels,LP,lp,the power revision))
+
 # Release 3.0, the rectangular top, merged with release 1.2's partition
 ANTENNA_RECT := $(ANTENNA)/combiner_rect
 ANTENNA_RECT_LAYOUT := $(BUILD)/combiner_rect
