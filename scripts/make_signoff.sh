@@ -21,7 +21,7 @@ if [ "${BUILD_LOCK:-}" != "$lock" ]; then
     export BUILD_LOCK=$lock
 fi
 
-all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco combiner_base_eco channel_111 combiner_111 channel_rect combiner_rect"
+all_levels="channel combiner channel_eco combiner_eco combiner_metal_eco combiner_base_eco channel_111 combiner_111 channel_rect combiner_rect channel_lp combiner_lp"
 levels=$all_levels
 only=""
 record_option=""
@@ -58,6 +58,8 @@ level_files() {
         combiner_111) echo "grade-src build/combiner_111/final.def build/combiner_111/combiner.gds signoff/combiner_111.toml" ;;
         channel_rect) echo "build/channel_eco/final.def build/channel_eco/channel.gds abstract-channel-eco signoff/channel_rect.toml partition-views-rect" ;;
         combiner_rect) echo "phase-reset-src build/combiner_rect/final.def build/combiner_rect/combiner.gds signoff/combiner_rect.toml" ;;
+        channel_lp) echo "lp-src build/channel_lp/final.def build/channel_lp/channel.gds abstract-channel-lp signoff/channel_lp.toml" ;;
+        combiner_lp) echo "lp-src build/combiner_lp/final.def build/combiner_lp/combiner.gds signoff/combiner_lp.toml" ;;
         *) return 1 ;;
     esac
 }
@@ -76,6 +78,8 @@ level_checks() {
         combiner_111) echo "scan-shift-combiner-111 scan-shift-111-fault xcheck-111 xcheck-111-fault flat-timing-111 flat-timing-111-fault path-classes-111 path-classes-111-fault clock-arrival-111 clock-arrival-111-fault targets-111 targets-111-fault banned-111 banned-111-fault spare-cells-111 spare-cells-111-fault spare-connections-111 spare-connections-111-fault sram-registers-111 sram-registers-111-fault macro-places-111 macro-places-111-fault partition-budgets-111 partition-budgets-111-fault antenna-strict-channel-111 antenna-strict-combiner-111 antenna-strict-111-fault equivalence-111 equivalence-111-fault" ;;
         channel_rect) echo "partition-views-rect partition-views-rect-fault" ;;
         combiner_rect) echo "scan-shift-combiner-rect scan-shift-combiner-rect-fault xcheck-rect xcheck-rect-fault flat-timing-rect flat-timing-rect-fault path-classes-rect path-classes-rect-fault partition-budgets-rect partition-budgets-rect-fault clock-arrival-rect clock-arrival-rect-fault targets-rect targets-rect-fault banned-rect banned-rect-fault spare-cells-rect spare-cells-rect-fault spare-connections-rect spare-connections-rect-fault sram-registers-rect sram-registers-rect-fault macro-places-rect macro-places-rect-fault antenna-strict-combiner-rect antenna-strict-combiner-rect-fault equivalence-rect equivalence-rect-fault" ;;
+        channel_lp) echo "scan-shift-channel-lp bench-lp bench-lp-four-state bench-lp-netlist bank-overlap-phase-reset bank-overlap-lp bank-overlap-lp-fault" ;;
+        combiner_lp) echo "scan-shift-combiner-lp scan-shift-lp-fault xcheck-lp xcheck-lp-fault flat-timing-lp flat-timing-lp-fault path-classes-lp path-classes-lp-fault clock-arrival-lp clock-arrival-lp-fault targets-lp targets-lp-fault banned-lp banned-lp-fault spare-cells-lp spare-cells-lp-fault spare-connections-lp spare-connections-lp-fault sram-registers-lp sram-registers-lp-fault macro-places-lp macro-places-lp-fault partition-budgets-lp partition-budgets-lp-fault reset-ties-lp reset-ties-lp-fault antenna-strict-channel-lp antenna-strict-combiner-lp antenna-strict-lp-fault equivalence-lp equivalence-lp-fault equivalence-lp-rtl equivalence-lp-rtl-fault" ;;
     esac
 }
 
@@ -114,11 +118,15 @@ figure_of() {
             grep '^FAIL ' "$log" | awk '{print $2}' | sed '1s/^/failed:/' ;;
         scan-shift-*)
             grep -h '^scan chain trace' "$log" | sed 's/^scan chain trace: //; s/, written to.*//' ;;
+        equivalence-lp-rtl-fault)
+            echo "$(grep -c ', as it must$' "$log") of 4 proofs failed as they must" ;;
         *-fault)
             grep -h '^FAIL\|^XCHECK FAIL\|^FLOW CHECK FAIL' "$log" | head -1 | cut -c1-90 | sed 's/^/caught /' ;;
+        reset-ties-*)
+            grep -h '^reset_input_' "$log" | sort -k2 -n | tail -1 | awk '{sub(/^reset_input_/, "", $1); sub(/_ns$/, "", $1); print "latest " $1 " " $2 " ns"}' ;;
         masks-*)
             grep -h '^masks changed' "$log" ;;
-        release-equivalence|base-equivalence|equivalence-111|equivalence-rect)
+        release-equivalence|base-equivalence|equivalence-111|equivalence-rect|equivalence-lp|equivalence-lp-rtl)
             grep -ho 'Verdict: [A-Z-]*' "$log" | tail -1 ;;
         antenna-strict-*)
             grep -h '^strict antenna check' "$log" | tail -1 ;;
@@ -197,7 +205,7 @@ done
 
 # Build the hand-off views of every level
 if [ "$levels" = "$all_levels" ]; then
-    run_step build-views make views views-eco views-metal-eco views-base-eco views-111 views-rect
+    run_step build-views make views views-eco views-metal-eco views-base-eco views-111 views-rect views-lp
 fi
 
 # Sign off each level, in order or with --jobs several at once, and none on
