@@ -28,7 +28,7 @@ $(LP_DIR)/src.done: $(LP_DIR)/src.sum
 
 # Both levels, with the 100 MHz constraints and the revision's own steps
 LP_STEPS := $(wildcard flow/lp/*.tcl)
-$(eval $(call derivative_levels,LP,lp,$(LP_DIR),constraints/channel,constraints/combiner,flow/lp))
+$(eval $(call derivative_levels,LP,lp,$(LP_DIR),constraints/channel_lp,constraints/combiner,flow/lp))
 
 .PHONY: lp views-lp
 lp: $(CHANNEL_LP)/channel.gds abstract-channel-lp $(COMBINER_LP)/combiner.gds

@@ -24,11 +24,11 @@ rcx = "build/kit/rcx.min.rules"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/channel/func.sdc"]
+sdc = ["constraints/channel_lp/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/channel/shift.sdc"]
+sdc = ["constraints/channel_lp/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -84,15 +84,25 @@ name = "status_*"
 output_ns = [0.0, 7.0]
 load_ff = 800
 
-# scan chains join neighbouring partitions over the same routes
+# scan chains join neighbouring partitions over the same routes, and the
+# first enters from the tester's 4.0 ns at the top's scan inputs
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 7.0]
+load_ff = 10
+
+# in scan shift, 40 ns less the 2.0 ns kept here for the last flop and the
+# pin, as in the functional mode
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 38.0]
 load_ff = 10
 
 # held by case analysis in each mode

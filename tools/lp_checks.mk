@@ -3,7 +3,7 @@
 # Included at the end of the Makefile, after lp.mk, lp_bench.mk and the
 # grade's checks, whose templates, macros and variables it uses. The checks
 # read the routed levels channel_lp and combiner_lp and hold them to the
-# 100 MHz design's own targets, with the constraints of constraints/channel
+# 100 MHz design's own targets, with the constraints of constraints/channel_lp
 # and constraints/combiner and the budgets of signoff/channel_lp.toml.
 
 .PHONY: checks-lp checks-lp-faults
@@ -20,7 +20,7 @@ $(eval $(call derivative_layout_checks,LP,lp,constraints/combiner,the power revi
 LP_SIGNOFF ?= $(BUILD)/signoff/combiner_lp
 CLOCK_LP_SPEF_SLOW ?= $(LP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 CLOCK_LP_SPEF_FAST ?= $(LP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-$(eval $(call derivative_paths,LP,lp,constraints/channel,constraints/combiner))
+$(eval $(call derivative_paths,LP,lp,constraints/channel_lp,constraints/combiner))
 
 # Equivalence of the placed and routed partition and the routed top with the
 # revision's RTL, each with a changed gate before a product bit
