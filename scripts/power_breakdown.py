@@ -198,7 +198,7 @@ def main():
         clock_nets.add(net)
         for name, pin in loads[net]:
             master = instances[name][0]
-            through = (BUFFER_MASTERS.match(master) and pin == "A") or (CLOCK_GATE.match(master) and pin == "GATE") \
+            through = (BUFFER_MASTERS.match(master) and pin == "A") or (CLOCK_GATE.match(master) and pin == "CLK") \
                 or (master.startswith("sg13g2_mux2") and pin in ("A0", "A1"))
             if through:
                 clock_cells.add(name)
