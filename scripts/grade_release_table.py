@@ -34,7 +34,7 @@ NOT_RECORDED = "not recorded"
 
 
 def fail(message):
-    sys.exit(f"grade_release_table: {message}")
+    sys.exit(f"{os.path.splitext(os.path.basename(sys.argv[0]))[0]}: {message}")
 
 
 def read_lines(path):
@@ -50,6 +50,34 @@ def unread(path, line):
 
 def pair(values, digits=3):
     return ", ".join(value if isinstance(value, str) else f"{value:.{digits}f}" for value in values)
+
+
+def flat_timing(path):
+    """Worst setup, hold, recovery and removal slack of a flat timing log, and its verdict"""
+    patterns = {
+        "setup": r"setup at the slow corner: worst slack (-?[\d.]+) ns, total negative slack",
+        "hold": r"hold at the fast corner: worst slack (-?[\d.]+) ns, total negative slack",
+        "recovery": r"recovery at the slow corner: phase_data worst slack (-?[\d.]+) ns, "
+                    r"other core reset pins (-?[\d.]+) ns",
+        "removal": r"removal at the fast corner: phase_data worst slack (-?[\d.]+) ns, "
+                   r"other core reset pins (-?[\d.]+) ns",
+    }
+    figures = {}
+    verdict = None
+    for line in read_lines(path):
+        if line.startswith("FLAT TIMING"):
+            verdict = line.split(":")[0]
+        for name, pattern in patterns.items():
+            prefix = pattern.split(":")[0]
+            if not line.startswith(prefix + ":") or "endpoints timed" in line:
+                continue
+            match = re.match(pattern, line)
+            if not match:
+                unread(path, line)
+            figures[name] = tuple(float(value) for value in match.groups())
+    if verdict is None or set(figures) != set(patterns):
+        fail(f"{path} lacks {sorted(set(patterns) - set(figures)) or 'its FLAT TIMING line'}")
+    return figures, verdict
 
 
 class Build:
@@ -197,31 +225,7 @@ class Build:
 
     # Own checks
     def flat_timing(self):
-        path = self.file("checks", "flat_111", "timing.log")
-        patterns = {
-            "setup": r"setup at the slow corner: worst slack (-?[\d.]+) ns, total negative slack",
-            "hold": r"hold at the fast corner: worst slack (-?[\d.]+) ns, total negative slack",
-            "recovery": r"recovery at the slow corner: phase_data worst slack (-?[\d.]+) ns, "
-                        r"other core reset pins (-?[\d.]+) ns",
-            "removal": r"removal at the fast corner: phase_data worst slack (-?[\d.]+) ns, "
-                       r"other core reset pins (-?[\d.]+) ns",
-        }
-        figures = {}
-        verdict = None
-        for line in read_lines(path):
-            if line.startswith("FLAT TIMING"):
-                verdict = line.split(":")[0]
-            for name, pattern in patterns.items():
-                prefix = pattern.split(":")[0]
-                if not line.startswith(prefix + ":") or "endpoints timed" in line:
-                    continue
-                match = re.match(pattern, line)
-                if not match:
-                    unread(path, line)
-                figures[name] = tuple(float(value) for value in match.groups())
-        if verdict is None or set(figures) != set(patterns):
-            fail(f"{path} lacks {sorted(set(patterns) - set(figures)) or 'its FLAT TIMING line'}")
-        return figures, verdict
+        return flat_timing(self.file("checks", "flat_111", "timing.log"))
 
     def budgets(self):
         path = self.file("make_signoff", "partition-budgets-111.log")
