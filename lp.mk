@@ -35,3 +35,34 @@ lp: $(CHANNEL_LP)/channel.gds abstract-channel-lp $(COMBINER_LP)/combiner.gds
 
 views-lp: $(channel_lp_FILES) $(combiner_lp_FILES)
 	@ls -l $^
+
+# Release 1.2 against release 4.0 at both levels, for the run record. Each
+# build folder holds the layouts and sign-off runs of its release's levels,
+# and one folder can serve both releases.
+LP_TABLE ?= runs/28-tables.rst
+LP_TABLE_BEFORE ?= $(BUILD)
+LP_TABLE_AFTER ?= $(BUILD)
+LP_TABLE_FLAT_BEFORE ?=
+LP_TABLE_FLAT_AFTER ?=
+
+.PHONY: lp-table lp-table-fault
+lp-table:
+	python3 scripts/lp_release_table.py --before $(LP_TABLE_BEFORE) --after $(LP_TABLE_AFTER) \
+		$(if $(LP_TABLE_FLAT_BEFORE),--before-flat $(LP_TABLE_FLAT_BEFORE)) \
+		$(if $(LP_TABLE_FLAT_AFTER),--after-flat $(LP_TABLE_FLAT_AFTER)) --time-line '$(LAYOUT_TIME_LINE)' \
+		--regenerate "make lp-table LP_TABLE=$(LP_TABLE) LP_TABLE_BEFORE=$(LP_TABLE_BEFORE) LP_TABLE_AFTER=$(LP_TABLE_AFTER)$(if \
+		$(LP_TABLE_FLAT_BEFORE), LP_TABLE_FLAT_BEFORE=$(LP_TABLE_FLAT_BEFORE))$(if \
+		$(LP_TABLE_FLAT_AFTER), LP_TABLE_FLAT_AFTER=$(LP_TABLE_FLAT_AFTER))" > $(LP_TABLE).new \
+		|| { rm -f $(LP_TABLE).new; exit 1; }
+	mv $(LP_TABLE).new $(LP_TABLE)
+	@echo "wrote $(LP_TABLE)"
+
+# The table must stop on a truncated sign-off report
+lp-table-fault:
+	rm -rf $(BUILD)/lp_table_fault
+	mkdir -p $(BUILD)/lp_table_fault/signoff/channel_eco
+	head -c 4000 $(LP_TABLE_BEFORE)/signoff/channel_eco/report.json > $(BUILD)/lp_table_fault/signoff/channel_eco/report.json
+	if python3 scripts/lp_release_table.py --before $(BUILD)/lp_table_fault --after $(LP_TABLE_AFTER) \
+		> /dev/null 2> $(BUILD)/lp_table_fault/table.log; then \
+		echo "the table was printed from a truncated sign-off report"; exit 1; fi
+	grep "^lp_release_table: .*is not a whole sign-off report" $(BUILD)/lp_table_fault/table.log
