@@ -278,12 +278,15 @@ class Release:
         if not os.path.isfile(marker):
             fail(f"{marker} is missing, so the run's start is not known")
         wall = os.path.getmtime(path) - os.path.getmtime(marker)
-        checks = 0.0
+        longest = None
         for name, check in report["checks"].items():
             if not isinstance(check.get("seconds"), (int, float)):
                 fail(f"{path}: the {name} check gives no seconds")
-            checks += check["seconds"]
-        return wall, checks
+            if longest is None or check["seconds"] > longest[0]:
+                longest = (check["seconds"], name)
+        if longest is None:
+            fail(f"{path} holds no check")
+        return wall, longest
 
     def flat_timing(self):
         if not os.path.isfile(self.flat):
@@ -472,8 +475,8 @@ def layout_table(releases):
     add("DRC violations", "sign-off DRC", figure("drc", "drc_violations"))
     add("Sign-off wall time (s)", "sign-off run folder",
         lambda release, side: f"{release.signoff_seconds(side)[0]:,.0f}")
-    add("Sign-off checks' time, summed (s)", "sign-off report",
-        lambda release, side: f"{release.signoff_seconds(side)[1]:,.0f}")
+    add("Sign-off's longest check (s)", "sign-off report",
+        lambda release, side: "{1} {0:,.0f}".format(*release.signoff_seconds(side)[1]))
     add("Layout tool's timed commands, summed (s)", "flow logs",
         lambda release, side: shown(release.flow_seconds(side), 1))
     before, after = releases
@@ -550,8 +553,8 @@ def main():
                       "rows, so fill and decap cells are left out (the kit needs no tap cells). Insertion delay is "
                       "the mean clock arrival at the level's own registers in functional mode, from sign-off's "
                       "clocks check. The IR drop is the worst of each rail. The sign-off wall time runs from the "
-                      "run folder's start marker to its report, the checks' times are summed although they "
-                      "overlap, and the layout time sums the layout tool's timed commands in the logs of every "
+                      "run folder's start marker to its report, the checks run side by side, and the layout time "
+                      "sums the layout tool's timed commands in the logs of every "
                       "layout in the level's history, the ECOs' included."), "", layout, ""]
 
     out += ["Global route overflow", "---------------------", "",
