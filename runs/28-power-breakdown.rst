@@ -36,17 +36,26 @@ Class (mW)                       Partition       Top level
 Flip-flops and latches           6.556           5.735
 SRAMs                            4.544           2.054
 Logic                            3.641           1.601
-Repair and synthesis buffers     2.333           2.739
-Clock buffers                    1.501           0.965
+Repair and synthesis buffers     2.217           1.226
+Clock buffers                    1.617           2.478
 Hold buffers                     0.353           0.301
 Clock gates                      0.018           0.201
 Total                            18.946          13.597
 ===============================  ==============  ==============
 
-The partition holds 1,333 flip-flops, 243 clock buffers, 693 hold buffers
-and 3,141 repair and synthesis buffers. The top holds 2,542 flip-flops,
-113 clock buffers, 1,359 hold buffers and 4,683 repair and synthesis
-buffers.
+The partition holds 1,333 flip-flops, 404 clock buffers, 693 hold buffers
+and 2,980 repair and synthesis buffers. The top holds 2,542 flip-flops,
+946 clock buffers, 1,359 hold buffers and 3,850 repair and synthesis
+buffers. A clock buffer is any buffer on the clock nets, below the clock
+gates too, and the clock buffers and gates add up to sign-off's clock
+power (1.635 and 2.679 mW).
+
+The first reading of this record took the clock gates' enable pin for
+their clock pin, so the buffers below the gates counted as repair buffers
+(1.501 and 0.965 mW of clock buffers, 2.333 and 2.739 mW of repair
+buffers). The script was corrected at commit 1a02727's merge and the
+tables here were read again from the same sign-off runs of run 31's build,
+which are byte-identical in layout.
 
 By unit
 -------
@@ -54,15 +63,15 @@ By unit
 =======================  =======  =================  =======
 Partition unit           mW       Top level unit     mW
 =======================  =======  =================  =======
-u_rotation               3.971    u_prior            4.084
-u_reference              3.726    u_cordic           2.844
-u_sram0 to u_sram3       5.537    u_multiplier       1.782
-clock tree               1.501    u_prior0 to 3      2.442
-u_update                 1.397    clock tree         0.965
-u_access                 0.786    u_normalizer       0.673
+u_rotation               3.971    u_prior            3.193
+u_reference              3.711    clock tree         2.478
+u_sram0 to u_sram3       5.537    u_cordic           2.476
+clock tree               1.617    u_prior0 to 3      2.442
+u_update                 1.397    u_multiplier       1.605
+u_access                 0.700    u_normalizer       0.626
 u_control                0.560    ports, registers   0.390
-ports and registers      0.545    other units        0.417
-u_link                   0.510
+ports and registers      0.545    other units        0.386
+u_link                   0.496
 u_accumulator            0.411
 =======================  =======  =================  =======
 
@@ -86,7 +95,7 @@ through buffers only, by ``u_update.write_odd`` and
 nets into the data pins is 0.187 mW in the partition and 0.053 mW at the
 top, and the write data wires before them count under repair buffers and
 flip-flops. Of all switching power, 5.0 of 6.1 mW in the partition and
-3.8 of 4.4 mW at the top is on data and control nets, and 0.9 and 0.5 mW
+2.6 of 4.4 mW at the top is on data and control nets, and 1.0 and 1.8 mW
 on clock nets.
 
 The plan
@@ -104,8 +113,8 @@ Each SRAM's data pins held low outside its own write   SRAM ``A_DIN``          1
 (RTL, keyed by the SRAM's write enable)                                        0.48 mW at the top
 SRAM clock pins up the tree (as release 2.1)           hold buffers            up to 0.35 mW a
                                                                                partition
-Fewer clock buffers                                    clock buffers           part of 1.5 and 1.0 mW
-Cells sized down on paths with slack                   repair buffers, logic   part of 2.3 and 2.7 mW
+Fewer clock buffers                                    clock buffers           part of 1.6 and 2.5 mW
+Cells sized down on paths with slack                   repair buffers, logic   part of 2.2 and 1.2 mW
 =====================================================  ======================  ====================
 
 The first saving is three quarters of the pins' power, because in each

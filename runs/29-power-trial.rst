@@ -106,6 +106,13 @@ and is the release candidate, which run 31 signs off whole.
 What was not done
 -----------------
 
+The class columns of both tables come from the breakdown script as it
+stood during the trial, which took the clock gates' enable pin for their
+clock pin, so the buffers below the gates count under "Repair" and not
+under "Clock" in every row alike (run 28 gives the corrected reading of
+release 1.2). The totals are sign-off's and stand as they are. The trial's
+layouts were not kept, so their classes were not read again.
+
 The changes were measured one after the other, not each alone, so a
 figure holds for the sum of the changes up to its row. The spread between
 two layouts of one flow is about 0.15 mW in the clock buffers alone (D
