@@ -43,18 +43,18 @@ channel_eco,timed_endpoints,6276
 channel_eco,wire_length_um,814070
 channel_lp,bench_latency_cycles,27
 channel_lp,bench_words_per_shot,4096
-channel_lp,cell_area_um2,212856
+channel_lp,cell_area_um2,213724
 channel_lp,core_area_um2,1.5043e+06
 channel_lp,die_area_um2,1.52116e+06
 channel_lp,excepted_endpoints,0
 channel_lp,exceptions,2
-channel_lp,hold_slack_ns,0.056031
+channel_lp,hold_slack_ns,0.094543
 channel_lp,period_ns,10
-channel_lp,power_mw,16.6996
-channel_lp,setup_slack_ns,0.405044
+channel_lp,power_mw,16.6816
+channel_lp,setup_slack_ns,0.537062
 channel_lp,synth_cells,12503
 channel_lp,timed_endpoints,6276
-channel_lp,wire_length_um,861720
+channel_lp,wire_length_um,861762
 channel_rect,bench_latency_cycles,27
 channel_rect,bench_words_per_shot,4096
 channel_rect,cell_area_um2,216585
@@ -131,6 +131,21 @@ combiner_eco,setup_slack_ns,0.885481
 combiner_eco,synth_cells,20390
 combiner_eco,timed_endpoints,11528
 combiner_eco,wire_length_um,2.11097e+06
+combiner_lp,bench_latency_cycles,27
+combiner_lp,bench_words_per_shot,4096
+combiner_lp,cell_area_um2,342876
+combiner_lp,core_area_um2,1.33836e+07
+combiner_lp,die_area_um2,1.33836e+07
+combiner_lp,excepted_endpoints,314
+combiner_lp,exceptions,4
+combiner_lp,hold_slack_ns,0.062181
+combiner_lp,max_delays_ns,50
+combiner_lp,period_ns,10
+combiner_lp,power_mw,79.8964
+combiner_lp,setup_slack_ns,0.920754
+combiner_lp,synth_cells,15927
+combiner_lp,timed_endpoints,11624
+combiner_lp,wire_length_um,2.07158e+06
 combiner_metal_eco,bench_latency_cycles,27
 combiner_metal_eco,bench_reset_first_words,1
 combiner_metal_eco,bench_reset_zero_cycles,16516

@@ -41,8 +41,8 @@ RELEASES = {
         "name": "Release 4.0",
         "partition": ("channel_lp", (("channel_lp", "layout"),)),
         "top": ("combiner_lp", (("combiner_lp", "layout"),)),
-        "flat": "checks/flat_lp/timing.log",
-        "flat_target": "the release 4.0 checks' flat timing target",
+        "flat": "checks/flat_lp/func/timing.log",
+        "flat_target": "make flat-timing-lp",
     },
 }
 SIDES = ("partition", "top")
