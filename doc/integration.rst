@@ -538,3 +538,64 @@ release 1.2's.
 .. csv-table:: Spare groups of the rectangular top level of release 3.0
    :file: spare_groups_combiner_rect.csv
    :header-rows: 1
+
+Power revision of release 4.0
+-----------------------------
+
+Release 4.0 is a new implementation of both 100 MHz levels, ``combiner_lp``
+with four ``channel_lp`` partitions, that draws at least 10% less than
+release 1.2 on the sustained workload. Its outline, pins, ports, partition
+places and SRAM places are release 1.2's, and so are its clocks, budgets at
+the block's ports and function, so the interface (doc/interface.rst) does
+not change and you can exchange its views for release 1.2's without
+changing the chip's floorplan. Inside the block the partitions keep the
+module and LEF name ``channel``, and the top keeps ``combiner``.
+
+Views
+~~~~~
+
+``make views-lp`` writes the revision's views to build/views/channel_lp and
+build/views/combiner_lp, with the same files as the other releases (the
+table under Hand-off views), from the routed layouts with the released
+100 MHz constraints at the top and the partition's own in
+constraints/channel_lp, extracted with the kit update's rules at three RC
+corners.
+
+=======  ======================================  ==============================  =======================
+Release  Layout                                  Top level                       Partition
+=======  ======================================  ==============================  =======================
+4.0      power revision, both levels new         build/views/combiner_lp         build/views/channel_lp
+=======  ======================================  ==============================  =======================
+
+What differs from release 1.2's views:
+
+* The top's LEF keeps the outline, pins and pin shapes, and its
+  obstructions follow the new cells and routes. The partition's LEF keeps
+  its size, pins, pin shapes and obstructions, and only the antenna
+  figures of its pins change.
+* The Liberty views and every SPEF are new: the partition's clock
+  insertion and its pins' arcs follow its new clock tree, in which the
+  SRAMs are clocked early and each leaf drives up to eight registers, and
+  the top's SPEF follows its new routes.
+* The netlists are new. Each SRAM's ``A_DIN`` reads zero outside that
+  SRAM's write, so a gate-level simulation or power run that watches the
+  data pins sees them quiet between writes. Nothing changes at the
+  block's ports.
+* The partition's SDC views carry its scan budgets, 5.0 ns at the scan
+  inputs and 38.0 ns outside the scan outputs in scan shift, which the
+  top meets. Release 1.2's partition views carry 4.0 and 7.0 ns.
+* ``cfg_clk`` passes its chain of buffers at its pin, as in release 1.2;
+  its offset on sign-off's parasitics is given in :doc:`releases`.
+
+Both levels hold spare groups of release 1.2's make, placed and named as
+in the grade (Spare cells of the grade above). The tables are written by
+``make spare-table-lp`` from the revision's routed DEFs.
+
+.. csv-table:: Spare groups of each partition of release 4.0
+   :file: spare_groups_channel_lp.csv
+   :header-rows: 1
+
+.. csv-table:: Spare groups of the top level of release 4.0
+   :file: spare_groups_combiner_lp.csv
+   :header-rows: 1
+

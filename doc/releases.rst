@@ -20,7 +20,58 @@ Release        Commit   Levels                        Sign-off run and record
                         ``combiner_111``
 3.0            29ef96c  ``channel_rect``,             run 24, runs/24-make-signoff-release-3.0.rst
                         ``combiner_rect``
+4.0            e6fa3ce  ``channel_lp``,               run 31, runs/31-make-signoff-release-4.0.rst
+                        ``combiner_lp``
 =============  =======  ============================  ==========================================
+
+Release 4.0
+-----------
+
+Release 4.0 is commit e6fa3ce, the power revision of the 100 MHz block:
+``channel_lp`` and ``combiner_lp``, a new implementation of both levels on
+the kit update with the 100 MHz locked limits, release 1.2's outline, pins,
+partition and SRAM places, and release 1.1's function and cycle counts. It
+designs in what releases 1.1, 1.2 and 2.1 added and draws 10.6% less than
+release 1.2 on the sustained workload at the typical corner: 16.682 mW a
+partition against 18.946 mW (aim 17.05 mW), and 79.896 mW for the block
+against 89.381 mW (aim 80.44 mW). Run 28 broke release 1.2's power down
+and chose the changes, run 29 measured each on routed layouts, and run 31
+rebuilt and signed off every level from a fresh clone of the commit, with
+``signoff run --release`` at every level. The specification's section
+"Power revision of release 4.0" gives the aim and how it was reached.
+
+The revision's only RTL change holds each SRAM's data pins at zero outside
+its own write (``lp/rtl/sram_data_quiet.patch``, applied to a copy of
+release 1.1's sources in build/lp/src). The released RTL stays as it is.
+The change is combinational, so the revision's RTL is proved equal to
+release 1.1's with the macro's data read only in a write (``make
+equivalence-lp-rtl``), and each netlist equal to the revision's RTL.
+On sign-off's parasitics ``cfg_clk`` reaches the top's registers 0.072 ns
+after ``core_clk`` at the slow corner and with it at the fast corner,
+within the aim of 0.1 ns. Sign-off's setup slack is +0.537 ns in the
+partition and +0.921 ns at the top, and hold slack +0.095 and +0.062 ns.
+runs/31-tables.rst compares the two releases in full.
+
+=============================  ==================================================================
+Command                        Result
+=============================  ==================================================================
+``make lp``                    both levels of the revision, synthesis to GDS, with the
+                               partition's views; ``make views-lp`` its hand-off views
+``make checks-lp``             the revision's own checks; ``make checks-lp-faults`` their
+                               faults, and ``make scan-shift-*-lp``, ``xcheck-lp``,
+                               ``targets-lp``, ``banned-lp``, ``spare-cells-lp`` and
+                               ``spare-connections-lp``, each with its ``-fault``
+``make bench-lp``              the locked testbench on the revision's RTL; ``make
+                               bench-lp-four-state`` in four states, ``make bench-lp-netlist``
+                               on its routed netlists
+``make bank-overlap-lp``       the bank overlap run on the revision's RTL;
+                               ``bank-overlap-phase-reset`` on release 1.1's,
+                               ``bank-overlap-lp-fault`` with the data pins keyed to the read
+``make power-breakdown-NAME``  the power of a signed-off level by unit, cell class and net class
+``make lp-table``              the tables of release 1.2 against release 4.0
+``make images-lp``             pictures of the routed levels; ``make spare-table-lp`` the
+                               tables of their spare groups
+=============================  ==================================================================
 
 Release 2.1
 -----------
@@ -198,6 +249,68 @@ Release 1.0 is commit 6229585, the kit-update ECO of the frozen design,
 signed off in run 17 at commit 501d03e, whose design files it keeps. The
 commands of release 1.0 and the frozen design are in the README.
 
+Their figures against the targets, and those of the frozen design, come
+from run 18 (commit 5a21d94) unless the source says otherwise. Setup slack
+is at the slow corner and hold slack at the fast corner, in both modes, on
+parasitics extracted by sign-off, as in the README's table.
+
+==============================  ====================  ====================  ====================  ====================  ==============================
+Target                          Specification         Frozen                Release 1.0           Release 1.1           Source
+                                                      (run 18, 5a21d94)     (run 18, 5a21d94)     (run 18, 5a21d94)
+==============================  ====================  ====================  ====================  ====================  ==============================
+Setup, partition                10 ns period          +1.096 ns             +0.870 ns             +0.870 ns             sign-off slack
+Setup, top level                10 ns period          +0.895 ns             +0.885 ns             +0.584 ns             sign-off slack
+Hold, partition                 met                   +0.058 ns             +0.062 ns             +0.062 ns             sign-off slack
+Hold, top level                 met                   +0.056 ns             +0.056 ns             +0.056 ns             sign-off slack
+Recovery (slow) and removal     met                   n/a (no reset)        n/a (no reset)        +4.453, +0.252 ns     sign-off slack, flat timing
+(fast) at the ``phase_data``                                                                                            for 1.2
+flops
+Flat timing across the levels   met                   +0.651 ns setup,      +0.639 ns setup,      +0.541 ns setup,      ``make flat-timing*``
+                                                      +0.058 ns hold        +0.030 ns hold        +0.053 ns hold
+Partitions' reset inputs        4.0 ns after the      2.16 to 3.49 ns       2.16 to 3.49 ns       4.46 to 5.33 ns, not  ``make metal-eco``, ``make
+                                clock                                                             met (M1)              base-eco``
+Free loads on each core reset   two (release 1.2)     n/a                   n/a                   0 on 12 of 15 nets    ``make base-eco``
+net
+``phase_data`` after reset      0 (release 1.1)       unknown               unknown               0, 48 of 48 known     ``make xcheck-*``
+Throughput                      4,096 words a shot    4,096                 4,096                 4,096                 sign-off bench
+Latency                         at most 32 cycles     27 cycles             27 cycles             27 cycles             sign-off bench
+Static IR drop, partition       1.5%                  0.115%                0.119%                0.119%                sign-off ir
+Static IR drop, top level       1.5%                  0.299%                0.312%                0.312%                sign-off ir
+Banned cells                    none after the ECO    370 a partition, 474  0                     0                     ``make banned*``
+                                                      at the top
+Placed cells, partition         about 17,000          14,941                15,698                15,698                sign-off placement
+Placed cells, top level         about 16,000          20,981                22,077                22,077                sign-off placement
+Placed cells, block             about 84,000          80,745                84,869                84,869                four partitions and the top
+Standard-cell area, top level   recorded              n/a                   343,116 um2           343,116 um2           sign-off placement
+Leakage, top level's cells      recorded              n/a                   n/a                   7.50 uW               sign-off power (typical)
+Die area, partition             1,521,200 um2         1,521,164 um2         1,521,164 um2         1,521,164 um2         sign-off goals
+Bounding box of the L           13,384,500 um2        13,383,591 um2        13,383,591 um2        13,383,591 um2        sign-off goals
+Channels between partitions     at most 40 um         39.84, 37.80 and      unchanged             unchanged             ``make targets``
+                                                      39.36 um
+Notch share of the bounding     about a third         34.9%                 unchanged             unchanged             ``make targets``
+box
+Clock offset, cfg_clk early     balanced              0.30 ns slow, 0.17    unchanged             unchanged             run 16
+                                                      ns fast
+Global route overflow           none (R9)             0 at both levels      0 after reroutes      0 (branch route)      runs 12, 16, 17, 18, 19
+
+DRC and LVS                     clean                 clean                 clean                 clean                 sign-off drc and lvs
+Router violations               none                  0                     0                     0                     sign-off routing
+Antenna ratio across the        220                   not run               not run               0 nets above 200      ``make antenna-strict-*``
+partition edge, strict deck
+Scan shift through every chain  every chain           8 of 8 each level     8 of 8 each level     8 of 8                ``make scan-shift-*``
+Control outputs after reset     never unknown         18 of 18 known        18 of 18 known        18 of 18 known        ``make xcheck*``
+Tie nets                        eight loads at most,  not counted           one tie-high tree of  489 buffers           ``make base-eco``
+                                no buffer (release                          492 buffers
+                                1.2)
+Spare cells, top level          1 to 2% of the cells  none                  none                  none                  ``make spare-cells-base-eco``
+                                (release 1.2)
+ECO size                        recorded              n/a                   757 and 1,096 cells   0 cells added or      sign-off frozen
+                                                                            added, 0 moved        removed, 41 nets
+                                                                                                  rerouted
+Masks changed                   metal only (1.1),     n/a                   every layer           Metal2 to Metal4,     ``make masks-*``
+                                recorded (1.2)                                                    Via1 to Via3
+==============================  ====================  ====================  ====================  ====================  ==============================
+
 ==================================  ============================================================
 Command                             Result
 ==================================  ============================================================
@@ -221,6 +334,28 @@ pass, run 22, and runs against the locked testbench.
 
 Open items
 ----------
+
+* Release 4.0 meets its power aims by 0.368 mW a partition (2.2%) and
+  0.544 mW for the block (0.7%). Two layouts of one flow differed by up to
+  0.26 mW in the top's own buffers (run 29), so a flow change can move the
+  block's figure by as much as its margin, and each change must be read
+  again on sign-off's power check. The flow's own power estimate read 2.75
+  times sign-off's figure (run 28), so changes can be judged only on routed
+  layouts. The trial measured its changes one after the other, not each
+  alone.
+* The top's own cells draw only 3.1% less than release 1.2's (13.170
+  against 13.597 mW). Its clock buffers (2.474 mW) and flip-flops
+  (5.773 mW) are unchanged, and no change of the revision was found that
+  moves them by a justified amount.
+* The proof of the revision's RTL against release 1.1's assumes that the
+  SRAM reads ``A_DIN`` only in a write, as its datasheet and the kit's
+  model state. The checker reports only the first differing point, so its
+  fault shows that the plain proof fails at a data pin, not that every
+  difference lies there.
+* The revision's partition takes the scan budgets that its top meets (5.0
+  ns in, 38.0 ns outside the outputs in scan shift). Release 1.2's
+  partition carries 4.0 and 7.0 ns, and its top was never checked against
+  them.
 
 * Release 3.0 leaves these weaknesses, none of which fails a check: the
   configuration reaches channel 3 with 0.31 ns of its 4.0 ns budget left,

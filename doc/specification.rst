@@ -1442,3 +1442,164 @@ Scan chains                             every chain shifts         ``make scan-s
 ``phase_data`` after a core reset       known and zero             ``make xcheck-rect``
 Equivalence with release 1.1's RTL      proven                     ``make equivalence-rect``
 ======================================  =========================  ====================================
+
+Power revision of release 4.0
+-----------------------------
+
+Release 4.0 is a new base-layer revision of the 100 MHz L block that draws
+less power on the same workload. Its levels are ``channel_lp`` (the
+partition, four copies) and ``combiner_lp`` (the top), a new
+implementation of both from synthesis to GDS on the kit update, held to the
+100 MHz locked limits. It keeps release 1.2's outline, die areas, pins,
+partition places and SRAM places and orientations, so it drops into the
+same chip floorplan, and its function and every cycle count are release
+1.1's: 4,096 phase words a shot and at most 32 cycles of latency (27 for an
+18-bin run).
+
+.. image:: images/combiner_lp_routed.png
+   :width: 100%
+
+The routed top level of the power revision (``make images-lp``).
+
+The aim
+~~~~~~~
+
+Sign-off's power check runs the sustained workload on the final netlist at
+the typical corner (1.2 V, 25 C) with the extracted wires, and counts no
+glitches. The revision must draw at least 10% less than release 1.2 with
+the same workload, period, corner and settings. Both levels' sign-off
+configurations carry the aim as a goal on ``power_mw``.
+
+=====================  =================  ==========
+Level                  Release 1.2        Aim
+=====================  =================  ==========
+Partition              18.946 mW          17.05 mW
+Block, with the four   89.381 mW          80.44 mW
+partitions' own runs
+=====================  =================  ==========
+
+The changes come from release 1.2's breakdown by unit, cell class and net
+class (run 28). The flip-flops (6.6 mW a partition, 5.7 mW at the top) and
+the SRAM accesses (2.4 and 1.4 mW) stay, because release 1.2 already gates
+every register that loads less than every cycle and every word is read and
+written once a shot. The SRAMs' data pins drew 2.108 mW a partition and
+0.646 mW at the top, because the Liberty charges every toggle of
+``A_DIN``, enabled or not, and the 64-bit write data reaches all four SRAMs
+of a level.
+
+Quiet SRAM data pins
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM wrapper holds the macro's ``A_DIN`` at zero outside the macro's
+own write::
+
+    data_in = write_enable ? write_data : '0
+
+This is the revision's only RTL change (``lp/rtl/sram_data_quiet.patch``,
+applied to a copy of release 1.1's sources). Each SRAM is quieted by its
+own access in that cycle, because one SRAM is written while another is
+read at each bank change and when a shot starts an odd number of cycles
+after a whole shot. No enable is new: in the partition the write enable
+comes from the bin-index pipeline, as before, and at the top from the
+prior pipeline. Scan and reset behave as in release 1.1, and the change is
+combinational. In each cycle at most one SRAM of a level writes, so three
+quarters of the data pins' toggles go.
+
+The revision's layout
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels use release 2.1's flow, with what releases 1.1, 1.2 and 2.1
+added: local tie cells, the output register's own reset branch, the
+partitions' reset trunk within 4.0 ns, spare groups (16 a partition, 28 at
+the top), SRAM output registers under their pins, SRAM clock pins up the
+tree, the ``cfg_clk`` chain aimed 0.1 ns past ``core_clk``, vias priced as
+sign-off's extraction prices them, and an overflow figure from every global
+route. The revision adds these steps (run 29):
+
+* Hold repair keeps its extra 0.1 ns of hold uncertainty at the SRAMs'
+  clock pins alone. At the partitions' pins it padded every ADC bit of
+  the top by about 0.4 ns more than sign-off's parasitics need.
+* Each clock leaf gathers up to the fanout limit of eight registers within
+  120 um, where 60 um left most leaves with three or four.
+* In the partition, the gate that quiets each SRAM data pin is placed 15%
+  of the way from its write data register towards the pin, so that only
+  the written SRAM's own wire toggles.
+* In the partition, cells are sized down on the global routes where their
+  paths have more than 0.3 ns of setup slack.
+* At the top, the partitions' configuration and ready inputs are held to
+  3.7 ns after the ``core_clk`` reference while the routes are repaired,
+  0.3 ns inside their budget.
+
+The partition takes the scan budgets that the top can meet, as the grade
+does: 5.0 ns at the scan inputs and 38.0 ns outside the scan outputs in
+scan shift. Its other budgets are release 1.2's.
+
+How the aim was reached
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 31 rebuilt the revision from a fresh clone of commit e6fa3ce and
+signed both levels off whole. Its figures against release 1.2, by cell
+class from sign-off's instance table (mW):
+
+================================  ==============  ==============  ==============  ==============
+Class                             Partition, 1.2  Partition, 4.0  Top's own, 1.2  Top's own, 4.0
+================================  ==============  ==============  ==============  ==============
+SRAMs                             4.544           2.936           2.054           1.731
+Repair and synthesis buffers      2.217           1.645           1.226           1.261
+Hold buffers                      0.353           0.050           0.301           0.111
+Clock buffers and gates           1.635           1.661           2.679           2.669
+Flip-flops and latches            6.556           6.644           5.735           5.773
+Logic                             3.641           3.746           1.601           1.625
+Total                             18.946          16.682          13.597          13.170
+================================  ==============  ==============  ==============  ==============
+
+The partition draws 16.682 mW (12.0% less) and the block 79.896 mW
+(10.6% less, 4 x 16.682 mW and 13.170 mW of the top's own). In the
+partition the data pins give 1.608 mW, the early SRAM clocks 0.303 mW of
+hold buffers, and the placed data gates, the sizing and the new
+implementation 0.572 mW of repair buffers, against 0.219 mW more in the
+flip-flops, the logic and the clock tree. The top's own cells gain only
+0.427 mW, because its flip-flops and clock tree stay.
+
+Targets of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  =========================  ====================================
+Target                                  Limit                      Check
+======================================  =========================  ====================================
+Sign-off at 10 ns, both levels          SIGNOFF PASS               ``signoff/channel_lp.toml``,
+                                                                   ``signoff/combiner_lp.toml``
+Power, sustained workload, typical      17.05 mW a partition,      sign-off ``power`` and ``goals``
+                                        80.44 mW the block
+Ports, pins, pin order, outline         release 1.2's              sign-off ``frozen``
+SRAM and partition places, supply pins  release 1.2's              ``make macro-places-lp``
+Flat timing across the levels           met, both modes            ``make flat-timing-lp``
+Partition pins against their budgets    the budgets above, both    ``make partition-budgets-lp``
+                                        modes
+Partitions' reset inputs, tie nets      4.0 ns after the clock,    ``make reset-ties-lp`` and the
+                                        eight loads, no buffer     flow's final stage (stops)
+``cfg_clk`` offset                      within 0.1 ns at both      ``make clock-arrival-lp`` on
+                                        corners                    sign-off's parasitics
+SRAM output registers                   100 um, one buffer         ``make sram-registers-lp``
+Global route overflow                   none                       the flow's route stage (stops)
+Spare cells and their connections       16 groups a partition, 28  ``make spare-cells-lp``,
+                                        at the top                 ``make spare-connections-lp``
+Banned cells                            none                       ``make banned-lp``
+Outline and pin targets, utilization    as release 1.2             ``make targets-lp``
+Antenna ratio, strict deck              220                        ``make antenna-strict-channel-lp``,
+                                                                   ``make antenna-strict-combiner-lp``
+Scan chains                             every chain shifts         ``make scan-shift-channel-lp``,
+                                                                   ``make scan-shift-combiner-lp``
+``phase_data`` after a core reset       known and zero             ``make xcheck-lp``
+Equivalence of the netlists             proven against the         ``make equivalence-lp``
+                                        revision's RTL
+Equivalence with release 1.1's RTL      proven, with ``A_DIN``     ``make equivalence-lp-rtl``
+                                        read only in a write
+Function                                the locked testbench on    ``make bench-lp``,
+                                        RTL and netlists           ``bench-lp-four-state``,
+                                                                   ``bench-lp-netlist``
+Banks written while another is read     every access, estimate     ``make bank-overlap-lp``
+                                        and phase word as the
+                                        model
+Static IR drop                          1.5% at each level         sign-off ``ir``
+======================================  =========================  ====================================

@@ -541,3 +541,51 @@ the record says otherwise.
      - 0 after each global route, both levels
      - 0 (DRC deck and router)
      - 215,999, 347,830
+   * - :doc:`28-power-breakdown`
+     - c4eae9a
+     - channel_eco, combiner_base_eco (release 1.2)
+     - sign-off power alone: 18.946 mW a partition, 13.597 mW of the top's
+       own; breakdown by unit, cell class and net class
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`29-power-trial`
+     - working tree between c4eae9a and edefa3b, and 1d18381
+     - channel_lp, combiner_lp
+     - routed layouts, sign-off power alone at each step (partition 16.956
+       to 16.700 mW, top's own 13.571 to 12.904 mW); three tops stopped on
+       overflow
+     - 0.253 (partition, flow)
+     - 0.000
+     - 0.067
+     - 0 (1, 3 and 39 tracks on the stopped layouts)
+     - n/a
+     - n/a
+   * - :doc:`30-axi-feedthrough`
+     - c4eae9a
+     - combiner_111
+     - sign-off slack against the flow's timer on the same parasitics
+     - 0.519 (sign-off), 0.218 (flow)
+     - 0.000
+     - 0.047
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`31-make-signoff-release-4.0`
+     - e6fa3ce
+     - channel, combiner, channel_eco, combiner_eco, combiner_metal_eco,
+       combiner_base_eco, channel_111, combiner_111, channel_rect,
+       combiner_rect, channel_lp, combiner_lp (figures of channel_lp and
+       combiner_lp)
+     - make signoff from a fresh clone (MAKE SIGNOFF PASS, 167 steps),
+       then --release: SIGNOFF PASS at every level; power 16.682 and
+       79.896 mW
+     - 0.537, 0.921
+     - 0.000
+     - 0.095, 0.062
+     - 0 after each global route, both levels
+     - 0 (DRC deck and router)
+     - 213,724, 342,876
