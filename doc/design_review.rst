@@ -781,7 +781,8 @@ that covers it. The README's targets and the open items in
        the changes. The data pins drew 2.108 mW a partition and 0.646 mW at
        the top, all from the write data registers, and the revision's RTL
        holds each SRAM's data pins low outside its own write. The partition
-       reads 16.700 mW against 18.946 mW.
+       reads 16.682 mW against 18.946 mW, and the block 79.896 mW against
+       89.381 mW (run 31).
      - Runs 28 (breakdown) and 29 (trial), and the comparison tables of
        release 1.2 and 4.0 by class and unit.
    * - P2
