@@ -502,8 +502,8 @@ that covers it. The README's targets and the open items in
      - A pipeline register added as a fallback to the partition's reference
        product moves the estimate rewrite from 7 to 8 cycles after its read,
        into the cycle in which the same single-port SRAM reads word w + 4,
-       and one in the rotation or CORDIC path takes the latency of an
-       18-bin run from 27 to 28 cycles, off the latency table.
+       and one in the rotation or CORDIC path takes the latency with
+       18 CORDIC iterations from 27 to 28 cycles, off the latency table.
      - high
      - No fallback may change a cycle count. A class that falls short is
        mended by resynthesis, sizing, placement or skew, or stays a listed

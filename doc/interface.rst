@@ -77,8 +77,9 @@ ADC streams
 ~~~~~~~~~~~
 
 A bin is taken from ``adcN_data`` at every rising edge of ``clk``. A bin with
-``adcN_start`` high is bin 0 of a new shot. The block does not require the
-shots to be 8,192 bins long. A shorter shot is ended by the next start, and
+``adcN_start`` high is bin 0 of a new shot. A channel sends phase words
+only after a complete shot of 8,192 bins in priming and another in first.
+Later shots can be shorter. A shorter shot is ended by the next start, and
 bins past 8,191 are ignored.
 
 Register map
@@ -102,10 +103,10 @@ Offset   Name        Bits    Access  Reset              Meaning
 0x10     PARAMETERS  4:0     RO      parameter          ``CORDIC_ITERATIONS``
 =======  ==========  ======  ======  =================  ==================================
 
-A short-shot flag is set at the second core edge after the shot start that
-ends the shot early is at the ADC port. Unlisted bits read as 0. Each channel samples its enable bit and the averaging
-shift at its own shot start. A write to STATUS with zeros in bits 7 to 0
-clears nothing.
+A short-shot flag is set at the third core edge after the cycle in which the
+shot start that ends the shot early is at the ADC port. Unlisted bits read
+as 0. Each channel samples its enable bit and the averaging shift at its own
+shot start. A write to STATUS with zeros in bits 7 to 0 clears nothing.
 
 AXI4-Lite slave
 ---------------

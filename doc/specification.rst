@@ -165,6 +165,8 @@ A shot start before bin 8,191 ends the shot early. The open window is dropped,
 the pending estimate writes are cancelled as described above, and the channel
 raises ``status_short_shot`` for one cycle. Bins after 8,191 are ignored until
 the next shot start. A shot start while the channel is off raises no flag.
+A start that ends a shot early raises the flag even when it turns the channel
+off.
 
 Link
 ~~~~
@@ -296,7 +298,9 @@ only valid link was the one granted in the slot before), the blocked link is
 first in the next slot, ahead of the round robin, so that the rule never
 costs a slot. Slots alternate from the first cycle after a core reset ends,
 so the second cycle is the first even slot, and the round robin starts at
-channel 0.
+channel 0. A grant is decided in its slot from the link valid flags
+registered at the edge that begins the slot, and its pop request is on
+``link_ready`` in the next cycle.
 
 The prior SRAM is read in the cycle after the grant and written 15 cycles
 later for 12 to 14 iterations, or 17 cycles later for 15 to 18.
@@ -314,7 +318,7 @@ Reference model
 
 model/ holds a bit-exact model of everything above. The testbench uses it as
 its scoreboard. Phase words of one channel leave in gauge order; the order
-between channels is set by the arbitration and is free.
+between channels is set by the arbitration.
 
 Mutants that cannot be killed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1063,7 +1067,7 @@ RTL is release 1.1's, so ``phase_data`` is cleared in core reset, and every
 cycle count of the 100 MHz design stays: one bin per core cycle, 8,192 bins
 and 4,096 phase words a shot, the estimate memory's cadence of two bins to
 a word, and at most 32 cycles from the last bin of a gauge to its phase
-word (27 for an 18-bin run, as at 100 MHz). The grade keeps release 1.2's
+word (27 with 18 CORDIC iterations, as at 100 MHz). The grade keeps release 1.2's
 outline, partition footprint, pins and SRAM places, so that it drops into
 the same chip floorplan, and nothing changes at the ports. Release 2.1 lays
 both levels out again with the same RTL, constraints, outline, pins and
@@ -1453,8 +1457,8 @@ implementation of both from synthesis to GDS on the kit update, held to the
 100 MHz locked limits. It keeps release 1.2's outline, die areas, pins,
 partition places and SRAM places and orientations, so it drops into the
 same chip floorplan, and its function and every cycle count are release
-1.1's: 4,096 phase words a shot and at most 32 cycles of latency (27 for an
-18-bin run).
+1.1's: 4,096 phase words a shot and at most 32 cycles of latency (27 with
+18 CORDIC iterations).
 
 .. image:: images/combiner_lp_routed.png
    :width: 100%
