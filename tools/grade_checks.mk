@@ -22,7 +22,7 @@ CHANNEL_$(1)_NETLIST := $$(CHANNEL_$(1))/final.v
 COMBINER_$(1)_NETLIST := $$(COMBINER_$(1))/final.v
 
 .PHONY: checks-$(2) checks-$(2)-faults scan-shift-channel-$(2) scan-shift-combiner-$(2) scan-shift-$(2)-fault \
-	xcheck-$(2) xcheck-$(2)-fault targets-$(2) targets-$(2)-fault banned-$(2) banned-$(2)-fault spare-cells-$(2) \
+	xcheck-$(2) xcheck-$(2)-fault targets-$(2) targets-$(2)-fault floorplan-$(2) banned-$(2) banned-$(2)-fault spare-cells-$(2) \
 	spare-cells-$(2)-fault spare-connections-$(2) spare-connections-$(2)-fault
 
 checks-$(2): scan-shift-channel-$(2) scan-shift-combiner-$(2) xcheck-$(2) targets-$(2) banned-$(2) spare-cells-$(2) \
@@ -81,20 +81,36 @@ TARGETS_SIGNOFF_$(1) := channel:$$(BUILD)/signoff/channel_$(2)/report.json \
 TARGET_$(1)_STAGES := channel:floorplan channel:placed combiner:floorplan combiner:placed
 target_$(2)_logs = $$(foreach stage,$$(TARGET_$(1)_STAGES),$$(stage):$$(1)/$$(subst :,_,$$(stage)).log)
 
-# $$(call targets_$(2),FOLDER,CHANNEL_PLACED): the floorplan checks of both
-# levels, with the partition's placement from CHANNEL_PLACED, then the
-# targets and each floorplan check's own verdict
-targets_$(2) = mkdir -p $$(1); \
+# $$(call floorplan_checks_$(2),FOLDER,CHANNEL_PLACED): the floorplan checks
+# of both levels, with the partition's placement from CHANNEL_PLACED
+floorplan_checks_$(2) = mkdir -p $$(1); \
 	$$(call floorplan_check,$$(CHANNEL_$(1)_ENV),channel,floorplan,$$(CHANNEL_$(1))/floorplan.odb,$$(1)); \
 	$$(call floorplan_check,$$(CHANNEL_$(1)_ENV),channel,placed,$$(2),$$(1)); \
 	$$(call floorplan_check,$$(COMBINER_$(1)_ENV),combiner,floorplan,$$(COMBINER_$(1))/floorplan.odb,$$(1)); \
-	$$(call floorplan_check,$$(COMBINER_$(1)_ENV),combiner,placed,$$(COMBINER_$(1))/resize.odb,$$(1)); \
-	status=0; TARGETS_FLOORPLAN_LOGS="$$(call target_$(2)_logs,$$(1))" TARGETS_SIGNOFF="$$(TARGETS_SIGNOFF_$(1))" \
-		tclsh scripts/check_targets.tcl || status=1; \
-	for log in $$(foreach stage,$$(TARGET_$(1)_STAGES),$$(1)/$$(subst :,_,$$(stage)).log); do \
+	$$(call floorplan_check,$$(COMBINER_$(1)_ENV),combiner,placed,$$(COMBINER_$(1))/resize.odb,$$(1))
+
+# $$(call floorplan_verdicts_$(2),FOLDER): each floorplan check's own
+# verdict, which clears status on a failure or a missing verdict
+floorplan_verdicts_$(2) = for log in $$(foreach stage,$$(TARGET_$(1)_STAGES),$$(1)/$$(subst :,_,$$(stage)).log); do \
 		grep -h "^FAIL\|^floorplan check" $$$$log || echo "FAIL floorplan check: no verdict in $$$$log"; \
 		grep -q "^floorplan check: pass" $$$$log || status=1; \
-	done; \
+	done
+
+# $$(call targets_$(2),FOLDER,CHANNEL_PLACED): the floorplan checks, then the
+# targets and each floorplan check's own verdict
+targets_$(2) = $$(call floorplan_checks_$(2),$$(1),$$(2)); \
+	status=0; TARGETS_FLOORPLAN_LOGS="$$(call target_$(2)_logs,$$(1))" TARGETS_SIGNOFF="$$(TARGETS_SIGNOFF_$(1))" \
+		tclsh scripts/check_targets.tcl || status=1; \
+	$$(call floorplan_verdicts_$(2),$$(1)); \
+	test $$$$status -eq 0
+
+# The floorplan checks alone, which need no sign-off run, for CI on the
+# levels' first legal placements
+FLOORPLAN_$(1) := $$(CHECKS)/floorplan_$(2)
+floorplan-$(2): $$(CHANNEL_$(1))/floorplan.odb $$(CHANNEL_$(1))/detail.odb $$(COMBINER_$(1))/floorplan.odb \
+		$$(COMBINER_$(1))/resize.odb
+	@$$(call floorplan_checks_$(2),$$(FLOORPLAN_$(1)),$$(CHANNEL_$(1))/detail.odb); \
+	status=0; $$(call floorplan_verdicts_$(2),$$(FLOORPLAN_$(1))); \
 	test $$$$status -eq 0
 
 targets-$(2): $$(CHANNEL_$(1))/floorplan.odb $$(CHANNEL_$(1))/detail.odb $$(COMBINER_$(1))/floorplan.odb $$(COMBINER_$(1))/resize.odb
