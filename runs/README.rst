@@ -589,3 +589,16 @@ the record says otherwise.
      - 0 after each global route, both levels
      - 0 (DRC deck and router)
      - 213,724, 342,876
+   * - :doc:`32-ci-every-level`
+     - ce6a8c2
+     - all twelve levels (early sign-off); channel_lp, combiner_lp
+       (planted errors)
+     - CI on a fresh clone, 63 steps passed in 16 min; six planted errors
+       in release 4.0's constraints, configurations and hooks, five caught
+       and one (a tighter shift period) correctly passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
