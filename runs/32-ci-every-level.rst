@@ -36,7 +36,8 @@ Unchanged tree
 The fault step of the revision's placed partition proof
 (``equivalence-channel-lp-fault``, 17 s) was added after this run. It fails
 on an XOR put in place of the XNOR before
-``u_reference.u_multiply.real_real[20]``, as it must.
+``u_reference.u_multiply.real_real[20]``, as it must. CI on a fresh clone of
+9a4d766, with that step, passed 64 steps in 17 min 14 s.
 
 Planted errors
 --------------
