@@ -28,7 +28,7 @@ BENCH_FAULTS := bench_arbiter_repeat:latency bench_write_cancel:short_shots \
 	bench_bank_select_ahead:workload
 
 .PHONY: model-test model-faults bench bench-build bench-one bench-faults bench-four-state bench-phase-reset \
-	bench-phase-reset-four-state phase-reset-fault
+	bench-phase-reset-four-state phase-reset-fault bench-iterations bench-iterations-fault
 
 # Run every model test; each prints its own verdict last
 model-test:
@@ -115,6 +115,95 @@ bench-faults:
 		fi; \
 	done; \
 	test $$failed -eq 0
+
+# The testbench at every CORDIC iteration count that the specification
+# accepts, each on a copy of the RTL whose top level takes that count as its
+# default, since the testbench sets no parameter and reads the count from the
+# PARAMETERS register
+ITERATION_COUNTS := 12 13 14 15 16 17 18
+ITERATION_RTL_FILE := rtl/combiner/combiner.sv
+ITERATION_DEFAULT := parameter int CORDIC_ITERATIONS = 18
+
+# Listed misses: runs that end in the testbench's own scenario error, not in
+# a check of the block. With 12, 15 or 16 iterations, and the core reset
+# released where the testbench releases it, every phase word is held in a
+# cycle that ends at a core edge that is not a cfg_clk edge. The resets run
+# then finds no word on which to drop rst_n and stops there, so its core and
+# configuration resets in mid-traffic are not run at those counts. Each must
+# still end in that error alone, and one that passes fails the target, so
+# that the list stays true.
+ITERATION_MISSES := 12:resets 15:resets 16:resets
+ITERATION_MISS_MESSAGE := test scenario: no phase word before a cfg_clk edge in 64 cycles
+
+# The fault that the runs must catch at the counts where it changes the
+# design; at 13, 14, 17 and 18 iterations it elaborates to the same design
+ITERATION_FAULT := prior_new_phase_entry
+ITERATION_FAULT_COUNTS := 12 15 16
+ITERATION_FAULT_RUNS := short_shots link_load
+ITERATION_FAULT_MESSAGE := phase [0-9a-f]*, expected gauge
+
+# $(call iteration_build,FOLDER,COUNT,PATCH,OPTIONS): copy the RTL to FOLDER,
+# set the top's default count, apply PATCH if one is named, and build the
+# testbench with Verilator's OPTIONS
+iteration_build = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && \
+	sed -i "s/^    $(ITERATION_DEFAULT)\$$/    parameter int CORDIC_ITERATIONS = $(2)/" $(1)/$(ITERATION_RTL_FILE) && \
+	{ grep -qx "    parameter int CORDIC_ITERATIONS = $(2)" $(1)/$(ITERATION_RTL_FILE) || \
+		{ echo "$(2): the default count in $(ITERATION_RTL_FILE) could not be set"; exit 1; }; } && \
+	{ test -z "$(3)" || patch -s -p1 -d $(1) < tests/faults/$(3).patch; } && \
+	$(call bench_compile,$(1),$(1)/rtl/common/*.sv $(1)/rtl/channel/*.sv $(1)/rtl/combiner/*.sv,$(4))
+
+# $(call iteration_run,FOLDER,COUNT,TEST): one run, whose log must name the
+# count that the block reports
+iteration_run = $(1)/obj/Vcombiner_tb +test=$(3) +period_ns=$(BENCH_PERIOD) > $(1)/$(3).log 2>&1; \
+	grep -q "CORDIC_ITERATIONS = $(2), model built" $(1)/$(3).log || echo "ERROR the block did not report $(2) iterations" >> $(1)/$(3).log
+
+bench-iterations:
+	@for count in $(ITERATION_COUNTS); do \
+		folder=$(SIM_BUILD)/iterations/$$count; \
+		$(call iteration_build,$$folder,$$count,,) || exit 1; \
+		for test in $(BENCH_TESTS); do ( $(call iteration_run,$$folder,$$count,$$test) ) & done; wait; \
+	done; \
+	passed=0; missed=0; failed=0; for count in $(ITERATION_COUNTS); do \
+		line=""; for test in $(BENCH_TESTS); do \
+			log=$(SIM_BUILD)/iterations/$$count/$$test.log; \
+			verdict=$$(grep -v "^- " $$log | tail -1); \
+			errors=$$(grep -c "^ERROR" $$log); \
+			if echo " $(ITERATION_MISSES) " | grep -q " $$count:$$test "; then \
+				if [ "$$verdict" = "BENCH FAIL" ] && [ $$errors -eq 1 ] && grep -q "^ERROR .*$(ITERATION_MISS_MESSAGE)" $$log; then \
+					line="$$line $$test:listed-miss"; missed=$$((missed + 1)); \
+				else \
+					line="$$line $$test:NOT-THE-LISTED-MISS"; failed=$$((failed + 1)); \
+				fi; \
+			elif [ "$$verdict" = "BENCH PASS" ]; then \
+				line="$$line $$test:pass"; passed=$$((passed + 1)); \
+			else \
+				line="$$line $$test:FAIL($$(grep -m1 '^ERROR' $$log))"; failed=$$((failed + 1)); \
+			fi; \
+		done; \
+		echo "$$count iterations:$$line"; \
+	done; \
+	echo "$$passed passed, $$missed listed misses, $$failed failed"; \
+	test $$failed -eq 0
+
+# The fault at each count where it changes the design: every run named must
+# fail on a phase word that differs from the model's
+bench-iterations-fault:
+	@for count in $(ITERATION_FAULT_COUNTS); do \
+		folder=$(SIM_BUILD)/iterations-fault/$$count; \
+		$(call iteration_build,$$folder,$$count,$(ITERATION_FAULT),--no-assert) || exit 1; \
+		for test in $(ITERATION_FAULT_RUNS); do ( $(call iteration_run,$$folder,$$count,$$test) ) & done; wait; \
+	done; \
+	missed=0; for count in $(ITERATION_FAULT_COUNTS); do for test in $(ITERATION_FAULT_RUNS); do \
+		log=$(SIM_BUILD)/iterations-fault/$$count/$$test.log; \
+		caught=$$(grep -m1 "^ERROR .*$(ITERATION_FAULT_MESSAGE)" $$log); \
+		if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH FAIL' && [ -n "$$caught" ]; then \
+			echo "$(ITERATION_FAULT) at $$count iterations: $$test caught it: $$caught"; \
+		else \
+			echo "$(ITERATION_FAULT) at $$count iterations: $$test missed it: $$(grep -v '^- ' $$log | tail -1)"; \
+			missed=$$((missed + 1)); \
+		fi; \
+	done; done; \
+	test $$missed -eq 0
 
 # Release 1.1: the patched testbench on the patched RTL, in both modes
 PHASE_RESET_BENCH = $(PHASE_RESET_SRC)/model/combiner_model_pkg.sv $(PHASE_RESET_SRC)/tb/combiner_tb.sv
