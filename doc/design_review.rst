@@ -138,7 +138,10 @@ that covers it. The README's targets and the open items in
      - medium
      - Forwarding of the newest normalized vector and running phase for
        words of the same channel and gauge in flight.
-     - Bench run with shots of 8 to 24 bins.
+     - Bench run with shots of 8 to 24 bins (``short_shots``), at every
+       iteration count from 12 to 18 (``make bench-iterations``); at 12,
+       15 and 16 iterations it and ``link_load`` catch the fault
+       ``prior_new_phase_entry`` (``make bench-iterations-fault``).
    * - S5
      - With 12 to 14 CORDIC iterations an unchanged vector drifts by up to
        3 LSB a shot, because the residue of the iterations is not zero.

@@ -320,6 +320,22 @@ model/ holds a bit-exact model of everything above. The testbench uses it as
 its scoreboard. Phase words of one channel leave in gauge order; the order
 between channels is set by the arbitration.
 
+The testbench reads the iteration count from the PARAMETERS register and
+builds the model for that count. Sign-off runs it at the default of 18, and
+``make bench-iterations`` runs it at every count from 12 to 18, each on a
+copy of the RTL whose top level takes that count as its default. The prior
+store places its entries by the parity of the distance from its read to the
+unwrap, ``ceil(n / 2) + 7`` cycles, so a fault there can change the design
+at 12, 15 and 16 iterations and leave it unchanged at 18. One such fault,
+``prior_new_phase_entry``, moves the first entry that holds a new phase one
+entry earlier. The short_shots and link_load runs catch it at those three
+counts (``make bench-iterations-fault``). At 13, 14, 17 and 18 iterations
+the distance is even, the fault's expression gives the same entry, and no
+output can show it. With 12, 15 or 16 iterations the resets run stops on
+its own scenario error, because no phase word is held in a cycle that ends
+at a ``cfg_clk`` edge, so its resets in mid-traffic do not run at those
+counts (:doc:`releases`, open items).
+
 Mutants that cannot be killed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
