@@ -602,3 +602,15 @@ the record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - :doc:`33-iteration-counts`
+     - 04a4017
+     - combiner at 12 to 18 CORDIC iterations (testbench only)
+     - CI on a fresh clone, 66 steps passed in 16 min; the testbench at
+       every iteration count, 60 runs passed and 3 listed misses (resets
+       at 12, 15 and 16); the prior store's fault caught at 12, 15 and 16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
