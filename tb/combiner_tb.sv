@@ -1060,6 +1060,7 @@ module combiner_tb;
         longint      base;
         longint      reset_edge;
         longint      release_edge;
+        longint      read_edge;
         longint      running;
         longint      cfg_release;
         logic [31:0] data;
@@ -1089,9 +1090,18 @@ module combiner_tb;
         for (int channel = 0; channel < CHANNELS; channel++)
             plan_startup(channel, base + 3 * channel);
 
-        // The flags read as cleared at the first edge after rst_n falls
-        read_now(ADDRESS_STATUS, reset_edge, data);
-        progress($sformatf("core reset in mid-traffic, STATUS %h at its first edge", data));
+        // The flags read as cleared at the first cfg_clk edge after rst_n falls
+        read_edge = reset_edge;
+        if (!is_cfg_edge(read_edge)) begin
+            read_edge++;
+            @(posedge clk);
+            #(period_ns / 4.0);
+        end
+        read_now(ADDRESS_STATUS, read_edge, data);
+        if (read_edge == reset_edge)
+            progress($sformatf("core reset in mid-traffic, STATUS %h at its first edge", data));
+        else
+            progress($sformatf("core reset in mid-traffic, STATUS %h at its first cfg_clk edge", data));
         check_register(ADDRESS_ENABLE);
         check_register(ADDRESS_AVERAGE);
         check_register(ADDRESS_STATUS);
@@ -1155,7 +1165,10 @@ module combiner_tb;
     endtask
 
     // Drop rst_n half a cycle before a cfg_clk edge, in a cycle in which
-    // phase_valid is high, so that a reset that waits for an edge is seen
+    // phase_valid is high, so that a reset that waits for an edge is seen.
+    // With 12, 15 or 16 CORDIC iterations no phase word ends at a cfg_clk
+    // edge, so take any phase word after 64 cycles, and lengthen the reset
+    // by one edge so that it is still released at a cfg_clk edge.
     task automatic core_reset_on_word(int length, output longint reset_edge);
         int searched;
         searched = 0;
@@ -1163,14 +1176,16 @@ module combiner_tb;
             @(posedge clk);
             #(period_ns / 4.0);
             searched++;
-        end while (!(phase_valid === 1'b1 && is_cfg_edge(edge_number + 1)) && searched < 64);
-        if (searched >= 64) begin
-            scenario_error("no phase word before a cfg_clk edge in 64 cycles");
+        end while (!(phase_valid === 1'b1 && (is_cfg_edge(edge_number + 1) || searched > 64)) && searched < 128);
+        if (searched >= 128) begin
+            scenario_error("no phase word in 128 cycles");
             return;
         end
         reset_edge = edge_number + 1;
         core_reset_from = reset_edge;
         core_reset_to = reset_edge + length;
+        if (!is_cfg_edge(reset_edge))
+            core_reset_to++;
     endtask
 
     // Start a read now, so that it meets the next cfg_clk edge, which must be at_edge
