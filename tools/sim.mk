@@ -124,17 +124,6 @@ ITERATION_COUNTS := 12 13 14 15 16 17 18
 ITERATION_RTL_FILE := rtl/combiner/combiner.sv
 ITERATION_DEFAULT := parameter int CORDIC_ITERATIONS = 18
 
-# Listed misses: runs that end in the testbench's own scenario error, not in
-# a check of the block. With 12, 15 or 16 iterations, and the core reset
-# released where the testbench releases it, every phase word is held in a
-# cycle that ends at a core edge that is not a cfg_clk edge. The resets run
-# then finds no word on which to drop rst_n and stops there, so its core and
-# configuration resets in mid-traffic are not run at those counts. Each must
-# still end in that error alone, and one that passes fails the target, so
-# that the list stays true.
-ITERATION_MISSES := 12:resets 15:resets 16:resets
-ITERATION_MISS_MESSAGE := test scenario: no phase word before a cfg_clk edge in 64 cycles
-
 # The fault that the runs must catch at the counts where it changes the
 # design; at 13, 14, 17 and 18 iterations it elaborates to the same design
 ITERATION_FAULT := prior_new_phase_entry
@@ -163,18 +152,11 @@ bench-iterations:
 		$(call iteration_build,$$folder,$$count,,) || exit 1; \
 		for test in $(BENCH_TESTS); do ( $(call iteration_run,$$folder,$$count,$$test) ) & done; wait; \
 	done; \
-	passed=0; missed=0; failed=0; for count in $(ITERATION_COUNTS); do \
+	passed=0; failed=0; for count in $(ITERATION_COUNTS); do \
 		line=""; for test in $(BENCH_TESTS); do \
 			log=$(SIM_BUILD)/iterations/$$count/$$test.log; \
 			verdict=$$(grep -v "^- " $$log | tail -1); \
-			errors=$$(grep -c "^ERROR" $$log); \
-			if echo " $(ITERATION_MISSES) " | grep -q " $$count:$$test "; then \
-				if [ "$$verdict" = "BENCH FAIL" ] && [ $$errors -eq 1 ] && grep -q "^ERROR .*$(ITERATION_MISS_MESSAGE)" $$log; then \
-					line="$$line $$test:listed-miss"; missed=$$((missed + 1)); \
-				else \
-					line="$$line $$test:NOT-THE-LISTED-MISS"; failed=$$((failed + 1)); \
-				fi; \
-			elif [ "$$verdict" = "BENCH PASS" ]; then \
+			if [ "$$verdict" = "BENCH PASS" ]; then \
 				line="$$line $$test:pass"; passed=$$((passed + 1)); \
 			else \
 				line="$$line $$test:FAIL($$(grep -m1 '^ERROR' $$log))"; failed=$$((failed + 1)); \
@@ -182,7 +164,7 @@ bench-iterations:
 		done; \
 		echo "$$count iterations:$$line"; \
 	done; \
-	echo "$$passed passed, $$missed listed misses, $$failed failed"; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The fault at each count where it changes the design: every run named must
