@@ -444,15 +444,7 @@ Open items
   grade's top keeps to them.
 * The netlist with supplies leaves out the SRAMs' supply pins, whose names
   are not legal Verilog (:doc:`integration`).
-* The locked testbench runs at every iteration count from 12 to 18 on the
-  frozen RTL (``make bench-iterations``). At 12, 15 and 16 iterations its
-  resets run is a listed miss: it ends in its own scenario error ("no phase
-  word before a cfg_clk edge in 64 cycles"), because at those counts every
-  phase word is held in a cycle that ends at a core edge that is not a
-  ``cfg_clk`` edge. The rest of that run, a core reset with a phase word
-  at the output and the configuration resets in mid-traffic, therefore
-  does not run at those counts. The reset_starts run, which passes at every
-  count, resets the core only during the priming shots. The testbench is
-  locked, so the project does not change it.
-  The patched RTL of releases 1.1 to 4.0, whose patches leave the prior
-  store unchanged, runs only at 18 iterations.
+* Only the frozen RTL runs the locked testbench at every iteration count
+  from 12 to 18 (``make bench-iterations``). The patched RTL of releases
+  1.1 to 4.0, whose patches leave the prior store unchanged, runs only at
+  18 iterations.

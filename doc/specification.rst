@@ -331,10 +331,11 @@ at 12, 15 and 16 iterations and leave it unchanged at 18. One such fault,
 entry earlier. The short_shots and link_load runs catch it at those three
 counts (``make bench-iterations-fault``). At 13, 14, 17 and 18 iterations
 the distance is even, the fault's expression gives the same entry, and no
-output can show it. With 12, 15 or 16 iterations the resets run stops on
-its own scenario error, because no phase word is held in a cycle that ends
-at a ``cfg_clk`` edge, so its resets in mid-traffic do not run at those
-counts (:doc:`releases`, open items).
+output can show it. With 12, 15 or 16 iterations no phase word is held in
+a cycle that ends at a ``cfg_clk`` edge, so the resets run drops the core
+reset on a phase word at another edge and holds it one edge longer, so that
+it is still released at a ``cfg_clk`` edge. Every run passes at every
+count.
 
 Mutants that cannot be killed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
