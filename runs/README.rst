@@ -614,3 +614,16 @@ the record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - :doc:`34-resets-every-count`
+     - 148c11f
+     - combiner at 12 to 18 CORDIC iterations (testbench only)
+     - CI on a fresh clone, 66 steps passed in 19 min; the testbench at
+       every iteration count, 63 runs passed and none failed; with the
+       testbench of 83b4913, 60 passed and 3 failed (resets at 12, 15 and
+       16)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
